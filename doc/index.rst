@@ -1,0 +1,10 @@
+Rovigo-UXQ
+==========
+
+.. toctree::
+   :maxdepth: 2
+
+   spec
+   interface
+   integration
+   design_review

@@ -1,0 +1,582 @@
+Design specification
+====================
+
+Rovigo-UXQ is the unexpected-message queue of the NIC's match unit. When a
+message arrives before its receive is posted, the packet parser appends the
+message header to the queue. Each posted receive then searches the queue
+for the oldest header that matches its key under its ignore mask, removes
+it and returns its payload descriptor, or reports a miss. The queue holds
+16,384 entries. The block is built on ASAP7 for 1.15 GHz (0.8695 ns) at
+SS, 0.63 V and 100 C, with the 256x64 SRAM after the 256x128 shape was
+withdrawn from the memory release.
+
+What is seen at the ports and registers, and the outcome of every receive,
+is given in the interface specification. This document describes how the
+block produces it. Figures marked (est.) rest on the abstract SRAM views,
+which have a typical corner only, or on a planned cell count, and are
+checked again on the first layout.
+
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 30 14 22
+
+   * - Level
+     - Module
+     - Placed
+     - Planned cells
+     - Sign-off configuration
+   * - Slice partition
+     - ``uxq_slice``
+     - four times, ``u_slice0`` to ``u_slice3``
+     - 62,000 each
+     - ``signoff/uxq_slice.toml``
+   * - Top
+     - ``uxq``
+     - once
+     - 25,000 of its own
+     - ``signoff/uxq.toml``
+
+- Clocks are ``clk`` (core) and ``apb_pclk`` (APB, asynchronous to
+  ``clk``). The SDC clock names equal the port names.
+- The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+  ``test_mode`` are 1 and both clocks run at 10 ns.
+- The sizing parameter is ``RECEIVES_PER_PASS`` (P) in the package
+  ``uxq_pkg``, built at 8 and accepted from 4 to 10. A hardened block takes
+  no parameter override, so P lives in the package.
+
+
+Queue organization
+------------------
+
+The queue has 16,384 slots in four slices of 4,096. A slice is a ring of
+256 rows by 16 columns. The slot at (row, column) keeps its key in key bank
+``column`` at address ``row``, so one read of the sixteen key banks returns
+a whole row. Stamp bank k (0 to 3) holds, at address ``row``, the group of
+columns 4k to 4k+3 as one 64-bit word of four 16-bit fields
+{valid, stamp[14:0]}, field f in bits [16f+15:16f].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 14 40
+
+   * - Memory
+     - Macro
+     - Count
+     - Address
+   * - Key banks
+     - ``fakeram_256x64``
+     - 16 per slice
+     - row
+   * - Stamp banks
+     - ``fakeram_256x64``
+     - 4 per slice
+     - row, one group of four columns each
+   * - Descriptors
+     - ``fakeram7_2048x39``
+     - 8 at the top
+     - macro {slice, row[7]}, address {row[6:0], column}
+
+That is 88 macros: 80 in the slices and 8 at the top.
+
+Stamps and allocation
+^^^^^^^^^^^^^^^^^^^^^
+
+Every accepted append takes the next value of a 15-bit stamp counter.
+Appends go strictly round-robin, so append n goes to slice n mod 4, at that
+slice's tail. When the slice next in turn is full, ``arr_ready`` falls even
+if other slices have room. As a result the live stamps of the whole queue
+span at most 16,383, and the wrap-aware compare is exact between any two
+live entries: stamp a is newer than b when (a - b) mod 2^15 lies between 1
+and 16,383.
+
+Head and tail
+^^^^^^^^^^^^^
+
+Each slice keeps a tail and a head as 13-bit pointers (slot and lap bit).
+
+- The tail advances one slot per append. The first append after reset goes
+  to slot 0.
+- A removal clears the entry's valid bit.
+- The head is group aligned. After the removals of a pass are written, it
+  moves past every group that holds no valid entry, but never past the group
+  of the tail latched when that pass started.
+- An idle slice reads its head row and moves the head further, so the head
+  also moves after traffic stops.
+- A slice is full when tail minus head is 4,096. Because the head is group
+  aligned, a new tail group is always entirely free, so an append writes the
+  whole stamp word from a tail-group register without a read.
+
+No slot at or beyond the tail takes part in any decision, so the SRAMs need
+no initialization after reset.
+
+Visibility
+^^^^^^^^^^
+
+A receive sees exactly the appends accepted before it. Its horizon H is the
+stamp counter at its acceptance, that is, the stamp the next append would
+get. Slice s holds stamps s, s+4, s+8 and so on, and keeps ``next_stamp``,
+the stamp of its next append. The appends of the slice with a stamp from H
+onwards are those the receive must not see, so the slice converts H to a
+slot bound::
+
+    bound = tail - (((next_stamp - H) mod 2^15) >> 2)
+
+The conversion uses every append that reached the slice's input register in
+the cycle of ``pass_start`` or earlier, and the top sends every append
+accepted before a receive no later than that receive's ``pass_start``. The
+difference is exact because fewer than 2^15 appends can be accepted between
+a receive's acceptance and its last pass. The queue holds 16,384 entries,
+and while the receive waits and searches, only the receives ahead of it in
+the intake and the younger receives of its own passes (fewer than P per
+pass, for at most P passes) can make room.
+
+The bound is applied as a row compare and a column mask per receive. It is
+never a 15-bit stamp compare, because on a full queue the horizon lies
+exactly 2^14 past the oldest stamp, where the wrap-aware compare is
+ambiguous. Every mask of a row (slot bounds, head and tail columns) is
+computed at its read and travels down the pipeline with the row.
+
+
+Pass pipeline
+-------------
+
+Receives are collected into passes of up to P. A pass starts when the
+previous pass has committed (at once in an idle engine) and a receive is
+waiting, so it does not wait for P receives. It also waits until every
+append accepted before its newest receive has been written in its slice,
+and until it can reserve P entries of the result FIFO. A reserved entry is
+returned when its result leaves or its receive searches again. The top
+sends the keys, masks and horizons of the pass to all four slices on one
+parallel bus.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycle
+     - Step
+   * - 0
+     - Receive captured in the intake register
+   * - 1
+     - Pass start, receive in the pass register
+   * - 2
+     - Receive in the slice receive registers
+   * - 3 to 258
+     - 256 row reads, one per cycle, from the head
+   * - k+1
+     - SRAM output register for the row read at k
+   * - k+2
+     - Masked compare (P x 16) and the shared 16 x 16 age matrix
+   * - k+3
+     - Per receive, one-hot oldest hit of the row (all-pairs, lowest column
+       wins a tie)
+   * - k+4
+     - Running oldest update, wrap-aware compare and select in one cycle
+       (262 for the last row)
+   * - 263
+     - Cross-slice oldest select at the top from the slices' running
+       registers (all-pairs of four, lowest slice wins a tie)
+   * - 264
+     - Commit, pairwise compares of winners and ages
+   * - 265
+     - Commit, post-order decision
+   * - 266
+     - Winners in the slice claim registers, descriptor SRAM read
+   * - 267
+     - Descriptor output register
+   * - 268
+     - ``res_valid``
+
+A single receive into an idle engine on a full queue takes 268 cycles of
+the 272 allowed, so four cycles are spare. The running registers drive the
+slice outputs, and every crossing between a slice and the top has one
+register at each end.
+
+The row select and the cross-slice select follow the highest-threshold
+search of "The Sector Logic demonstrator of the Level-1 Muon Barrel Trigger
+of the ATLAS Experiment" (section D, "Find 1st track"). Each candidate is
+compared with every other, the comparisons are ANDed, and the lowest index
+wins a tie. The age matrix depends only on the stamps, so the 120 compares
+of a row are shared by all P receives.
+
+Pass period
+^^^^^^^^^^^
+
+Passes never overlap. A pass that read rows before the previous pass's
+removals were written would find stale winners, and its receives would have
+to search again. Under a backlog the next pass is loaded in cycles 266 and
+267 while the slices write the removals, and it reads its first row at
+267 + w. Here w (at least 1) is the number of removal writes in the busiest
+slice, one for each stamp word that holds a winner, so w is at most P. The
+pass period is 264 + w, at most 272 cycles at P = 8.
+
+The pass reserves its P result entries at its start, while up to P results
+of the previous pass are still in the FIFO. The result FIFO therefore holds
+2P entries (16), or back-to-back passes would wait for the consumer. The
+receive intake holds at least P receives besides the running pass, so that
+the next pass is full under a backlog.
+
+Each append written into a slice during a scan takes a row-read cycle
+(see the port schedule below), so the period grows by the number of appends
+the busiest slice takes during the pass. The rates derived in the interface
+specification (33.8 million receives per second with distinct winners,
+about 4.2 million when all receives share one match) hold for passes
+without append writes, as on a full queue.
+
+
+SRAM port schedule and hazards
+------------------------------
+
+Each slice arbitrates its single-port banks per cycle, in this order:
+
+1. Append write. One key bank and one stamp word (from the tail-group
+   register) in the same cycle, in the cycle after the append reaches the
+   slice input register.
+2. Scan read of the next row. A cycle taken by an append is a bubble in
+   which the row counter holds.
+3. Removal writes, between passes only.
+4. Idle head reads, when no pass is pending or running and no append is in
+   the input register.
+
+We found these hazards in the review of the plan. Each has its rule.
+
+- Removal after an append in the same word. Each receive's running register
+  keeps, beside its winner, the whole stamp word read with it, and the
+  removal writes that word with the valid bits of every winner of the pass
+  in that word cleared. Appends can change a word after its read only in
+  the group of the tail at pass start and in later groups. The slice keeps
+  exact copies of the tail group and of the group that held the tail at pass
+  start, and a removal there is written from the copy, which it also
+  updates.
+- Tail group equal to head group. In a full slice the tail group and the
+  head group are the same physical group one lap apart. A winner is matched
+  to the copies by its pointer with the lap bit, never by the slot alone.
+- Head past a new entry. A pass can read the tail row as empty, after which
+  an append fills the last slot of that group. The head never moves past the
+  group of the tail latched at pass start.
+- Stale row masks. A pending removal must not be retired while its row is
+  still in the pipeline. Every mask of a row is computed at its read and
+  travels with the row, and removals do not wait across passes.
+- Descriptor reuse. In a full slice the group freed by a pass is the next
+  tail group, so an append can reuse a slot whose winner's descriptor the
+  pass has not yet read. The descriptor reads of a pass are ordered before
+  any descriptor write of an append accepted after its claim.
+- Descriptor write and read. An append's descriptor passes through a write
+  buffer. A read of a slot still held in the buffer takes the buffered
+  value.
+
+
+Post-order commit
+-----------------
+
+Receives commit in post order, i = 0 to P-1 within a pass, where the
+receives that search again come first in the next pass.
+
+- A miss commits at once, because removals only shrink the set an older
+  receive could take from.
+- A hit commits when no older receive of the pass committed with the same
+  winner, and its winner is older (wrap-aware stamp) than the winner of
+  every older receive of the pass that searches again.
+- Otherwise the receive searches again in the very next pass, ahead of newer
+  receives and with its original horizon.
+
+The second condition is needed because a younger receive can take the entry
+that an older receive would find on its second search. Every receive that
+searches again joins the very next pass, so at each commit all undecided
+older receives are in the same pass. The decision depends on every older
+receive of the pass, so it takes two cycles. Results enter the FIFO in
+commit order, so the result of a receive that searched again can follow
+those of younger receives.
+
+The oldest receive of a pass always commits, so a receive searches at most P
+times. The pass-level model in ``tests/model`` runs the rule against the
+sequential reference on random traces at P = 4, 8 and 10 and finds the same
+outcomes (``test_pass_engine_matches_reference``). Without the second
+condition it finds wrong outcomes (``test_weaker_rule_is_caught_by_random_traces``).
+At P = 8 some receive of those traces searches exactly eight times, so the
+bound is reached (``test_search_bound_is_reached``). The model leaves out
+the slices, the SRAM port schedule and the cycle timing.
+
+
+Units
+-----
+
+Top:
+
+- ``uxq_intake``: arrival and receive intake, stamp counter, round-robin
+  distribution, full check.
+- ``uxq_pass``: pass buffer, re-search queue, pass start, FIFO reservation.
+- ``uxq_select``: cross-slice oldest select.
+- ``uxq_commit``: two-cycle post-order commit.
+- ``uxq_desc_store``: descriptor macros, write buffer, read arbitration.
+- ``uxq_result``: result FIFO.
+- ``uxq_apb``: registers in the APB domain.
+- ``uxq_cdc``: request and acknowledge handshake, synchronizers.
+
+Slice:
+
+- ``uxq_slice_port``: port schedule, tail-group register and copies,
+  pending removals, head and tail.
+- ``uxq_slice_scan``: row counter, slot bounds.
+- ``uxq_compare``, ``uxq_age_matrix``, ``uxq_row_select``, ``uxq_running``.
+
+Wrappers: ``uxq_sram_256x64``, ``uxq_sram_2048x39``, ``uxq_clock_gate``
+(the kit's ICG cell with SE on ``scan_en``), ``uxq_sync``,
+``uxq_reset_sync``.
+
+
+Floorplan
+---------
+
+Slice
+^^^^^
+
+Six macro columns face three channels. Key banks 0 to 7 stand in two
+columns of four around the west channel, key banks 8 to 15 around the east
+channel, and the four stamp banks in two columns of two around the centre
+channel. The macro pins are on one edge, so the column west of each channel
+is mirrored to face it. The comparators of each key column sit at its pins,
+so only P x 16 hit bits and 256 stamp bits travel to the centre, where the
+age matrix, row select, running oldest and slice control are placed. The
+slice ports are on the south edge, facing the top logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Item
+     - Value
+   * - Macros, 20 x 16.72 x 42.0 um2
+     - 14,045 um2
+   * - Standard cells, 62,000 at about 0.105 um2 (est.)
+     - 6,500 um2
+   * - Core at 63% utilization, (14,045 + 6,500) / 0.63
+     - 32,600 um2
+   * - Height: key column 4 x 42.0 = 168 um, plus the south port rows and
+       halos
+     - 184 um
+   * - Width: 32,600 / 184
+     - 178 um
+   * - Width left for the three channels, 178 - 6 x 16.72
+     - 77.7 um, about 24 um each after halos
+
+Utilization is standard cells, taps and macros over the core, measured on
+the routed slice. The outline is derived again from the first synthesis and
+frozen with the RTL. Slices route on M1 to M6 with supply pins on M6.
+
+Top
+^^^
+
+The top is a rectangle of about 2:1. The four slices stand in a row along
+the north edge, slice 0 at the west, with plain channels of at most 12 um.
+The south strip holds the eight descriptor macros in two groups of four,
+pins facing their channels, on either side of the top logic at the centre.
+The data ports are in the middle of the south edge, in the order arrival,
+receive, result. APB and test ports are on the west edge near the south,
+and ``clk`` enters at the southwest corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Item
+     - Value
+   * - Slice row, 4 x 178 + 3 x 12 um
+     - 748 um, 760 um with the edge margins
+   * - Descriptor strip, macro height 166.6 um plus halos and port rows
+     - about 190 um
+   * - Height, 184 + 190 um plus margins
+     - 384 um
+   * - Outline
+     - 760 x 384 um, aspect 1.98
+   * - Descriptor macros, 8 x 20.33 x 166.6 um2
+     - 27,100 um2
+   * - Top cells, 25,000 at about 0.105 um2 (est.)
+     - 2,600 um2
+   * - Strip utilization, (27,100 + 2,600) / (760 x 190)
+     - about 21%, sparse
+
+The top routes up to M7, and M8 and M9 carry power.
+
+
+Slice port budgets
+------------------
+
+Every crossing between the top and a slice has a register at each end: the
+slice registers every input at its boundary, and every slice output comes
+straight from a flop. A crossing is therefore one full period, shared
+between the top's wire and the slice's own path. We give each side of the
+slice 45% of the period from the mean clock arrival (391 ps) as its input
+and output delay, which leaves the slice 55% (478 ps) for its own part.
+
+The top's share is set by the longest wire. The top logic sits at the
+centre of the south strip, and the farthest slice pin lies at the south
+west corner of slice 0. That is about 375 um across and 100 um up, so about
+480 um of wire. At about 55 ps per 100 um for a repeated M5 to M7 wire at
+the slow corner (est.), the wire takes about 265 ps, and with the launching
+flop's clock-to-output (about 50 ps) the top's side needs about 315 ps, 36%
+of the period. The slice's share covers at most 100 um from its south edge
+to the centre channel (about 55 ps), setup, the 26 ps uncertainty and up to
+120 ps of skew between a top register and a slice register, about 220 ps
+in all. The top's side keeps about 75 ps of margin, and the slice's side
+more than 250 ps, which lets the slice place its boundary registers toward
+the centre channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Slice port group
+     - Direction
+     - Delay budget
+   * - ``app_*``, ``pass_*``, ``claim_*``, ``rst_n``
+     - input
+     - 45% (391 ps)
+   * - ``done_*``, ``head``, ``ready``
+     - output
+     - 45% (391 ps)
+   * - ``scan_in``, ``scan_out`` in ``shift``
+     - both
+     - 40% of 10 ns
+
+
+Clocks
+------
+
+The core clock runs from the southwest corner along the south strip on M7,
+with a double-width rule, and up to a clock pin on the south edge of each
+slice. Each slice's Liberty view gives its internal latency, and the top
+tree balances its own flops and the descriptor macros to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Budget
+     - Value
+   * - Port to the clock pin of the farthest slice (slice 3)
+     - at most 380 ps
+   * - Inside a slice, pin to flop
+     - at most 220 ps
+   * - Insertion delay, planned
+     - at most 600 ps
+   * - Insertion delay, cap at any flop
+     - 650 ps
+   * - Skew within a slice
+     - 60 ps
+   * - Skew across the block
+     - 120 ps
+
+The farthest flop is about 1,140 um from the port (the block's width plus
+its height), so the M7 trunk is built and timed at the first placement.
+Skew and insertion delay are measured flat on extracted parasitics by a
+script of our own.
+
+Port budgets count from the mean clock arrival at this block's registers
+(``at_mean_arrival`` in the SDC). The mean arrival stands for partner blocks
+balanced to the same insertion delay, so insertion delay does not eat the
+budgets. Every port register must sit near the mean arrival, within the
+port skew that sign-off allows on ASAP7 (5% of the period, or 30 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Interface
+     - Budget in ``func``
+     - Edge
+   * - Arrival (``arr_*``)
+     - 435 ps, both directions
+     - south
+   * - Posted receive (``rcv_*``)
+     - 350 ps, both directions
+     - south
+   * - Result (``res_*``)
+     - 390 ps, both directions
+     - south
+   * - APB (``apb_*``)
+     - 4 ns, both directions
+     - west
+   * - Test in ``shift``
+     - 4 ns (40% of 10 ns)
+     - west
+
+The outputs of an interface (``arr_ready``, ``rcv_ready`` and the
+``res_*`` outputs) are held to that interface's budget, and so is its
+input ``res_ready``. Ports are driven by ``BUFx4_ASAP7_75t_L`` and loaded
+with 5 fF. The setup uncertainty is 26 ps and the hold uncertainty 8 ps.
+
+
+Power
+-----
+
+Static IR drop is at most 3% of the supply per rail. The drops of the two
+levels add, so we share the limit out as 1.0% inside a slice and 2.0% at
+the top. The top is fed at points 50 um apart on every M9 strap of each
+rail, which stand for the chip's bumps. At the top, each slice counts with
+the power of its own run, and the top configuration does not override it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Macro
+     - Power each (est.)
+     - Count
+     - Total (est.)
+   * - ``fakeram_256x64``, read every cycle of a scan
+     - 1.8 mW
+     - 80
+     - 144 mW
+   * - ``fakeram7_2048x39``
+     - 2.5 mW
+     - 8
+     - 20 mW
+
+A slice carries 36 mW of macro power (est.).
+
+
+Test
+----
+
+The design is full scan with SDFH flops and clock gating. The clock gates
+take SE from ``scan_en`` and are enabled during reset, so that the
+synchronous reset reaches every flop.
+
+- Each slice has eight chains (``scan_in[7:0]``, ``scan_out[7:0]``),
+  declared in its RTL and stitched in its layout.
+- Top chain k (0 to 7) runs through the top's own ``clk`` segment and then
+  slice 0 to slice 3.
+- Chain 8 holds the ``apb_pclk`` domain.
+- No chain mixes clocks, and no chain ends on a synchronizer's first stage.
+- With ``test_mode`` at 1 the internal resets come straight from ``rst_n``
+  and ``apb_presetn``, so that scan capture controls them.
+
+
+Vt mix
+------
+
+Flops and clock buffers are LVT. SLVT is used where timing needs it, at most
+35% of the cells at each level. The row select and the running oldest
+update, which is fixed at one cycle, are the expected users.
+
+
+Memory release
+--------------
+
+The 256x128 shape is withdrawn. The technology set-up copies the installed
+ASAP7 platform to a folder under ``build/`` without the ``fakeram_256x128``
+views, and the flow runs only on that copy. A check holds every other file
+of the copy equal to the installed kit and finds no ``fakeram_256x128`` in
+any netlist or layout. The keys and stamps that the architecture placed in
+256x128 banks now use 256x64 banks at the same latency: one read cycle and
+an output register before any logic.
+
+The SRAM views are abstract and typical only (0.7 V, 25 C): a read takes
+218 ps from the clock and the pins need 50 ps of setup (est.). Timing at SS
+takes them as given, with sign-off's 10% derate on instances that have only
+a typical view.
