@@ -1,0 +1,55 @@
+# EQUIVALENCE
+# eqcheck proves the last netlist of each level equal to the RTL. It refuses paths through a link and inputs in
+# its working folder, so each job runs in the real build folder, with its inputs one folder below.
+EQCHECK_THREADS := 4
+EQCHECK_JOB := tools/eqcheck.yaml
+EQCHECK_NETLIST_uxq_slice ?= build/uxq_slice/synth/synth.v
+EQCHECK_NETLIST_uxq ?= build/uxq/synth/synth.v
+EQCHECK_DESIGN_uxq_slice := designs/uxq_slice.json
+EQCHECK_DESIGN_uxq := design.json
+EQCHECK_CLOCKS_uxq_slice := 'clk'
+EQCHECK_CLOCKS_uxq := 'clk', 'apb_pclk'
+EQCHECK_BOXES_uxq := --blackbox uxq_slice
+
+# Glitches and crossings are left to sign-off, since the job looks for them under one clock only.
+EQCHECK_CONTROL_RULE_uxq_slice := on
+EQCHECK_CONTROL_RULE_uxq := off
+
+EQCHECK_NLDM := $(SYNTH_PLATFORM)/lib/NLDM
+EQCHECK_LIBERTY := $(foreach vt,LVT SLVT,\
+  $(EQCHECK_NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(EQCHECK_NLDM)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(EQCHECK_NLDM)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(EQCHECK_NLDM)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(EQCHECK_NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(EQCHECK_NLDM)/fakeram_256x64.lib $(EQCHECK_NLDM)/fakeram7_2048x39.lib
+eqcheck_comma := ,
+
+# Scan outputs carry the chains only in the netlist, so both sides lose them. The job names x as don't care
+# where the reference holds one.
+define eqcheck_level
+	rm -rf build/$(1)/eqcheck
+	mkdir -p build/$(1)/eqcheck/in
+	gatesyn ref --top $(1) $(addprefix --lib ,$(EQCHECK_LIBERTY)) $(EQCHECK_BOXES_$(1)) --remove-port scan_out \
+	  --findings build/$(1)/eqcheck/in/ref.found -o build/$(1)/eqcheck/in/ref.v $(call design_files,$(EQCHECK_DESIGN_$(1))) \
+	  > build/$(1)/eqcheck/ref.log 2>&1 || (tail -n 20 build/$(1)/eqcheck/ref.log; exit 1)
+	python3 tools/strip_ports.py $(EQCHECK_NETLIST_$(1)) build/$(1)/eqcheck/in/net.v --top $(1) --port scan_out
+	cp -r build/$(1)/synth/stages build/$(1)/eqcheck/in/stages
+	golden_x=free; if grep -qE '^(x|undriven|full_case|parallel_case) ' build/$(1)/eqcheck/in/ref.found; then golden_x=dont_care; fi; \
+	sed -e "s|@TOP@|$(1)|g" -e "s|@CLOCKS@|$(EQCHECK_CLOCKS_$(1))|" -e "s|@CONTROL_RULE@|$(EQCHECK_CONTROL_RULE_$(1))|" \
+	  -e "s|@THREADS@|$(EQCHECK_THREADS)|" -e "s|@GOLDEN_X@|$$golden_x|" \
+	  -e "s|@LIBERTY@|$(subst $(eval) ,$(eqcheck_comma) ,$(foreach lib,$(EQCHECK_LIBERTY),'$(realpath $(lib))'))|" \
+	  $(EQCHECK_JOB) > build/$(1)/eqcheck/job.yaml
+	cd $(realpath build)/$(1)/eqcheck && /usr/bin/time -f "%e s wall, %M kB" -o time.txt eqcheck --config job.yaml > run.log 2>&1 \
+	  || (grep -E 'Verdict|difference|why' run.log | tail -n 5; exit 1)
+	grep Verdict $(realpath build)/$(1)/eqcheck/run.log | tail -n 1
+endef
+
+.PHONY: eqcheck eqcheck-uxq_slice eqcheck-uxq
+eqcheck: eqcheck-uxq_slice eqcheck-uxq
+
+eqcheck-uxq_slice: $(EQCHECK_NETLIST_uxq_slice) build/uxq_slice/synth/synth.v $(EQCHECK_JOB) tools/strip_ports.py
+	$(call eqcheck_level,uxq_slice)
+
+eqcheck-uxq: $(EQCHECK_NETLIST_uxq) build/uxq/synth/synth.v $(EQCHECK_JOB) tools/strip_ports.py
+	$(call eqcheck_level,uxq)
