@@ -1,0 +1,13 @@
+# CORE CLOCK
+create_clock -name clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup 26 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# KEY AND STAMP SRAMS
+# These macros have a typical view only, so their delays carry 10% each way at every corner.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]

@@ -1,0 +1,2 @@
+# PORT LOADS
+set_load 5 [all_outputs]
