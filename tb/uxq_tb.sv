@@ -1,0 +1,2050 @@
+`timescale 1ns / 1ps
+
+module uxq_tb;
+
+  import uxq_pkg::*;
+  import uxq_reference_pkg::*;
+
+  localparam int P = RECEIVES_PER_PASS;
+  localparam int QUEUE_ENTRIES = SLICES * SLICE_SLOTS;
+  localparam logic [31:0] ID_VALUE = 32'h5558_0001;
+  localparam logic [63:0] EXACT = 64'd0;
+  localparam logic [63:0] ANY = '1;
+  localparam logic [63:0] ANY_TAG = 64'h0000_0000_00FF_FFFF;
+  localparam int QUIET_CYCLES = 8192;     // settling time of LIVE, FULL and BLOCKED
+
+  // REGISTER OFFSETS
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CTRL = 12'h004;
+  localparam logic [11:0] ADDR_STATUS = 12'h008;
+  localparam logic [11:0] ADDR_LIVE = 12'h00C;
+  localparam logic [11:0] ADDR_APPENDS = 12'h010;
+  localparam logic [11:0] ADDR_RECEIVES = 12'h014;
+  localparam logic [11:0] ADDR_HITS = 12'h018;
+  localparam logic [11:0] ADDR_MISSES = 12'h01C;
+  localparam logic [11:0] ADDR_RESEARCHES = 12'h020;
+
+  // CLOCKS AND RESETS
+  logic clk = 1'b0;
+  logic apb_pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic apb_presetn = 1'b0;
+
+  // ARRIVAL, RECEIVE AND RESULT PORTS
+  logic        arr_valid = 1'b0;
+  logic        arr_ready;
+  logic [63:0] arr_key = '0;
+  logic [38:0] arr_desc = '0;
+  logic        rcv_valid = 1'b0;
+  logic        rcv_ready;
+  logic [63:0] rcv_key = '0;
+  logic [63:0] rcv_mask = '0;
+  logic [15:0] rcv_id = '0;
+  logic        res_valid;
+  logic        res_ready = 1'b0;
+  logic [15:0] res_id;
+  logic        res_hit;
+  logic [38:0] res_desc;
+
+  // APB AND TEST PORTS
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [8:0]  scan_in = '0;
+  logic [8:0]  scan_out;
+
+  uxq dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .arr_valid   (arr_valid),
+    .arr_ready   (arr_ready),
+    .arr_key     (arr_key),
+    .arr_desc    (arr_desc),
+    .rcv_valid   (rcv_valid),
+    .rcv_ready   (rcv_ready),
+    .rcv_key     (rcv_key),
+    .rcv_mask    (rcv_mask),
+    .rcv_id      (rcv_id),
+    .res_valid   (res_valid),
+    .res_ready   (res_ready),
+    .res_id      (res_id),
+    .res_hit     (res_hit),
+    .res_desc    (res_desc),
+    .apb_pclk    (apb_pclk),
+    .apb_presetn (apb_presetn),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // RUN SETTINGS
+  string test_name = "random";
+  int seed = 1;
+  real clk_period = 0.8695;
+  real apb_period = 10.0;
+  real apb_phase = 0.37;                  // keeps the two clocks' edges apart at start
+  longint watchdog_cycles = 400000;
+  longint cycle = 0;
+  int errors = 0;
+
+  function automatic void load_settings();
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", clk_period));
+    void'($value$plusargs("apb_period_ns=%f", apb_period));
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR at %0.3f ns, cycle %0d: %s", $realtime, cycle, message);
+    if (errors >= 20) begin
+      $display("BENCH FAIL after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  // RANDOM NUMBERS
+  // A generator of its own keeps the traffic of a seed the same in every
+  // simulator and under any +verilator+seed.
+  longint unsigned random_state = 64'h2545_F491_4F6C_DD1D;
+
+  function automatic longint unsigned mix(longint unsigned value);
+    value = value + 64'h9E37_79B9_7F4A_7C15;
+    value = (value ^ (value >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    value = (value ^ (value >> 27)) * 64'h94D0_49BB_1331_11EB;
+    return value ^ (value >> 31);
+  endfunction
+
+  function automatic longint unsigned next_random();
+    random_state = mix(random_state);
+    return random_state;
+  endfunction
+
+  function automatic int pick(int range);
+    return int'(next_random() % longint'(range));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return pick(100) < percent;
+  endfunction
+
+  function automatic logic [63:0] make_key(int domain, int source, int tag);
+    return {16'(domain), 24'(source), 24'(tag)};
+  endfunction
+
+  function automatic logic [38:0] make_desc(longint n);
+    logic [63:0] bits;
+    bits = mix(longint'(n) ^ (longint'(seed) << 40));
+    return {bits[38:1], 1'b1};
+  endfunction
+
+  // CLOCK GENERATION
+  // Edges are placed from absolute times, so the mean period is exact
+  // even where a half period is not a whole number of picoseconds.
+  real clk_rise_time = 0.0;
+  real pclk_rise_time = 0.0;
+
+  initial begin : CORE_CLOCK
+    longint half;
+    load_settings();
+    half = 0;
+    forever begin
+      half++;
+      #(half * clk_period / 2.0 - $realtime);
+      clk = ~clk;
+      if (clk)
+        clk_rise_time = $realtime;
+    end
+  end
+
+  initial begin : APB_CLOCK
+    longint half;
+    load_settings();
+    half = 0;
+    forever begin
+      half++;
+      #(apb_phase + half * apb_period / 2.0 - $realtime);
+      apb_pclk = ~apb_pclk;
+      if (apb_pclk)
+        pclk_rise_time = $realtime;
+    end
+  end
+
+  // INPUT DRIVE
+  // Inputs change a quarter period after the rising edge, so that no
+  // clock-tree or clock-gate delta of a gated or synthesized design can
+  // race with them.
+  logic        next_arr_valid = 1'b0;
+  logic [63:0] next_arr_key = '0;
+  logic [38:0] next_arr_desc = '0;
+  logic        next_rcv_valid = 1'b0;
+  logic [63:0] next_rcv_key = '0;
+  logic [63:0] next_rcv_mask = '0;
+  logic [15:0] next_rcv_id = '0;
+  logic        next_res_ready = 1'b0;
+  logic        next_apb_psel = 1'b0;
+  logic        next_apb_penable = 1'b0;
+  logic        next_apb_pwrite = 1'b0;
+  logic [11:0] next_apb_paddr = '0;
+  logic [31:0] next_apb_pwdata = '0;
+
+  always @(posedge clk) begin : CORE_DRIVE
+    #(clk_period / 4.0);
+    arr_valid = next_arr_valid;
+    arr_key = next_arr_key;
+    arr_desc = next_arr_desc;
+    rcv_valid = next_rcv_valid;
+    rcv_key = next_rcv_key;
+    rcv_mask = next_rcv_mask;
+    rcv_id = next_rcv_id;
+    res_ready = next_res_ready;
+  end
+
+  always @(posedge apb_pclk) begin : APB_DRIVE
+    #(apb_period / 4.0);
+    apb_psel = next_apb_psel;
+    apb_penable = next_apb_penable;
+    apb_pwrite = next_apb_pwrite;
+    apb_paddr = next_apb_paddr;
+    apb_pwdata = next_apb_pwdata;
+  end
+
+  // TRAFFIC SOURCES AND SINK
+  typedef struct packed {
+    logic [63:0] key;
+    logic [38:0] desc;
+  } append_item_t;
+
+  typedef struct packed {
+    logic [63:0] key;
+    logic [63:0] mask;
+    logic [15:0] id;
+  } receive_item_t;
+
+  typedef enum int {SINK_ALWAYS, SINK_RANDOM, SINK_STOPPED} sink_mode_t;
+
+  append_item_t append_queue [$];
+  receive_item_t receive_queue [$];
+  int append_gap = 2;                     // edges from one append transfer to the next
+  int append_idle_percent = 0;
+  int append_retract_percent = 0;
+  int receive_idle_percent = 0;
+  int receive_retract_percent = 0;
+  sink_mode_t sink_mode = SINK_ALWAYS;
+  int sink_stall_percent = 0;
+  int append_wait = 0;
+  bit [15:0] next_id = 16'd0;
+  bit id_in_use [int];
+
+  // REFERENCE AND EXPECTED RESULTS
+  uxq_reference reference = new();
+  bit expected_hit [int];
+  logic [38:0] expected_desc [int];
+  longint expected_order [int];
+  longint receive_number = 0;
+  longint last_result_order = -1;
+  bit order_check = 1'b0;
+
+  // COUNTS SINCE THE CORE RESET
+  longint count_appends = 0;
+  longint count_receives = 0;
+  longint count_hits = 0;
+  longint count_misses = 0;
+  longint cleared_peak = 0;               // largest count cleared by a core reset
+  int core_clears = 0;
+  longint researches_floor = 0;
+  longint last_transfer_cycle = 0;
+  longint last_result_cycle = 0;
+  longint last_accept_cycle = 0;
+  longint same_edge_pairs = 0;
+  longint total_results = 0;
+  longint total_hits = 0;
+  longint masked_hits = 0;
+
+  // RESULT TIMESTAMPS FOR FIGURES
+  bit recording = 1'b0;
+  longint recorded_cycle [$];
+  real recorded_time [$];
+
+  // CORE RESET TRACKING
+  int core_low_edges = 0;                 // consecutive edges with rst_n low
+  int core_high_edges = 0;                // edges since rst_n was last sampled low
+  bit core_started = 1'b0;
+  bit core_low_now = 1'b1;
+  real core_assert_time = 0.0;
+  real core_release_time = -1.0e9;
+  longint core_release_cycle = 0;
+
+  // ENABLE TRACKING
+  // Between these times the ready outputs must be 0 because ENABLE is 0.
+  real enable_low_start = 1.0e18;
+  real enable_low_end = 1.0e18;
+  bit enable_register = 1'b1;
+
+  // PREVIOUS EDGE
+  bit result_waiting = 1'b0;
+  logic [15:0] waiting_id;
+  logic waiting_hit;
+  logic [38:0] waiting_desc;
+  bit arr_ready_seen = 1'b0;
+  bit rcv_ready_seen = 1'b0;
+
+  // CORE MONITOR AND SOURCES
+  // Everything is sampled on the rising edge, before the design's flops
+  // update, so valid, ready and data are those of the closing cycle.
+  always @(posedge clk) begin : CORE_MONITOR
+    bit arr_fire;
+    bit rcv_fire;
+    bit res_fire;
+    bit quiet;
+    bit normal;
+    bit hit;
+    logic [38:0] hit_desc;
+    longint winner;
+    receive_item_t offer;
+
+    cycle++;
+    if (cycle > watchdog_cycles) begin
+      $display("ERROR: watchdog expired after %0d cycles in test %s", cycle, test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+    // reset state
+    if (rst_n !== 1'b1) begin
+      core_low_edges++;
+      core_high_edges = 0;
+    end
+    else begin
+      if (core_low_edges > 0)
+        core_started = 1'b1;
+      core_low_edges = 0;
+      if (core_high_edges < 1000000)
+        core_high_edges++;
+    end
+    quiet = core_low_edges >= 4 || (core_high_edges >= 1 && core_high_edges <= 3);
+    normal = core_started && core_low_edges == 0 && core_high_edges > 3;
+
+    arr_fire = arr_valid === 1'b1 && arr_ready === 1'b1;
+    rcv_fire = rcv_valid === 1'b1 && rcv_ready === 1'b1;
+    res_fire = res_valid === 1'b1 && res_ready === 1'b1;
+
+    // no transfer while in reset
+    if (quiet && (core_started || core_low_edges >= 4)) begin
+      if (arr_ready !== 1'b0 || rcv_ready !== 1'b0 || res_valid !== 1'b0)
+        fail($sformatf("core in reset but arr_ready=%b rcv_ready=%b res_valid=%b", arr_ready, rcv_ready, res_valid));
+      arr_fire = 1'b0;
+      rcv_fire = 1'b0;
+      res_fire = 1'b0;
+    end
+    if (!core_started) begin
+      arr_fire = 1'b0;
+      rcv_fire = 1'b0;
+      res_fire = 1'b0;
+    end
+
+    // output protocol
+    if (normal && scan_out !== '0)
+      fail($sformatf("scan_out is %b in functional operation", scan_out));
+    if (normal) begin
+      if ($isunknown({arr_ready, rcv_ready, res_valid}))
+        fail($sformatf("unknown control output arr_ready=%b rcv_ready=%b res_valid=%b", arr_ready, rcv_ready, res_valid));
+      if (res_valid === 1'b1 && $isunknown({res_id, res_hit, res_desc}))
+        fail("result data unknown while res_valid is 1");
+      if (res_valid === 1'b1 && res_hit === 1'b0 && res_desc !== '0)
+        fail($sformatf("miss result for id %0d carries descriptor %h", res_id, res_desc));
+      if (result_waiting) begin
+        if (res_valid !== 1'b1)
+          fail($sformatf("res_valid fell without a transfer (id %0d)", waiting_id));
+        else if (res_id !== waiting_id || res_hit !== waiting_hit || res_desc !== waiting_desc)
+          fail($sformatf("result changed while waiting: id %0d->%0d hit %b->%b desc %h->%h",
+                         waiting_id, res_id, waiting_hit, res_hit, waiting_desc, res_desc));
+      end
+      if ($realtime > enable_low_start + 4.0 * clk_period + 0.01 && $realtime < enable_low_end + 2.0 * clk_period - 0.01
+          && (arr_ready !== 1'b0 || rcv_ready !== 1'b0))
+        fail($sformatf("ENABLE is 0 but arr_ready=%b rcv_ready=%b", arr_ready, rcv_ready));
+    end
+    result_waiting = normal && res_valid === 1'b1 && res_ready !== 1'b1;
+    waiting_id = res_id;
+    waiting_hit = res_hit;
+    waiting_desc = res_desc;
+    if (arr_ready === 1'b1)
+      arr_ready_seen = 1'b1;
+    if (rcv_ready === 1'b1)
+      rcv_ready_seen = 1'b1;
+
+    // result against the reference
+    if (res_fire) begin
+      int id;
+      id = int'(res_id);
+      total_results++;
+      last_result_cycle = cycle;
+      if (res_hit === 1'b1)
+        count_hits++;
+      else
+        count_misses++;
+      if (!expected_hit.exists(id)) begin
+        fail($sformatf("result for id %0d, which has no receive outstanding", id));
+      end
+      else begin
+        if (res_hit !== expected_hit[id] || res_desc !== expected_desc[id])
+          fail($sformatf("id %0d: result hit=%b desc=%h, reference hit=%b desc=%h",
+                         id, res_hit, res_desc, expected_hit[id], expected_desc[id]));
+        if (order_check && expected_order[id] < last_result_order)
+          fail($sformatf("id %0d left after a younger receive although no receive shared its winner", id));
+        if (expected_order[id] > last_result_order)
+          last_result_order = expected_order[id];
+        if (expected_hit[id])
+          total_hits++;
+        if (recording) begin
+          recorded_cycle.push_back(cycle);
+          recorded_time.push_back($realtime);
+        end
+        expected_hit.delete(id);
+        expected_desc.delete(id);
+        expected_order.delete(id);
+        id_in_use.delete(id);
+      end
+    end
+
+    // receive before an append of the same edge
+    if (rcv_fire) begin
+      int id;
+      id = int'(rcv_id);
+      count_receives++;
+      last_transfer_cycle = cycle;
+      last_accept_cycle = cycle;
+      if (expected_hit.exists(id))
+        fail($sformatf("bench reused id %0d while outstanding", id));
+      reference.receive(rcv_key, rcv_mask, hit, hit_desc, winner);
+      expected_hit[id] = hit;
+      expected_desc[id] = hit_desc;
+      expected_order[id] = receive_number++;
+      if (hit && rcv_mask != EXACT)
+        masked_hits++;
+      if (arr_fire && ((arr_key ^ rcv_key) & ~rcv_mask) == 64'd0)
+        same_edge_pairs++;
+    end
+
+    if (arr_fire) begin
+      count_appends++;
+      last_transfer_cycle = cycle;
+      if (!reference.append(arr_key, arr_desc))
+        fail($sformatf("append %0d accepted while slice %0d is full in the reference", reference.appends - 1,
+                       (reference.appends - 1) % SLICES));
+    end
+
+    // discard at the reset
+    // The third edge after rst_n falls is the last that can transfer.
+    if (core_low_edges == 3 && core_started)
+      clear_core_state();
+
+    // arrival source
+    if (arr_fire) begin
+      void'(append_queue.pop_front());
+      append_wait = append_gap - 1;
+    end
+    if (append_wait > 0) begin
+      append_wait--;
+      drop_append();
+    end
+    else if (arr_valid === 1'b1 && !arr_fire && !chance(append_retract_percent)) begin
+      // hold the offer
+    end
+    else if (append_queue.size() > 0 && !chance(append_idle_percent)) begin
+      next_arr_valid = 1'b1;
+      next_arr_key = append_queue[0].key;
+      next_arr_desc = append_queue[0].desc;
+    end
+    else begin
+      drop_append();
+    end
+
+    // receive source
+    if (rcv_fire)
+      void'(receive_queue.pop_front());
+    if (rcv_valid === 1'b1 && !rcv_fire && !chance(receive_retract_percent)) begin
+      // hold the offer
+    end
+    else if (receive_queue.size() > 0 && !chance(receive_idle_percent)) begin
+      offer = receive_queue[0];
+      next_rcv_valid = 1'b1;
+      next_rcv_key = offer.key;
+      next_rcv_mask = offer.mask;
+      next_rcv_id = offer.id;
+    end
+    else begin
+      next_rcv_valid = 1'b0;
+      next_rcv_key = 'x;
+      next_rcv_mask = 'x;
+      next_rcv_id = 'x;
+    end
+
+    // result sink
+    case (sink_mode)
+      SINK_ALWAYS: next_res_ready = 1'b1;
+      SINK_RANDOM: next_res_ready = !chance(sink_stall_percent);
+      default: next_res_ready = 1'b0;
+    endcase
+  end
+
+  function automatic void drop_append();
+    next_arr_valid = 1'b0;
+    next_arr_key = 'x;
+    next_arr_desc = 'x;
+  endfunction
+
+  function automatic void clear_core_state();
+    int ids [$];
+    foreach (expected_hit[id])
+      ids.push_back(id);
+    foreach (ids[i])
+      id_in_use.delete(ids[i]);
+    expected_hit.delete();
+    expected_desc.delete();
+    expected_order.delete();
+    reference.clear();
+    if (count_appends > cleared_peak)
+      cleared_peak = count_appends;
+    if (count_receives > cleared_peak)
+      cleared_peak = count_receives;
+    count_appends = 0;
+    count_receives = 0;
+    count_hits = 0;
+    count_misses = 0;
+    researches_floor = 0;
+    core_clears++;
+  endfunction
+
+  // APB MASTER AND MONITOR
+  typedef struct packed {
+    logic        write;
+    logic [11:0] addr;
+    logic [31:0] data;
+  } apb_request_t;
+
+  typedef enum int {APB_IDLE, APB_SETUP, APB_ACCESS} apb_state_t;
+
+  apb_request_t apb_queue [$];
+  int apb_issued = 0;
+  int apb_completed = 0;
+  logic [31:0] apb_result_data [int];
+  bit apb_result_error [int];
+  bit apb_result_aborted [int];
+  bit apb_master_resets = 1'b1;           // the master drops its access in APB reset
+  bit apb_wait_check = 1'b1;
+
+  apb_state_t apb_state = APB_IDLE;
+  apb_request_t apb_current;
+  int apb_low_edges = 0;
+  int apb_high_edges = 0;
+  bit apb_started = 1'b0;
+  bit apb_reset_seen = 1'b0;              // an APB reset overlapped the current access
+  int apb_waits = 0;
+  int apb_start_high_edges = 0;
+  real apb_start_time = 0.0;
+  longint apb_start_counts [4];
+  int apb_start_clears = 0;
+  bit apb_start_idle = 1'b0;              // no receive in the block at the start
+  int apb_start_busy_id = -1;             // a receive in the block at the start
+  longint apb_start_busy_order = 0;
+
+  always @(posedge apb_pclk) begin : APB_MONITOR
+    bit quiet;
+    bit completing;
+
+    if (apb_presetn !== 1'b1) begin
+      apb_low_edges++;
+      apb_high_edges = 0;
+      apb_reset_seen = 1'b1;
+    end
+    else begin
+      if (apb_low_edges > 0)
+        apb_started = 1'b1;
+      apb_low_edges = 0;
+      if (apb_high_edges < 1000000)
+        apb_high_edges++;
+    end
+    quiet = apb_low_edges >= 4 || (apb_high_edges >= 1 && apb_high_edges <= 2);
+
+    if (quiet && (apb_started || apb_low_edges >= 4) && apb_pready !== 1'b0)
+      fail($sformatf("APB in reset but apb_pready=%b", apb_pready));
+    completing = apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1;
+    if (apb_started && apb_low_edges == 0 && apb_high_edges > 2) begin
+      if ($isunknown(apb_pslverr) || (apb_psel === 1'b1 && apb_penable === 1'b1 && $isunknown(apb_pready)))
+        fail("unknown APB response");
+      if (!completing && apb_pslverr !== 1'b0)
+        fail($sformatf("apb_pslverr=%b outside the cycle that completes an access", apb_pslverr));
+    end
+
+    // master
+    if (apb_presetn !== 1'b1 && apb_master_resets) begin
+      if (apb_state != APB_IDLE)
+        finish_apb(1'b1);
+      apb_state = APB_IDLE;
+      next_apb_psel = 1'b0;
+      next_apb_penable = 1'b0;
+    end
+    else begin
+      case (apb_state)
+        APB_SETUP: begin
+          next_apb_penable = 1'b1;
+          apb_state = APB_ACCESS;
+          apb_waits = 0;
+        end
+        APB_ACCESS: begin
+          if (apb_pready === 1'b1 && apb_started) begin
+            check_apb_response();
+            finish_apb(1'b0);
+            apb_state = APB_IDLE;
+          end
+          else begin
+            apb_waits++;
+            if (apb_waits > 64) begin
+              fail($sformatf("APB access to %h waits more than 64 cycles", apb_current.addr));
+              finish_apb(1'b1);
+              apb_state = APB_IDLE;
+            end
+          end
+        end
+        default: ;
+      endcase
+      if (apb_state == APB_IDLE) begin
+        if (apb_queue.size() > 0 && (apb_presetn === 1'b1 || !apb_master_resets)) begin
+          apb_current = apb_queue.pop_front();
+          next_apb_psel = 1'b1;
+          next_apb_penable = 1'b0;
+          next_apb_pwrite = apb_current.write;
+          next_apb_paddr = apb_current.addr;
+          next_apb_pwdata = apb_current.write ? apb_current.data : 'x;
+          apb_state = APB_SETUP;
+          apb_reset_seen = apb_presetn !== 1'b1;
+          apb_start_high_edges = apb_high_edges;
+          apb_start_time = $realtime;
+          apb_start_counts[0] = count_appends;
+          apb_start_counts[1] = count_receives;
+          apb_start_counts[2] = count_hits;
+          apb_start_counts[3] = count_misses;
+          apb_start_clears = core_clears;
+          apb_start_idle = outstanding() == 0 && cycle - last_result_cycle > 16;
+          apb_start_busy_id = -1;
+          foreach (expected_order[id]) begin
+            apb_start_busy_id = id;
+            apb_start_busy_order = expected_order[id];
+            break;
+          end
+          if (apb_current.addr == ADDR_CTRL && apb_current.write && apb_current.data[0] && enable_low_end > $realtime)
+            enable_low_end = $realtime;
+        end
+        else begin
+          next_apb_psel = 1'b0;
+          next_apb_penable = 1'b0;
+          next_apb_pwrite = 1'bx;
+          next_apb_paddr = 'x;
+          next_apb_pwdata = 'x;
+        end
+      end
+    end
+  end
+
+  function automatic void finish_apb(bit aborted);
+    apb_result_data[apb_completed] = apb_prdata;
+    apb_result_error[apb_completed] = apb_pslverr === 1'b1;
+    apb_result_aborted[apb_completed] = aborted;
+    apb_completed++;
+  endfunction
+
+  function automatic bit core_value(logic [11:0] addr);
+    return addr >= ADDR_STATUS && addr <= ADDR_RESEARCHES && addr[1:0] == 2'b00;
+  endfunction
+
+  function automatic bit mapped(logic [11:0] addr);
+    return addr <= ADDR_RESEARCHES && addr[1:0] == 2'b00;
+  endfunction
+
+  // Checks every completed access against the register map. Exact values
+  // of STATUS and LIVE are checked by the tests at quiet points.
+  function automatic void check_apb_response();
+    logic [11:0] addr;
+    bit error;
+    bit fresh;
+    bit overlap;
+    bit in_reset;
+    int limit;
+    longint low;
+    longint high;
+    longint value;
+    int k;
+    addr = apb_current.addr;
+    error = apb_pslverr === 1'b1;
+    fresh = apb_reset_seen || apb_start_high_edges < 4;
+    overlap = core_low_now || core_release_time >= apb_start_time - 4.0 * apb_period - 0.01;
+    in_reset = core_low_now && core_assert_time <= apb_start_time - 3.0 * apb_period - 4.0 * clk_period;
+    limit = core_value(addr) && !apb_current.write ? 7 : 0;
+    if (fresh)
+      limit += 4;
+    if (apb_wait_check && apb_waits > limit)
+      fail($sformatf("APB %0s of %h took %0d wait states, at most %0d allowed", apb_current.write ? "write" : "read",
+                     addr, apb_waits, limit));
+    if (core_value(addr) && !apb_current.write && !error && apb_waits == 0)
+      fail($sformatf("read of %h returned a core value without a wait state", addr));
+    if (!mapped(addr)) begin
+      if (!error || (!apb_current.write && apb_prdata !== '0))
+        fail($sformatf("unmapped %0s at %h: pslverr=%b prdata=%h", apb_current.write ? "write" : "read", addr,
+                       apb_pslverr, apb_prdata));
+      return;
+    end
+    if (error && !(core_value(addr) && !apb_current.write && overlap)) begin
+      fail($sformatf("PSLVERR on %0s of %h", apb_current.write ? "write" : "read", addr));
+      return;
+    end
+    if (apb_current.write) begin
+      if (addr == ADDR_CTRL) begin
+        enable_register = apb_current.data[0];
+        if (!apb_current.data[0]) begin
+          enable_low_start = $realtime;
+          enable_low_end = 1.0e18;
+        end
+      end
+      return;
+    end
+    if (in_reset && !error)
+      fail($sformatf("read of %h while the core is in reset returned %h without PSLVERR", addr, apb_prdata));
+    if (error) begin
+      if (apb_prdata !== '0)
+        fail($sformatf("read of %h with PSLVERR returned %h", addr, apb_prdata));
+      return;
+    end
+    if ($isunknown(apb_prdata)) begin
+      fail($sformatf("read of %h returned unknown bits %h", addr, apb_prdata));
+      return;
+    end
+    value = longint'(apb_prdata);
+    case (addr)
+      ADDR_ID:
+        if (apb_prdata !== ID_VALUE)
+          fail($sformatf("ID read %h", apb_prdata));
+      ADDR_CTRL:
+        if (apb_prdata !== {31'd0, enable_register})
+          fail($sformatf("CTRL read %h, ENABLE is %b", apb_prdata, enable_register));
+      ADDR_STATUS: begin
+        if (apb_prdata[31:12] !== '0 || apb_prdata[3:1] !== '0)
+          fail($sformatf("STATUS reserved bits set: %h", apb_prdata));
+        if (apb_start_clears == core_clears && !overlap) begin
+          if (apb_start_idle && count_receives == apb_start_counts[1] && !apb_prdata[0])
+            fail("STATUS.IDLE is 0 with no receive in the block");
+          if (apb_start_busy_id >= 0 && expected_order.exists(apb_start_busy_id)
+              && expected_order[apb_start_busy_id] == apb_start_busy_order && apb_prdata[0])
+            fail($sformatf("STATUS.IDLE is 1 while receive %0d waits for its result", apb_start_busy_id));
+        end
+      end
+      ADDR_LIVE:
+        if (value > QUEUE_ENTRIES)
+          fail($sformatf("LIVE read %0d", value));
+      ADDR_RESEARCHES: begin
+        if (apb_start_clears == core_clears && !overlap && value < researches_floor)
+          fail($sformatf("RESEARCHES went back from %0d to %0d", researches_floor, value));
+        researches_floor = value;
+      end
+      default: begin
+        k = (addr - ADDR_APPENDS) / 4;
+        low = apb_start_counts[k];
+        high = k == 0 ? count_appends : k == 1 ? count_receives : k == 2 ? count_hits : count_misses;
+        if (apb_start_clears != core_clears || overlap) begin
+          low = 0;
+          if (cleared_peak > high)
+            high = cleared_peak;
+          if (apb_start_counts[k] > high)
+            high = apb_start_counts[k];
+        end
+        if (value < (low & 64'hFFFF_FFFF) || value > (high & 64'hFFFF_FFFF))
+          fail($sformatf("counter at %h read %0d, bench counted %0d to %0d during the access", addr, value, low, high));
+      end
+    endcase
+  endfunction
+
+  // APB ACCESS TASKS
+  task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error, output bit aborted);
+    int ticket;
+    ticket = apb_issued++;
+    apb_queue.push_back({write, addr, wdata});
+    wait (apb_completed > ticket);
+    rdata = apb_result_data[ticket];
+    error = apb_result_error[ticket];
+    aborted = apb_result_aborted[ticket];
+    apb_result_data.delete(ticket);
+    apb_result_error.delete(ticket);
+    apb_result_aborted.delete(ticket);
+  endtask
+
+  task automatic apb_read(input logic [11:0] addr, output logic [31:0] data);
+    bit error;
+    bit aborted;
+    apb_access(1'b0, addr, '0, data, error, aborted);
+  endtask
+
+  task automatic apb_write(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    bit error;
+    bit aborted;
+    apb_access(1'b1, addr, data, unused, error, aborted);
+  endtask
+
+  task automatic expect_register(input logic [11:0] addr, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    apb_access(1'b0, addr, '0, data, error, aborted);
+    if (error || aborted || data !== value)
+      fail($sformatf("%s: register %h read %h (pslverr %b), expected %h", what, addr, data, error, value));
+  endtask
+
+  task automatic set_enable(bit value);
+    apb_write(ADDR_CTRL, {31'd0, value});
+  endtask
+
+  // SEQUENCE STEPS
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic bit [15:0] allocate_id();
+    int guard;
+    guard = 0;
+    while (id_in_use.exists(int'(next_id))) begin
+      next_id++;
+      guard++;
+      if (guard > 70000)
+        break;
+    end
+    id_in_use[int'(next_id)] = 1'b1;
+    return next_id++;
+  endfunction
+
+  function automatic void post_append(logic [63:0] key, logic [38:0] desc);
+    append_queue.push_back({key, desc});
+  endfunction
+
+  function automatic void post_receive(logic [63:0] key, logic [63:0] mask);
+    receive_queue.push_back({key, mask, allocate_id()});
+  endfunction
+
+  function automatic int outstanding();
+    return expected_hit.size();
+  endfunction
+
+  task automatic wait_appends(int limit, string what);
+    int waited;
+    waited = 0;
+    while ((append_queue.size() > 0 || arr_valid === 1'b1) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("%s: %0d appends not taken after %0d cycles (arr_ready=%b, next slice %0d full in reference %b)",
+                     what, append_queue.size(), limit, arr_ready, reference.next_slice(),
+                     reference.full(reference.next_slice())));
+  endtask
+
+  task automatic wait_results(int limit, string what);
+    int waited;
+    waited = 0;
+    while ((receive_queue.size() > 0 || rcv_valid === 1'b1 || outstanding() > 0) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("%s: %0d receives not sent and %0d results missing after %0d cycles", what,
+                     receive_queue.size(), outstanding(), limit));
+  endtask
+
+  task automatic drain(string what);
+    wait_appends(100000, what);
+    wait_results(100000, what);
+  endtask
+
+  // LIVE, FULL and BLOCKED can lag the ports. They are read until they
+  // equal the reference, and must do so by the settling time after the
+  // last transfer.
+  task automatic settle_registers(string what);
+    logic [31:0] status_value;
+    logic [31:0] live_value;
+    forever begin
+      apb_read(ADDR_STATUS, status_value);
+      apb_read(ADDR_LIVE, live_value);
+      if (status_value === reference.status() && live_value === 32'(reference.live_total))
+        return;
+      if (cycle - last_transfer_cycle > QUIET_CYCLES) begin
+        fail($sformatf("%s: STATUS %h and LIVE %0d, reference %h and %0d", what, status_value, live_value,
+                       reference.status(), reference.live_total));
+        return;
+      end
+      wait_cycles(40);
+    end
+  endtask
+
+  task automatic check_registers(string what);
+    logic [31:0] data;
+    drain(what);
+    settle_registers(what);
+    expect_register(ADDR_APPENDS, 32'(count_appends), {what, ", APPENDS"});
+    expect_register(ADDR_RECEIVES, 32'(count_receives), {what, ", RECEIVES"});
+    expect_register(ADDR_HITS, 32'(count_hits), {what, ", HITS"});
+    expect_register(ADDR_MISSES, 32'(count_misses), {what, ", MISSES"});
+    apb_read(ADDR_RESEARCHES, data);
+  endtask
+
+  task automatic read_researches(output longint value);
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    apb_access(1'b0, ADDR_RESEARCHES, '0, data, error, aborted);
+    value = longint'(data);
+  endtask
+
+  task automatic away_from_edges();
+    while ($realtime - clk_rise_time < 0.05 || clk_rise_time + clk_period - $realtime < 0.05
+           || $realtime - pclk_rise_time < 0.05 || pclk_rise_time + apb_period - $realtime < 0.05)
+      #0.1;
+  endtask
+
+  function automatic real core_reset_length();
+    return 32.0 * clk_period > 4.0 * apb_period ? 32.0 * clk_period : 4.0 * apb_period;
+  endfunction
+
+  task automatic assert_core_reset();
+    away_from_edges();
+    rst_n = 1'b0;
+    core_low_now = 1'b1;
+    core_assert_time = $realtime;
+  endtask
+
+  // Releases at a falling clk edge at least the minimum length after the
+  // assertion, so the release never meets a rising edge.
+  task automatic release_core_reset();
+    while ($realtime < core_assert_time + core_reset_length())
+      @(negedge clk);
+    away_from_edges();
+    rst_n = 1'b1;
+    core_low_now = 1'b0;
+    core_release_time = $realtime;
+    core_release_cycle = cycle;
+    arr_ready_seen = 1'b0;
+    rcv_ready_seen = 1'b0;
+  endtask
+
+  real apb_assert_time = 0.0;
+
+  task automatic assert_apb_reset();
+    away_from_edges();
+    apb_presetn = 1'b0;
+    apb_assert_time = $realtime;
+    if (enable_low_end > $realtime)
+      enable_low_end = $realtime;
+    enable_register = 1'b1;
+  endtask
+
+  task automatic release_apb_reset();
+    while ($realtime < apb_assert_time + 4.0 * apb_period)
+      @(negedge apb_pclk);
+    away_from_edges();
+    apb_presetn = 1'b1;
+  endtask
+
+  // The ready outputs must rise within 16 cycles of the release while
+  // ENABLE is 1 and nothing else holds them.
+  task automatic expect_ready_after_reset(string what);
+    while (cycle < core_release_cycle + 18)
+      @(negedge clk);
+    if (!arr_ready_seen || !rcv_ready_seen)
+      fail($sformatf("%s: arr_ready seen %b, rcv_ready seen %b within 16 cycles of the core reset release", what,
+                     arr_ready_seen, rcv_ready_seen));
+  endtask
+
+  task automatic power_on();
+    rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    core_assert_time = 0.0;
+    apb_assert_time = 0.0;
+    release_core_reset();
+    release_apb_reset();
+    wait_cycles(20);
+  endtask
+
+  task automatic finish_run();
+    drain("end of run");
+    check_registers("end of run");
+    $display("SUMMARY test %s seed %0d: %0d cycles, %0d appends, %0d results, %0d hits, %0d masked hits, %0d same-edge pairs",
+             test_name, seed, cycle, reference.appends, total_results, total_hits, masked_hits, same_edge_pairs);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL with %0d errors", errors);
+    $finish;
+  endtask
+
+  // MAIN SEQUENCE
+  initial begin : SEQUENCE
+    load_settings();
+    random_state = mix(longint'(seed) * 64'h1000_0001);
+    power_on();
+    case (test_name)
+      "workload": run_workload();
+      "shared": run_shared();
+      "random": run_random();
+      "review": run_review();
+      "full": run_full();
+      "wrap": run_wrap();
+      "reset": run_reset();
+      "crossing": run_crossing();
+      "registers": run_registers();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // COMMON STEPS
+  longint unique_tag = 0;
+  bit crossing_busy = 1'b0;
+  logic [31:0] crossing_data;
+  bit crossing_error;
+  bit crossing_aborted;
+  bit poller_on = 1'b0;
+  bit traffic_on = 1'b0;
+
+  function automatic logic [63:0] unique_key(int domain);
+    unique_tag++;
+    return make_key(domain, int'(unique_tag >> 24), int'(unique_tag & 64'hFF_FFFF));
+  endfunction
+
+  function automatic bit [15:0] post_tracked_receive(logic [63:0] key, logic [63:0] mask);
+    bit [15:0] id;
+    id = allocate_id();
+    receive_queue.push_back({key, mask, id});
+    return id;
+  endfunction
+
+  task automatic wait_result_of(bit [15:0] id, int limit, string what);
+    int waited;
+    waited = 0;
+    while (id_in_use.exists(int'(id)) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("%s: no result for id %0d after %0d cycles", what, id, limit));
+  endtask
+
+  // A receive that misses starts a pass at once, so that the receives
+  // posted behind it wait together and form the next pass.
+  task automatic post_pilot(output bit [15:0] id);
+    longint accepted;
+    int waited;
+    accepted = count_receives;
+    id = post_tracked_receive(make_key(16'hFFFF, 0, 0), EXACT);
+    waited = 0;
+    while (count_receives == accepted && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    wait_cycles(10);
+  endtask
+
+  // Removes the oldest live entries by their keys. Receives with equal
+  // keys share their oldest match, so a few may search again.
+  task automatic trim(int count, string what);
+    logic [63:0] keys [$];
+    drain(what);
+    reference.live_keys(keys, count);
+    foreach (keys[i])
+      post_receive(keys[i], EXACT);
+    wait_results(keys.size() * 300 + 3000, what);
+  endtask
+
+  task automatic purge(string what);
+    while (reference.live_total > 0)
+      trim(reference.live_total, what);
+  endtask
+
+  task automatic check_counters(string what);
+    logic [31:0] data;
+    drain(what);
+    wait_cycles(16);
+    apb_read(ADDR_STATUS, data);
+    if (data[0] !== 1'b1)
+      fail($sformatf("%s: STATUS.IDLE is 0 with every result delivered", what));
+    expect_register(ADDR_APPENDS, 32'(count_appends), {what, ", APPENDS"});
+    expect_register(ADDR_RECEIVES, 32'(count_receives), {what, ", RECEIVES"});
+    expect_register(ADDR_HITS, 32'(count_hits), {what, ", HITS"});
+    expect_register(ADDR_MISSES, 32'(count_misses), {what, ", MISSES"});
+  endtask
+
+  // Same as check_registers, but appends may wait on a full slice.
+  task automatic check_blocked_registers(string what);
+    wait_results(100000, what);
+    settle_registers(what);
+    expect_register(ADDR_APPENDS, 32'(count_appends), {what, ", APPENDS"});
+    expect_register(ADDR_RECEIVES, 32'(count_receives), {what, ", RECEIVES"});
+  endtask
+
+  task automatic counter_poller(int gap);
+    logic [31:0] data;
+    while (poller_on) begin
+      apb_read(ADDR_APPENDS + 12'(4 * pick(4)), data);
+      wait_cycles(gap);
+    end
+  endtask
+
+  task automatic id_poller();
+    logic [31:0] data;
+    while (poller_on)
+      apb_read(ADDR_ID, data);
+  endtask
+
+  function automatic logic [63:0] random_mask();
+    case (pick(20))
+      0: return ANY;
+      1, 2, 3: return ANY_TAG;
+      4, 5: return 64'h0000_FFFF_FF00_0000;
+      6: return 64'hFFFF_0000_0000_0000;
+      7, 8: return 64'(pick(8));
+      default: return EXACT;
+    endcase
+  endfunction
+
+  task automatic randomize_traffic();
+    append_gap = chance(50) ? 1 : 2;
+    append_idle_percent = 15 * pick(4);
+    append_retract_percent = chance(30) ? pick(20) : 0;
+    receive_idle_percent = 15 * pick(4);
+    receive_retract_percent = chance(30) ? pick(20) : 0;
+    case (pick(10))
+      0, 1, 2, 3, 4: sink_mode = SINK_ALWAYS;
+      default: begin
+        sink_mode = SINK_RANDOM;
+        sink_stall_percent = pick(85);
+      end
+    endcase
+  endtask
+
+  task automatic quiet_traffic();
+    append_gap = 2;
+    append_idle_percent = 0;
+    append_retract_percent = 0;
+    receive_idle_percent = 0;
+    receive_retract_percent = 0;
+    sink_mode = SINK_ALWAYS;
+  endtask
+
+  // WORKLOAD
+  function automatic logic [63:0] workload_key(longint n);
+    return make_key(int'(n % 7) + 1, int'((n * 40503) % 16777216), int'(n));
+  endfunction
+
+  task automatic run_workload();
+    longint latency;
+    longint fill_start;
+    longint shortest;
+    longint pass_cycles;
+    longint interval;
+    longint researches_start;
+    longint researches_end;
+    real rate;
+    real span;
+    int backlog;
+    int counted;
+    int group_start [$];
+    int group_size [$];
+
+    watchdog_cycles = 100000;
+    quiet_traffic();
+
+    // fill at the parser's rate with distinct keys
+    for (int n = 0; n < QUEUE_ENTRIES; n++)
+      post_append(workload_key(n), make_desc(n));
+    poller_on = 1'b1;
+    fork
+      counter_poller(400);
+    join_none
+    fill_start = cycle;
+    wait_appends(2 * QUEUE_ENTRIES + 4000, "workload fill");
+    poller_on = 1'b0;
+    if (cycle - fill_start > 2 * QUEUE_ENTRIES + 100)
+      fail($sformatf("workload: the fill took %0d cycles at one append every two", cycle - fill_start));
+    wait_cycles(300);
+    read_researches(researches_start);
+    wait_cycles(100);
+
+    // single receive into the idle engine
+    post_receive(workload_key(QUEUE_ENTRIES - 1), EXACT);
+    wait_results(2000, "workload latency");
+    latency = last_result_cycle - last_accept_cycle;
+
+    // backlog with every winner of a pass in its own stamp word of slice 0
+    backlog = 24 * P + 1;
+    recorded_cycle.delete();
+    recorded_time.delete();
+    recording = 1'b1;
+    order_check = 1'b1;
+    for (int j = 0; j < backlog; j++)
+      post_receive(workload_key(16 * ((j * 37 + 5) % 1024)), EXACT);
+    wait_results(backlog * 300 + 4000, "workload backlog");
+    recording = 1'b0;
+    order_check = 1'b0;
+
+    // passes seen as bursts of results
+    for (int i = 0; i < recorded_cycle.size(); i++)
+      if (i == 0 || recorded_cycle[i] - recorded_cycle[i - 1] > 32)
+        group_start.push_back(i);
+    foreach (group_start[g])
+      group_size.push_back((g + 1 < group_start.size() ? group_start[g + 1] : recorded_cycle.size()) - group_start[g]);
+    if (group_start.size() < 4) begin
+      fail($sformatf("workload: only %0d result groups", group_start.size()));
+      return;
+    end
+    pass_cycles = 0;
+    shortest = 1000000;
+    counted = 0;
+    for (int g = 1; g < group_start.size(); g++) begin
+      interval = recorded_cycle[group_start[g]] - recorded_cycle[group_start[g - 1]];
+      if (interval > pass_cycles)
+        pass_cycles = interval;
+      if (interval < shortest)
+        shortest = interval;
+      if (g < group_start.size() - 1) begin
+        counted += group_size[g];
+        if (group_size[g] != P)
+          fail($sformatf("workload: pass %0d returned %0d results, %0d expected with a backlog", g, group_size[g], P));
+      end
+    end
+    span = recorded_time[group_start[group_start.size() - 1]] - recorded_time[group_start[1]];
+    rate = counted / (span / 1000.0);
+    read_researches(researches_end);
+    if (researches_end != researches_start)
+      fail($sformatf("workload: %0d searches again with distinct winners", researches_end - researches_start));
+
+    $display("FIGURE latency_cycles %0d", latency);
+    $display("FIGURE pass_cycles %0d", pass_cycles);
+    $display("FIGURE receive_rate_mps %0.3f", rate);
+    $display("workload: %0d passes, %0d to %0d cycles apart, %0d receives counted over %0.1f ns at %0.4f ns",
+             group_start.size(), shortest, pass_cycles, counted, span, clk_period);
+  endtask
+
+  // SHARED MATCHES
+  task automatic run_shared();
+    bit [15:0] pilot;
+    int batch;
+    longint researches_start;
+    longint researches_end;
+    longint expected_delta;
+    real rate;
+
+    watchdog_cycles = 60000;
+    quiet_traffic();
+    batch = 2 * P;
+    for (int i = 0; i < 2 * batch + 16; i++)
+      if (i % 2 == 0)
+        post_append(make_key(9, 5, i), make_desc(i));
+      else
+        post_append(make_key(3, i, i), make_desc(i));
+    wait_appends(2000, "shared fill");
+    read_researches(researches_start);
+
+    // identical wildcard receives behind a pilot
+    recorded_cycle.delete();
+    recorded_time.delete();
+    post_pilot(pilot);
+    recording = 1'b1;
+    for (int j = 0; j < batch; j++)
+      post_receive(make_key(9, 5, 0), ANY_TAG);
+    wait_results(batch * 400 + 2000, "shared batch");
+    recording = 1'b0;
+    if (recorded_time.size() == batch + 1) begin
+      rate = (batch - 1) / ((recorded_time[batch] - recorded_time[1]) / 1000.0);
+      $display("FIGURE shared_rate_mps %0.3f", rate);
+    end
+    else begin
+      fail($sformatf("shared: %0d results recorded, %0d expected", recorded_time.size(), batch + 1));
+    end
+
+    // every pass holds min(P, waiting) receives and commits one
+    expected_delta = 0;
+    for (int r = 1; r <= batch; r++)
+      expected_delta += (r < P ? r : P) - 1;
+    read_researches(researches_end);
+    if (researches_end - researches_start != expected_delta)
+      fail($sformatf("shared: RESEARCHES rose by %0d, %0d expected", researches_end - researches_start, expected_delta));
+
+    // other wildcards over the remaining entries
+    for (int j = 0; j < 12; j++)
+      post_receive(make_key(9, 0, 0), j % 3 == 0 ? 64'h0000_FFFF_FFFF_FFFF : j % 3 == 1 ? ANY_TAG : ANY);
+    for (int j = 0; j < 12; j++)
+      post_receive(make_key(3, 0, 0), 64'h0000_FFFF_FFFF_FFF0);
+    wait_results(20000, "shared wildcards");
+  endtask
+
+  // RANDOM TRAFFIC
+  task automatic random_round(int round);
+    int appends_left;
+    int receives_left;
+    int contexts;
+    int sources;
+    int tags;
+
+    randomize_traffic();
+    appends_left = 4 + pick(28);
+    receives_left = 4 + pick(28);
+    contexts = 1 + pick(2);
+    sources = 1 + pick(4);
+    tags = 1 + pick(8);
+    while (appends_left > 0 || receives_left > 0) begin
+      if (appends_left > 0 && (receives_left == 0 || chance(50))) begin
+        post_append(make_key(70 + pick(contexts), pick(sources), pick(tags)), make_desc(++unique_tag));
+        appends_left--;
+      end
+      else begin
+        post_receive(make_key(70 + pick(contexts), pick(sources), pick(tags)), random_mask());
+        receives_left--;
+      end
+      if (chance(25))
+        wait_cycles(pick(40));
+    end
+
+    // ENABLE off for a while in mid-traffic
+    if (chance(15)) begin
+      wait_cycles(pick(100));
+      set_enable(1'b0);
+      wait_cycles(100 + pick(500));
+      set_enable(1'b1);
+    end
+    if (chance(10)) begin
+      sink_mode = SINK_STOPPED;
+      wait_cycles(300 + pick(600));
+      sink_mode = SINK_RANDOM;
+      sink_stall_percent = pick(60);
+    end
+    if (chance(30)) begin
+      poller_on = 1'b1;
+      fork
+        counter_poller(pick(50));
+      join_none
+    end
+    wait_appends(20000, $sformatf("random round %0d", round));
+    wait_results(40000, $sformatf("random round %0d", round));
+    poller_on = 1'b0;
+    if (reference.live_total > 200)
+      trim(reference.live_total - 100, "random trim");
+  endtask
+
+  task automatic run_random();
+    watchdog_cycles = 200000;
+    for (int round = 0; round < 20; round++) begin
+      random_round(round);
+      if (round % 10 == 9)
+        check_registers($sformatf("random round %0d", round));
+    end
+  endtask
+
+  // REVIEW CASES
+  // Removals of the newest entries while appends fill the same group.
+  task automatic review_newest_removal();
+    logic [63:0] keys [$];
+    int count;
+    for (int iteration = 0; iteration < 8; iteration++) begin
+      keys.delete();
+      count = 4 + pick(9);
+      for (int i = 0; i < count; i++) begin
+        keys.push_back(unique_key(40));
+        post_append(keys[keys.size() - 1], make_desc(unique_tag));
+      end
+      wait_appends(2000, "newest removal set-up");
+      for (int i = 0; i < 4; i++)
+        post_receive(keys[keys.size() - 1 - i], EXACT);
+      wait_cycles(pick(300));
+      count = 1 + pick(8);
+      for (int i = 0; i < count; i++) begin
+        keys.push_back(unique_key(40));
+        post_append(keys[keys.size() - 1], make_desc(unique_tag));
+      end
+      wait_results(4000, "newest removal");
+      wait_appends(2000, "newest removal");
+      order_check = 1'b1;
+      foreach (keys[i])
+        post_receive(keys[i], EXACT);
+      wait_results(8000, "newest removal check");
+      order_check = 1'b0;
+    end
+  endtask
+
+  // An append into a drained slice lands during a pass in the last free
+  // slot of the group that the pass read as empty.
+  task automatic review_drained_slice();
+    int offsets [8] = '{1, 20, 90, 180, 250, 258, 263, 270};
+    logic [63:0] fresh [4];
+    bit [15:0] id;
+    longint accepted;
+    int target;
+    for (int iteration = 0; iteration < 8; iteration++) begin
+      target = iteration % 4;
+      purge("drained slice");
+      while (reference.tail(target) % 4 != 3) begin
+        post_append(unique_key(41), make_desc(unique_tag));
+        wait_appends(2000, "drained slice set-up");
+      end
+      purge("drained slice");
+      wait_cycles(200);
+      accepted = count_receives;
+      id = post_tracked_receive(make_key(41, 0, 0), EXACT);
+      while (count_receives == accepted)
+        @(negedge clk);
+      wait_cycles(offsets[iteration]);
+      for (int s = 0; s < 4; s++) begin
+        fresh[s] = unique_key(42);
+        post_append(fresh[s], make_desc(unique_tag));
+      end
+      wait_results(3000, "drained slice pass");
+      wait_appends(2000, "drained slice pass");
+      post_receive(make_key(41, 0, 0), EXACT);
+      wait_results(3000, "drained slice second pass");
+      for (int s = 0; s < 4; s++)
+        post_receive(fresh[s], EXACT);
+      wait_results(3000, "drained slice check");
+    end
+  endtask
+
+  // R1 and R2 find E1 in one pass. Y finds E2 in the same pass, in the
+  // next one, or finds an older entry and commits ahead of R2.
+  task automatic review_research_sequence();
+    bit [15:0] pilot;
+    longint researches_start;
+    longint researches_end;
+    int expected [3] = '{3, 2, 1};
+    for (int variant = 0; variant < 3; variant++) begin
+      purge("re-search");
+      if (variant == 2)
+        post_append(make_key(20, 2, 0), make_desc(++unique_tag));
+      for (int tag = 1; tag <= 3; tag++)
+        post_append(make_key(20, 1, tag), make_desc(++unique_tag));
+      wait_appends(2000, "re-search set-up");
+      read_researches(researches_start);
+      post_pilot(pilot);
+      post_receive(make_key(20, 1, 1), EXACT);
+      post_receive(make_key(20, 1, 0), ANY_TAG);
+      if (variant == 1) begin
+        wait_result_of(pilot, 2000, "re-search pilot");
+        wait_cycles(30);
+      end
+      if (variant == 2)
+        post_receive(make_key(20, 0, 0), 64'h0000_FFFF_FFFF_FFFF);
+      else
+        post_receive(make_key(20, 1, 2), EXACT);
+      wait_results(4000, "re-search");
+      read_researches(researches_end);
+      if (researches_end - researches_start != expected[variant])
+        fail($sformatf("re-search variant %0d: RESEARCHES rose by %0d, %0d expected", variant, researches_end - researches_start,
+                       expected[variant]));
+    end
+  endtask
+
+  // res_ready held low for several passes.
+  task automatic review_result_stall();
+    logic [63:0] keys [$];
+    logic [31:0] data;
+    purge("result stall");
+    for (int i = 0; i < 4 * P + 3; i++) begin
+      keys.push_back(unique_key(44));
+      post_append(keys[i], make_desc(unique_tag));
+    end
+    wait_appends(2000, "result stall set-up");
+    sink_mode = SINK_STOPPED;
+    foreach (keys[i])
+      post_receive(keys[i], i % 5 == 4 ? ANY_TAG : EXACT);
+    wait_cycles(6 * 280);
+    if (res_valid !== 1'b1)
+      fail("no result offered while res_ready is held at 0");
+    apb_read(ADDR_STATUS, data);
+    if (data[0] !== 1'b0)
+      fail("STATUS.IDLE is 1 while results wait");
+    sink_mode = SINK_ALWAYS;
+    wait_results(6000, "result stall");
+    for (int i = 0; i < 3 * P; i++) begin
+      keys.push_back(unique_key(44));
+      post_append(keys[keys.size() - 1], make_desc(unique_tag));
+    end
+    wait_appends(2000, "result stall");
+    sink_mode = SINK_RANDOM;
+    sink_stall_percent = 90;
+    foreach (keys[i])
+      post_receive(keys[i], EXACT);
+    wait_results(30000, "random result stall");
+    sink_mode = SINK_ALWAYS;
+  endtask
+
+  // An append and its matching receive offered on the same edge, and a
+  // receive accepted before its append.
+  task automatic review_same_edge();
+    logic [63:0] key;
+    longint accepted;
+    append_gap = 1;
+    for (int i = 0; i < 8; i++) begin
+      key = unique_key(43);
+      post_append(key, make_desc(unique_tag));
+      post_receive(key, i % 2 ? ANY_TAG : EXACT);
+      wait_results(2000, "same edge");
+      wait_appends(2000, "same edge");
+      post_receive(key, EXACT);
+      wait_results(2000, "same edge");
+    end
+    for (int i = 0; i < 4; i++) begin
+      key = unique_key(43);
+      accepted = count_receives;
+      post_receive(key, EXACT);
+      while (count_receives == accepted)
+        @(negedge clk);
+      wait_cycles(i);
+      post_append(key, make_desc(unique_tag));
+      wait_results(2000, "receive before append");
+      post_receive(key, EXACT);
+      wait_results(2000, "receive before append");
+    end
+    append_gap = 2;
+  endtask
+
+  task automatic run_review();
+    watchdog_cycles = 250000;
+    quiet_traffic();
+    review_same_edge();
+    review_newest_removal();
+    review_drained_slice();
+    review_research_sequence();
+    review_result_stall();
+    $display("review: %0d same-edge append and receive pairs", same_edge_pairs);
+  endtask
+
+  // FULL QUEUE
+  function automatic logic [63:0] full_key(longint n);
+    return make_key(50 + int'(n % 4), int'(n / 4), int'(n));
+  endfunction
+
+  task automatic run_full();
+    longint next;
+    int evictions;
+    int offsets [3] = '{30, 150, 262};
+    logic [31:0] data;
+    watchdog_cycles = 120000;
+    quiet_traffic();
+    append_gap = 1;
+
+    // back-to-back fill and one append too many
+    for (int n = 0; n <= QUEUE_ENTRIES; n++)
+      post_append(full_key(n), make_desc(n));
+    next = QUEUE_ENTRIES + 1;
+    for (int waited = 0; waited < 4 * QUEUE_ENTRIES && append_queue.size() > 1; waited++)
+      @(negedge clk);
+    if (cycle > 2 * QUEUE_ENTRIES + 200)
+      fail($sformatf("full: the back-to-back fill ended at cycle %0d", cycle));
+    wait_cycles(300);
+    if (reference.appends != QUEUE_ENTRIES)
+      fail($sformatf("full: %0d appends taken, %0d fit", reference.appends, QUEUE_ENTRIES));
+
+    // one removal in the head group of each full slice blocks the queue
+    for (int s = 0; s < 4; s++)
+      post_receive(full_key(4 + s), EXACT);
+    check_blocked_registers("head group removal");
+
+    // recovery with all-ones masks until the slice in turn has room
+    evictions = 0;
+    while (append_queue.size() > 0 && reference.full(reference.next_slice()) && evictions < 16) begin
+      apb_read(ADDR_STATUS, data);
+      if (data[11:8] == 4'd0)
+        fail($sformatf("blocked queue: STATUS %h with an append waiting", data));
+      post_receive('0, ANY);
+      wait_results(2000, "eviction");
+      evictions++;
+    end
+    for (int waited = 0; waited < 9000 && append_queue.size() > 0; waited++)
+      @(negedge clk);
+    if (append_queue.size() > 0 || evictions != 9)
+      fail($sformatf("blocked queue: %0d evictions, %0d appends still waiting", evictions, append_queue.size()));
+
+    // the rest of the head groups, then appends into the same physical group
+    for (int s = 1; s < 4; s++)
+      post_receive(full_key(12 + s), EXACT);
+    wait_results(3000, "head groups emptied");
+    for (int i = 0; i < 15; i++)
+      post_append(full_key(next++), make_desc(next));
+    wait_appends(10000, "appends into the emptied head groups");
+
+    // newest entries removed while appends fill their group
+    for (int iteration = 0; iteration < 3; iteration++) begin
+      for (int position = 4 + 4 * iteration; position < 8 + 4 * iteration; position++)
+        for (int s = 0; s < 4; s++)
+          post_receive(full_key(4 * position + s), EXACT);
+      wait_results(6000, "full queue, head group");
+      for (int i = 0; i < 8; i++)
+        post_append(full_key(next++), make_desc(next));
+      wait_appends(10000, "full queue, tail group");
+      for (int s = 0; s < 4; s++)
+        post_receive(full_key(next - 1 - s), EXACT);
+      wait_cycles(offsets[iteration]);
+      for (int i = 0; i < 8; i++)
+        post_append(full_key(next++), make_desc(next));
+      wait_results(6000, "full queue, newest removal");
+      wait_appends(10000, "full queue, newest removal");
+      for (longint n = next - 12; n < next; n++)
+        post_receive(full_key(n), EXACT);
+      wait_results(6000, "full queue, newest check");
+    end
+
+    // empty the head groups, stay idle, then append
+    for (int position = 31; position >= 16; position--)
+      for (int s = 0; s < 4; s++)
+        post_receive(full_key(4 * position + s), EXACT);
+    wait_results(12000, "head groups emptied");
+    wait_cycles(2000);
+    for (int i = 0; i < 48; i++)
+      post_append(full_key(next++), make_desc(next));
+    wait_appends(12000, "appends after idle");
+
+    // wildcards over the full queue, half of them taking a slice's oldest
+    for (int i = 0; i < 16; i++) begin
+      if (i % 2 == 0)
+        post_receive(make_key(50 + (i / 2) % 4, 0, 0), 64'h0000_FFFF_FFFF_FFFF);
+      else
+        post_receive(make_key(50 + pick(4), pick(4096), 0), i % 4 == 1 ? 64'h0000_0000_FFFF_FFFF : ANY_TAG);
+    end
+    wait_results(20000, "full queue wildcards");
+    for (int i = 0; i < 4; i++)
+      post_append(full_key(next++), make_desc(next));
+    check_registers("full queue");
+  endtask
+
+  // BLOCKED STATE AFTER APPENDS THAT COME AND GO, AND STAMP WRAP
+  function automatic logic [63:0] wrap_key(longint n);
+    if (n >= 32700)
+      return make_key(16'h55, int'(n % 3), int'(n));
+    return make_key(1 + int'(n % 5), int'(n), int'(n));
+  endfunction
+
+  task automatic run_wrap();
+    int batch;
+    int evictions;
+    longint first;
+    longint last;
+    longint next;
+    logic [31:0] data;
+
+    watchdog_cycles = 1200000;
+    quiet_traffic();
+    batch = 64;
+
+    // one old entry, then appends that come and go
+    order_check = 1'b1;
+    post_append(make_key(16'h77, 24'h77, 24'h77), make_desc(0));
+    for (first = 1; first < QUEUE_ENTRIES; first += batch) begin
+      last = first + batch < QUEUE_ENTRIES ? first + batch : QUEUE_ENTRIES;
+      for (longint n = first; n < last; n++)
+        post_append(wrap_key(n), make_desc(n));
+      wait_appends(20000, "blocked stream");
+      for (longint n = first; n < last; n++)
+        post_receive(wrap_key(n), EXACT);
+      while (receive_queue.size() > batch)
+        @(negedge clk);
+    end
+    wait_results(100000, "blocked stream");
+    order_check = 1'b0;
+    post_append(wrap_key(QUEUE_ENTRIES), make_desc(QUEUE_ENTRIES));
+    next = QUEUE_ENTRIES + 1;
+    check_blocked_registers("blocked");
+    if (reference.blocked(0) !== 1'b1)
+      fail("blocked: the reference does not show slice 0 blocked");
+
+    // recovery with all-ones masks
+    evictions = 0;
+    while (append_queue.size() > 0 && evictions < 16) begin
+      apb_read(ADDR_STATUS, data);
+      if (data[11:8] == 4'd0)
+        fail($sformatf("blocked: STATUS %h with appends waiting", data));
+      post_receive('0, ANY);
+      evictions++;
+      wait_results(2000, "eviction");
+      for (int waited = 0; waited < 9000 && append_queue.size() > 0; waited++)
+        @(negedge clk);
+    end
+    if (append_queue.size() > 0 || evictions != 1)
+      fail($sformatf("blocked: %0d evictions, %0d appends still waiting", evictions, append_queue.size()));
+
+    // append again past the stamp wrap
+    append_gap = 1;
+    for (int i = 0; i < QUEUE_ENTRIES - 1; i++)
+      post_append(wrap_key(next), make_desc(next++));
+    wait_appends(4 * QUEUE_ENTRIES, "refill");
+    for (int i = 0; i < 16; i++)
+      post_receive('0, ANY);
+    wait_results(16 * 400 + 2000, "refill evictions");
+    for (int i = 0; i < 16; i++)
+      post_append(wrap_key(next), make_desc(next++));
+    wait_appends(10000, "stamp wrap");
+    for (int i = 0; i < 24; i++)
+      post_receive(make_key(16'h55, 0, 0), 64'h0000_FFFF_FFFF_FFFF);
+    wait_results(8000, "wildcards across the stamp wrap");
+    $display("blocked: %0d appends in all, %0d eviction", next, evictions);
+  endtask
+
+  // RESETS
+  task automatic background_traffic();
+    while (traffic_on) begin
+      @(negedge clk);
+      if (append_queue.size() < 2 && reference.live_total < 200)
+        post_append(make_key(60, pick(4), pick(8)), make_desc(++unique_tag));
+      if (receive_queue.size() < 2)
+        post_receive(make_key(60, pick(4), pick(8)), chance(30) ? ANY_TAG : EXACT);
+    end
+  endtask
+
+  // Returns at a falling clk edge whose next rising edge transfers on all
+  // three data ports while an APB access completes.
+  task automatic wait_busy_cycle(string what);
+    for (int i = 0; i < 30000; i++) begin
+      @(negedge clk);
+      if (arr_valid === 1'b1 && arr_ready === 1'b1 && rcv_valid === 1'b1 && rcv_ready === 1'b1 && res_valid === 1'b1
+          && res_ready === 1'b1 && apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1)
+        return;
+    end
+    fail($sformatf("%s: no cycle with a transfer on every interface", what));
+  endtask
+
+  task automatic reset_event(int kind, string what);
+    append_gap = 1;
+    poller_on = 1'b1;
+    fork
+      id_poller();
+    join_none
+    wait_busy_cycle(what);
+    if (kind != 1)
+      assert_core_reset();
+    if (kind != 0) begin
+      assert_apb_reset();
+      arr_ready_seen = 1'b0;
+    end
+    poller_on = 1'b0;
+
+    // this access starts in the first pclk cycle after the APB reset
+    if (kind != 0)
+      fork
+        expect_register(ADDR_CTRL, 32'h1, {what, ", first APB access"});
+      join_none
+    if (kind != 1)
+      release_core_reset();
+    if (kind != 0)
+      release_apb_reset();
+    if (kind != 1)
+      expect_ready_after_reset(what);
+    wait_cycles(300 + pick(300));
+  endtask
+
+  task automatic run_reset();
+    bit [15:0] id;
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    string kinds [3] = '{"rst_n", "apb_presetn", "both resets"};
+
+    watchdog_cycles = 200000;
+    quiet_traffic();
+
+    // each reset alone and both, in a cycle with a transfer on every port
+    traffic_on = 1'b1;
+    fork
+      background_traffic();
+    join_none
+    for (int round = 0; round < 4; round++)
+      for (int kind = 0; kind < 3; kind++)
+        reset_event(kind, $sformatf("%s in mid-traffic, round %0d", kinds[kind], round));
+    traffic_on = 1'b0;
+    check_counters("after the resets in mid-traffic");
+
+    // results waiting on res_ready when the core is reset
+    for (int i = 0; i < 2 * P; i++)
+      post_append(make_key(61, 0, i), make_desc(++unique_tag));
+    wait_appends(2000, "reset with results waiting");
+    sink_mode = SINK_STOPPED;
+    for (int i = 0; i < 2 * P; i++)
+      post_receive(make_key(61, 0, i), EXACT);
+    wait_cycles(700);
+    assert_core_reset();
+    release_core_reset();
+    sink_mode = SINK_ALWAYS;
+    expect_ready_after_reset("reset with results waiting");
+    wait_cycles(600);
+    check_counters("after a reset with results waiting");
+
+    // core-value reads at the release of the core reset
+    assert_core_reset();
+    while ($realtime < core_assert_time + core_reset_length() - apb_period)
+      @(negedge clk);
+    fork
+      apb_read(ADDR_APPENDS, data);
+    join_none
+    release_core_reset();
+    expect_ready_after_reset("core-value read at the release");
+    wait_cycles(6 * 12);
+    expect_register(ADDR_APPENDS, 32'(count_appends), "first read after the core reset");
+
+    // ENABLE kept through a core reset, then restored by the APB reset
+    set_enable(1'b0);
+    post_append(make_key(62, 0, 0), make_desc(++unique_tag));
+    post_receive(make_key(62, 0, 0), EXACT);
+    assert_core_reset();
+    release_core_reset();
+    wait_cycles(200);
+    expect_register(ADDR_CTRL, 32'd0, "CTRL through a core reset");
+    assert_apb_reset();
+    arr_ready_seen = 1'b0;
+    release_apb_reset();
+    for (int waited = 0; waited < 300 && !arr_ready_seen; waited++)
+      @(negedge clk);
+    if (!arr_ready_seen)
+      fail("arr_ready did not rise after the APB reset restored ENABLE");
+    drain("ENABLE restored");
+
+    // an access offered during the APB reset waits and completes
+    apb_master_resets = 1'b0;
+    apb_wait_check = 1'b0;
+    assert_apb_reset();
+    @(negedge apb_pclk);
+    crossing_busy = 1'b1;
+    fork
+      id_read_in_reset();
+    join_none
+    release_apb_reset();
+    for (int waited = 0; waited < 2000 && crossing_busy; waited++)
+      @(negedge clk);
+    if (crossing_busy || crossing_error || crossing_aborted || crossing_data !== ID_VALUE)
+      fail($sformatf("access offered during the APB reset: data %h, pslverr %b", crossing_data, crossing_error));
+    apb_master_resets = 1'b1;
+    apb_wait_check = 1'b1;
+
+    // both resets together at their minimum length
+    traffic_on = 1'b1;
+    fork
+      background_traffic();
+    join_none
+    wait_cycles(500);
+    assert_core_reset();
+    assert_apb_reset();
+    release_apb_reset();
+    release_core_reset();
+    expect_ready_after_reset("both resets");
+    wait_cycles(600);
+    traffic_on = 1'b0;
+    check_counters("after both resets");
+  endtask
+
+  // RESETS DURING A CORE-VALUE READ
+
+  task automatic id_read_in_reset();
+    apb_access(1'b0, ADDR_ID, '0, crossing_data, crossing_error, crossing_aborted);
+    crossing_busy = 1'b0;
+  endtask
+
+  task automatic crossing_read();
+    apb_access(1'b0, ADDR_APPENDS, '0, crossing_data, crossing_error, crossing_aborted);
+    crossing_busy = 1'b0;
+  endtask
+
+  task automatic run_crossing();
+    int span;
+    int step;
+    int outcome [3];
+    real started;
+    real length;
+    string kinds [3] = '{"rst_n", "apb_presetn", "both resets"};
+
+    watchdog_cycles = 250000;
+    quiet_traffic();
+    for (int i = 0; i < 6; i++)
+      post_append(unique_key(63), make_desc(unique_tag));
+    wait_appends(1000, "crossing set-up");
+
+    // length of an undisturbed read in clk cycles
+    started = $realtime;
+    crossing_busy = 1'b1;
+    crossing_read();
+    length = $realtime - started;
+    span = int'(length / clk_period) + 12;
+    $display("crossing: a core-value read takes %0.1f ns, swept over %0d clk cycles", length, span);
+
+    // rst_n in every clk cycle of the read, the APB reset in every half
+    // pclk cycle, since it acts only at pclk edges
+    for (int kind = 0; kind < 3; kind++) begin
+      step = kind == 0 ? 1 : int'(apb_period / clk_period / 2.0);
+      outcome = '{0, 0, 0};
+      for (int offset = 0; offset < span; offset += step) begin
+        post_append(unique_key(63), make_desc(unique_tag));
+        wait_appends(1000, "crossing");
+        crossing_busy = 1'b1;
+        fork
+          crossing_read();
+        join_none
+        wait (apb_state == APB_SETUP);
+        wait_cycles(offset);
+        if (kind != 1)
+          assert_core_reset();
+        if (kind != 0)
+          assert_apb_reset();
+        if (kind != 1)
+          release_core_reset();
+        if (kind != 0)
+          release_apb_reset();
+        for (int waited = 0; waited < 2000 && crossing_busy; waited++)
+          @(negedge clk);
+        if (crossing_busy)
+          fail("crossing: the interrupted read never ended");
+        outcome[crossing_aborted ? 2 : crossing_error ? 1 : 0]++;
+        if (kind != 1)
+          expect_ready_after_reset($sformatf("crossing %s at %0d", kinds[kind], offset));
+        while ($realtime < core_release_time + 5.0 * apb_period)
+          @(negedge clk);
+        post_append(unique_key(63), make_desc(unique_tag));
+        wait_appends(1000, "crossing");
+        expect_register(ADDR_APPENDS, 32'(count_appends), $sformatf("read after %s at %0d", kinds[kind], offset));
+        if (offset % (8 * step) == 0) begin
+          post_receive('0, ANY);
+          wait_results(2000, "crossing receive");
+        end
+      end
+      $display("crossing: %s over the read: %0d values, %0d errors, %0d abandoned", kinds[kind], outcome[0],
+               outcome[1], outcome[2]);
+    end
+  endtask
+
+  // REGISTERS
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+    logic [11:0] unmapped [$];
+    bit [15:0] pilot;
+    longint researches_start;
+    longint researches_end;
+    longint results_before;
+
+    watchdog_cycles = 150000;
+    quiet_traffic();
+
+    // reset values
+    expect_register(ADDR_ID, ID_VALUE, "ID");
+    expect_register(ADDR_CTRL, 32'h1, "CTRL after reset");
+    expect_register(ADDR_STATUS, 32'h1, "STATUS after reset");
+    for (logic [11:0] addr = ADDR_LIVE; addr <= ADDR_RESEARCHES; addr += 4)
+      expect_register(addr, 32'h0, "counter after reset");
+
+    // writes to read-only registers change nothing
+    apb_write(ADDR_ID, 32'hFFFF_FFFF);
+    expect_register(ADDR_ID, ID_VALUE, "ID after a write");
+    for (logic [11:0] addr = ADDR_STATUS; addr <= ADDR_RESEARCHES; addr += 4)
+      apb_write(addr, 32'(next_random()));
+    expect_register(ADDR_STATUS, 32'h1, "STATUS after a write");
+    for (logic [11:0] addr = ADDR_LIVE; addr <= ADDR_RESEARCHES; addr += 4)
+      expect_register(addr, 32'h0, "counter after a write");
+
+    // CTRL bits
+    apb_write(ADDR_CTRL, 32'hFFFF_FFFE);
+    expect_register(ADDR_CTRL, 32'h0, "CTRL written FFFFFFFE");
+    apb_write(ADDR_CTRL, 32'hFFFF_FFFF);
+    expect_register(ADDR_CTRL, 32'h1, "CTRL written FFFFFFFF");
+
+    // unmapped and unaligned offsets
+    for (int b = 6; b < 12; b++) begin
+      unmapped.push_back(12'(1 << b));
+      unmapped.push_back(ADDR_CTRL | 12'(1 << b));
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      unmapped.push_back(ADDR_ID + 12'(offset));
+      unmapped.push_back(ADDR_CTRL + 12'(offset));
+      unmapped.push_back(ADDR_STATUS + 12'(offset));
+      unmapped.push_back(ADDR_APPENDS + 12'(offset));
+      unmapped.push_back(ADDR_RESEARCHES + 12'(offset));
+    end
+    unmapped.push_back(12'h024);
+    unmapped.push_back(12'h028);
+    unmapped.push_back(12'h030);
+    unmapped.push_back(12'h03C);
+    unmapped.push_back(12'hFFC);
+    unmapped.push_back(12'hFFF);
+    foreach (unmapped[i]) begin
+      apb_access(1'b0, unmapped[i], '0, data, error, aborted);
+      apb_access(1'b1, unmapped[i], 32'h0, data, error, aborted);
+    end
+    expect_register(ADDR_CTRL, 32'h1, "CTRL after unmapped writes");
+
+    // back-to-back core-value reads
+    for (int i = 0; i < 6; i++)
+      fork
+        apb_read(ADDR_STATUS + 12'(4 * (i % 7)), data);
+      join_none
+    wait_cycles(100 * 12);
+
+    // counters during and after traffic
+    poller_on = 1'b1;
+    fork
+      counter_poller(3);
+    join_none
+    for (int i = 0; i < 160; i++) begin
+      post_append(make_key(80, pick(4), pick(16)), make_desc(++unique_tag));
+      if (i % 4 != 0)
+        post_receive(make_key(80, pick(4), pick(16)), random_mask());
+    end
+    drain("counters in traffic");
+    poller_on = 1'b0;
+    check_registers("counters after traffic");
+
+    // ENABLE written 0 and 1 in mid-traffic
+    for (int i = 0; i < 60; i++) begin
+      post_append(make_key(81, 0, i), make_desc(++unique_tag));
+      post_receive(make_key(81, 0, i), EXACT);
+    end
+    wait_cycles(150);
+    results_before = total_results;
+    set_enable(1'b0);
+    wait_cycles(800);
+    if (total_results == results_before)
+      fail("no result left the block while ENABLE was 0");
+    set_enable(1'b1);
+    drain("ENABLE in mid-traffic");
+
+    // one search again for two receives with one oldest match
+    purge("registers");
+    post_append(make_key(82, 0, 1), make_desc(++unique_tag));
+    post_append(make_key(82, 0, 2), make_desc(++unique_tag));
+    wait_appends(1000, "researches");
+    read_researches(researches_start);
+    post_pilot(pilot);
+    post_receive(make_key(82, 0, 0), ANY_TAG);
+    post_receive(make_key(82, 0, 0), ANY_TAG);
+    wait_results(3000, "researches");
+    read_researches(researches_end);
+    if (researches_end - researches_start != 1)
+      fail($sformatf("RESEARCHES rose by %0d for one receive that searched again", researches_end - researches_start));
+  endtask
+
+endmodule
