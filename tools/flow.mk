@@ -1,6 +1,4 @@
-# LAYOUT STAGES ON LAYPNR
-# The stock OpenROAD-flow-scripts make flow runs each stage, with laypnr as its OpenROAD. Stage
-# targets call the flow's do- steps, so that only these rules decide what is out of date.
+# LAYOUT STAGES
 UXQ_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 UXQ_BUILD := $(UXQ_ROOT)/build
 export UXQ_ROOT UXQ_BUILD
@@ -20,6 +18,8 @@ UXQ_SLICE_FUNC_SDC ?= $(UXQ_ROOT)/constraints/uxq_slice/func.sdc
 UXQ_FUNC_SDC ?= $(UXQ_ROOT)/constraints/uxq/func.sdc
 export UXQ_SLICE_VIEWS := $(UXQ_BUILD)/uxq_slice/views
 
+# The stock make flow runs each stage with laypnr as its OpenROAD. Rules here call its do- steps,
+# which skip its own dependency checks, so that only these rules decide what is out of date.
 flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(UXQ_ROOT)/flow/$(1)/config.mk WORK_HOME=$(UXQ_BUILD)/$(1) \
 	PLATFORM_DIR=$(UXQ_PLATFORM) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_CORES)
@@ -65,8 +65,8 @@ $(UXQ_BUILD)/%/floorplan/constraints.sdc: FORCE
 FORCE:
 
 # SLICE
-$(SLICE_RESULTS)/2_floorplan.odb: $(UXQ_BUILD)/uxq_slice/floorplan/floorplan.dict \
-		$(UXQ_BUILD)/uxq_slice/floorplan/constraints.sdc $(UXQ_SLICE_SDC) \
+$(SLICE_RESULTS)/2_floorplan.odb: $(UXQ_SLICE_NETLIST) $(UXQ_BUILD)/uxq_slice/floorplan/floorplan.dict \
+		$(UXQ_BUILD)/uxq_slice/floorplan/constraints.sdc $(wildcard $(dir $(UXQ_SLICE_SDC))*.sdc) \
 		$(UXQ_ROOT)/flow/uxq_slice/config.mk $(HOOKS)
 	$(call flow_make,uxq_slice) do-yosys do-1_synth do-floorplan
 
@@ -84,8 +84,8 @@ $(UXQ_SLICE_VIEWS)/uxq_slice.lef: $(SLICE_RESULTS)/3_place.odb $(UXQ_SLICE_VIEW_
 		RUN_LOG_NAME_STEM=3_views_$(corner) CORNERS=$(corner) &&) true
 
 # TOP
-$(TOP_RESULTS)/2_floorplan.odb: $(UXQ_BUILD)/uxq/floorplan/floorplan.dict \
-		$(UXQ_BUILD)/uxq/floorplan/constraints.sdc $(UXQ_SDC) \
+$(TOP_RESULTS)/2_floorplan.odb: $(UXQ_NETLIST) $(UXQ_BUILD)/uxq/floorplan/floorplan.dict \
+		$(UXQ_BUILD)/uxq/floorplan/constraints.sdc $(wildcard $(dir $(UXQ_SDC))*.sdc) \
 		$(UXQ_ROOT)/flow/uxq/config.mk $(HOOKS) $(UXQ_SLICE_VIEWS)/uxq_slice.lef
 	$(call flow_make,uxq) do-yosys do-1_synth do-floorplan
 
