@@ -1,0 +1,37 @@
+export DESIGN_NAME = uxq_slice
+export DESIGN_NICKNAME = uxq_slice
+export PLATFORM = asap7
+
+# NETLIST AND CONSTRAINTS
+export SYNTH_NETLIST_FILES = $(UXQ_SLICE_NETLIST)
+export SDC_FILE = $(UXQ_BUILD)/uxq_slice/floorplan/constraints.sdc
+
+# LIBRARIES
+# LVT comes first, so flops and clock buffers are LVT. Scan twins and clock gates are placed by
+# script, never by repair, and DFFHQx4 has no scan twin. The platform sets its own list after this
+# file is read, so ours is an override.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+include $(UXQ_BUILD)/uxq_slice/floorplan/outline.mk
+export FLOORPLAN_DATA = $(UXQ_BUILD)/uxq_slice/floorplan/floorplan.dict
+export FOOTPRINT_TCL = $(UXQ_ROOT)/flow/scripts/pins.tcl
+export POST_FLOORPLAN_TCL = $(UXQ_ROOT)/flow/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(UXQ_ROOT)/flow/scripts/macros.tcl
+export TAPCELL_TCL = $(UXQ_ROOT)/flow/scripts/tapcell.tcl
+export PDN_TCL = $(UXQ_ROOT)/flow/scripts/pdn_slice.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
