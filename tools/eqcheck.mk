@@ -3,8 +3,8 @@
 # its working folder, so each job runs in the real build folder, with its inputs one folder below.
 EQCHECK_THREADS := 4
 EQCHECK_JOB := tools/eqcheck.yaml
-EQCHECK_NETLIST_uxq_slice ?= build/uxq_slice/synth/synth.v
-EQCHECK_NETLIST_uxq ?= build/uxq/synth/synth.v
+EQCHECK_NETLIST_uxq_slice ?= $(UXQ_BUILD)/uxq_slice/synth/synth.v
+EQCHECK_NETLIST_uxq ?= $(UXQ_BUILD)/uxq/synth/synth.v
 EQCHECK_DESIGN_uxq_slice := designs/uxq_slice.json
 EQCHECK_DESIGN_uxq := design.json
 EQCHECK_CLOCKS_uxq_slice := 'clk'
@@ -28,28 +28,28 @@ eqcheck_comma := ,
 # Scan outputs carry the chains only in the netlist, so both sides lose them. The job names x as don't care
 # where the reference holds one.
 define eqcheck_level
-	rm -rf build/$(1)/eqcheck
-	mkdir -p build/$(1)/eqcheck/in
+	rm -rf $(UXQ_BUILD)/$(1)/eqcheck
+	mkdir -p $(UXQ_BUILD)/$(1)/eqcheck/in
 	gatesyn ref --top $(1) $(addprefix --lib ,$(EQCHECK_LIBERTY)) $(EQCHECK_BOXES_$(1)) --remove-port scan_out \
-	  --findings build/$(1)/eqcheck/in/ref.found -o build/$(1)/eqcheck/in/ref.v $(call design_files,$(EQCHECK_DESIGN_$(1))) \
-	  > build/$(1)/eqcheck/ref.log 2>&1 || (tail -n 20 build/$(1)/eqcheck/ref.log; exit 1)
-	python3 tools/strip_ports.py $(EQCHECK_NETLIST_$(1)) build/$(1)/eqcheck/in/net.v --top $(1) --port scan_out
-	cp -r build/$(1)/synth/stages build/$(1)/eqcheck/in/stages
-	golden_x=free; if grep -qE '^(x|undriven|full_case|parallel_case) ' build/$(1)/eqcheck/in/ref.found; then golden_x=dont_care; fi; \
+	  --findings $(UXQ_BUILD)/$(1)/eqcheck/in/ref.found -o $(UXQ_BUILD)/$(1)/eqcheck/in/ref.v $(call design_files,$(EQCHECK_DESIGN_$(1))) \
+	  > $(UXQ_BUILD)/$(1)/eqcheck/ref.log 2>&1 || (tail -n 20 $(UXQ_BUILD)/$(1)/eqcheck/ref.log; exit 1)
+	python3 tools/strip_ports.py $(EQCHECK_NETLIST_$(1)) $(UXQ_BUILD)/$(1)/eqcheck/in/net.v --top $(1) --port scan_out
+	cp -r $(UXQ_BUILD)/$(1)/synth/stages $(UXQ_BUILD)/$(1)/eqcheck/in/stages
+	golden_x=free; if grep -qE '^(x|undriven|full_case|parallel_case) ' $(UXQ_BUILD)/$(1)/eqcheck/in/ref.found; then golden_x=dont_care; fi; \
 	sed -e "s|@TOP@|$(1)|g" -e "s|@CLOCKS@|$(EQCHECK_CLOCKS_$(1))|" -e "s|@CONTROL_RULE@|$(EQCHECK_CONTROL_RULE_$(1))|" \
 	  -e "s|@THREADS@|$(EQCHECK_THREADS)|" -e "s|@GOLDEN_X@|$$golden_x|" \
 	  -e "s|@LIBERTY@|$(subst $(eval) ,$(eqcheck_comma) ,$(foreach lib,$(EQCHECK_LIBERTY),'$(realpath $(lib))'))|" \
-	  $(EQCHECK_JOB) > build/$(1)/eqcheck/job.yaml
-	cd $(realpath build)/$(1)/eqcheck && /usr/bin/time -f "%e s wall, %M kB" -o time.txt eqcheck --config job.yaml > run.log 2>&1 \
+	  $(EQCHECK_JOB) > $(UXQ_BUILD)/$(1)/eqcheck/job.yaml
+	cd $$(realpath $(UXQ_BUILD))/$(1)/eqcheck && /usr/bin/time -f "%e s wall, %M kB" -o time.txt eqcheck --config job.yaml > run.log 2>&1 \
 	  || (grep -E 'Verdict|difference|why' run.log | tail -n 5; exit 1)
-	grep Verdict $(realpath build)/$(1)/eqcheck/run.log | tail -n 1
+	grep Verdict $$(realpath $(UXQ_BUILD))/$(1)/eqcheck/run.log | tail -n 1
 endef
 
 .PHONY: eqcheck eqcheck-uxq_slice eqcheck-uxq
 eqcheck: eqcheck-uxq_slice eqcheck-uxq
 
-eqcheck-uxq_slice: $(EQCHECK_NETLIST_uxq_slice) build/uxq_slice/synth/synth.v $(EQCHECK_JOB) tools/strip_ports.py
+eqcheck-uxq_slice: $(EQCHECK_NETLIST_uxq_slice) $(UXQ_BUILD)/uxq_slice/synth/synth.v $(EQCHECK_JOB) tools/strip_ports.py
 	$(call eqcheck_level,uxq_slice)
 
-eqcheck-uxq: $(EQCHECK_NETLIST_uxq) build/uxq/synth/synth.v $(EQCHECK_JOB) tools/strip_ports.py
+eqcheck-uxq: $(EQCHECK_NETLIST_uxq) $(UXQ_BUILD)/uxq/synth/synth.v $(EQCHECK_JOB) tools/strip_ports.py
 	$(call eqcheck_level,uxq)

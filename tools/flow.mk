@@ -1,13 +1,10 @@
 # LAYOUT STAGES
-UXQ_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-UXQ_BUILD := $(UXQ_ROOT)/build
-export UXQ_ROOT UXQ_BUILD
-
 FLOW_HOME ?= /opt/orfs/flow
 LAYPNR ?= /usr/local/bin/laypnr
 FLOW_CORES ?= 6
 PYTHON ?= python3
 
+export UXQ_ROOT UXQ_BUILD
 export UXQ_PLATFORM := $(UXQ_BUILD)/platform/asap7
 export UXQ_SLICE_NETLIST ?= $(UXQ_BUILD)/uxq_slice/synth/synth.v
 export UXQ_NETLIST ?= $(UXQ_BUILD)/uxq/synth/synth.v
@@ -17,6 +14,7 @@ export UXQ_SDC ?= $(UXQ_ROOT)/constraints/uxq/flow.sdc
 UXQ_SLICE_FUNC_SDC ?= $(UXQ_ROOT)/constraints/uxq_slice/func.sdc
 UXQ_FUNC_SDC ?= $(UXQ_ROOT)/constraints/uxq/func.sdc
 export UXQ_SLICE_VIEWS := $(UXQ_BUILD)/uxq_slice/views
+SLICE_VIEW_FILES := $(addprefix $(UXQ_SLICE_VIEWS)/uxq_slice,.lef _slow.lib _typical.lib _fast.lib)
 
 # The stock make flow runs each stage with laypnr as its OpenROAD. Rules here call its do- steps,
 # which skip its own dependency checks, so that only these rules decide what is out of date.
@@ -24,6 +22,15 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(UXQ_ROOT)/flow/$(1)/config.mk WORK_HOME=$(UXQ_BUILD)/$(1) \
 	PLATFORM_DIR=$(UXQ_PLATFORM) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_CORES)
 flow_results = $(UXQ_BUILD)/$(1)/results/asap7/$(1)/base
+flow_logs = $(UXQ_BUILD)/$(1)/logs/asap7/$(1)/base
+
+# The timer only warns of a constraint that matches nothing, so every log of the level is searched
+# for those warnings, and one found stops the flow.
+flow_sdc_matches = ! grep -HE '\[WARNING STA-[0-9]+\] .*( not found\.| does nothing)' $(call flow_logs,$(1))/*.log
+
+# The paths of the functional mode within 10% of the period are also listed by register, with the time
+# that logic, buffers and wire take, for the triage script.
+TRIAGE_SLACK := 87
 
 define place_reports
 	$(call flow_make,$(1)) run RUN_SCRIPT=$(UXQ_ROOT)/flow/scripts/report_place.tcl \
@@ -31,26 +38,35 @@ define place_reports
 	echo "source $(2)" > $(call flow_results,$(1))/3_place_func.sdc
 	$(call flow_make,$(1)) run RUN_SCRIPT=$(UXQ_ROOT)/flow/scripts/report_place.tcl \
 		RUN_LOG_NAME_STEM=3_report_func UXQ_REPORT_MODE=func
+	$(call flow_make,$(1)) run RUN_SCRIPT=$(UXQ_ROOT)/tools/failing_paths.tcl \
+		RUN_LOG_NAME_STEM=3_failing UXQ_TRIAGE_SLACK=$(TRIAGE_SLACK)
+endef
+
+# The placed level must have clean constraints, a legal placement, its macros in the die and every
+# supply pin on its grid.
+define place_check
+	$(call flow_make,$(1)) run RUN_SCRIPT=$(UXQ_ROOT)/flow/scripts/check_place.tcl RUN_LOG_NAME_STEM=3_check
+	$(call flow_sdc_matches,$(1))
 endef
 
 SLICE_RESULTS := $(call flow_results,uxq_slice)
 TOP_RESULTS := $(call flow_results,uxq)
-HOOKS := $(addprefix $(UXQ_ROOT)/flow/scripts/,floorplan_data.tcl pins.tcl macros.tcl tapcell.tcl \
-	scan_swap.tcl pdn_slice.tcl pdn_top.tcl set_rc.tcl)
+HOOKS := $(addprefix $(UXQ_ROOT)/flow/scripts/,floorplan_data.tcl pins.tcl macros.tcl tapcell.tcl regions.tcl \
+	scan_swap.tcl scan_stitch.tcl repair_place.tcl pdn_slice.tcl pdn_top.tcl set_rc.tcl)
 PLATFORM_LEFS = $(wildcard $(UXQ_PLATFORM)/lef/*.lef)
 
 # FLOORPLAN DATA
 # The generators run every time and leave their files alone when nothing changed, because the
 # netlist and cell area can be switched from the command line.
 $(UXQ_BUILD)/uxq_slice/floorplan/floorplan.dict: $(UXQ_ROOT)/flow/floorplan/uxq_slice.py \
-		$(UXQ_ROOT)/flow/floorplan/geometry.py $(UXQ_SLICE_NETLIST) $(UXQ_PLATFORM)/config.mk FORCE
-	$(PYTHON) $< --lef $(PLATFORM_LEFS) --netlist $(UXQ_SLICE_NETLIST) \
+		$(UXQ_ROOT)/flow/floorplan/geometry.py $(UXQ_SLICE_NETLIST) $(PLATFORM_STAMP) FORCE
+	$(PYTHON) $< --lef $(PLATFORM_LEFS) --netlist $(UXQ_SLICE_NETLIST) $(if $(filter 1,$(UXQ_SLICE_REGIONS)),--compare-regions) \
 		$(if $(UXQ_SLICE_CELL_AREA),--cell-area $(UXQ_SLICE_CELL_AREA)) --out $(@D)
 
 $(UXQ_BUILD)/uxq/floorplan/floorplan.dict: $(UXQ_ROOT)/flow/floorplan/uxq.py \
 		$(UXQ_ROOT)/flow/floorplan/geometry.py $(UXQ_NETLIST) $(UXQ_SLICE_VIEWS)/uxq_slice.lef FORCE
 	$(PYTHON) $< --lef $(PLATFORM_LEFS) $(UXQ_SLICE_VIEWS)/uxq_slice.lef --netlist $(UXQ_NETLIST) \
-		$(if $(UXQ_CELL_AREA),--cell-area $(UXQ_CELL_AREA)) --out $(@D)
+		$(if $(UXQ_CELL_AREA),--cell-area $(UXQ_CELL_AREA)) $(if $(UXQ_PIN_KEEPOUT),--pin-keepout $(UXQ_PIN_KEEPOUT)) --out $(@D)
 
 # CONSTRAINTS
 # The flow copies its SDC into the results, where a file that sources its neighbours finds none, so it
@@ -68,40 +84,73 @@ FORCE:
 $(SLICE_RESULTS)/2_floorplan.odb: $(UXQ_SLICE_NETLIST) $(UXQ_BUILD)/uxq_slice/floorplan/floorplan.dict \
 		$(UXQ_BUILD)/uxq_slice/floorplan/constraints.sdc $(wildcard $(dir $(UXQ_SLICE_SDC))*.sdc) \
 		$(UXQ_ROOT)/flow/uxq_slice/config.mk $(HOOKS)
+	rm -rf $(call flow_logs,uxq_slice)
 	$(call flow_make,uxq_slice) do-yosys do-1_synth do-floorplan
 
 # The placed block is reported under the flow's constraints and under the functional mode's.
-$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/2_floorplan.odb
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/2_floorplan.odb $(UXQ_ROOT)/flow/scripts/report_place.tcl \
+		$(UXQ_ROOT)/flow/scripts/check_place.tcl
 	$(call flow_make,uxq_slice) do-place
 	$(call place_reports,uxq_slice,$(UXQ_SLICE_FUNC_SDC))
+	$(call place_check,uxq_slice)
 
 # Each corner's view is written in a session of its own, from the constraints without driving cells,
 # so that no view takes another corner's clock-to-output or the clock port's driver.
-$(UXQ_SLICE_VIEWS)/uxq_slice.lef: $(SLICE_RESULTS)/3_place.odb $(UXQ_SLICE_VIEW_SDC)
+$(SLICE_VIEW_FILES) &: $(SLICE_RESULTS)/3_place.odb $(UXQ_SLICE_VIEW_SDC) $(UXQ_ROOT)/flow/scripts/views.tcl
 	mkdir -p $(UXQ_SLICE_VIEWS)
 	echo "source $(UXQ_SLICE_VIEW_SDC)" > $(SLICE_RESULTS)/3_place_views.sdc
 	$(foreach corner,slow typical fast,$(call flow_make,uxq_slice) run RUN_SCRIPT=$(UXQ_ROOT)/flow/scripts/views.tcl \
 		RUN_LOG_NAME_STEM=3_views_$(corner) CORNERS=$(corner) &&) true
 
+# SLICE CLOCK TREE AND GLOBAL ROUTE
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it. The bound leaves 15 ps of
+# the 60 ps within a slice for routing.
+SLICE_CTS_ARGS := -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L} -max_skew 45 -repair_clock_nets
+
+define clock_reports
+	$(call flow_make,$(1)) run RUN_SCRIPT=$(UXQ_ROOT)/flow/scripts/report_clock.tcl \
+		RUN_LOG_NAME_STEM=$(2)_report UXQ_REPORT_STAGE=$(2)
+endef
+
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(UXQ_ROOT)/flow/scripts/post_cts.tcl \
+		$(UXQ_ROOT)/flow/scripts/report_clock.tcl
+	$(call flow_make,uxq_slice) do-cts CTS_ARGS='$(SLICE_CTS_ARGS)'
+	$(call clock_reports,uxq_slice,4_cts)
+
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb
+	$(call flow_make,uxq_slice) do-5_1_grt
+	$(call clock_reports,uxq_slice,5_1_grt)
+
+.PHONY: uxq_slice-cts uxq_slice-grt
+uxq_slice-cts: $(SLICE_RESULTS)/4_cts.odb
+uxq_slice-grt: $(SLICE_RESULTS)/5_1_grt.odb
+
 # TOP
 $(TOP_RESULTS)/2_floorplan.odb: $(UXQ_NETLIST) $(UXQ_BUILD)/uxq/floorplan/floorplan.dict \
 		$(UXQ_BUILD)/uxq/floorplan/constraints.sdc $(wildcard $(dir $(UXQ_SDC))*.sdc) \
-		$(UXQ_ROOT)/flow/uxq/config.mk $(HOOKS) $(UXQ_SLICE_VIEWS)/uxq_slice.lef
+		$(UXQ_ROOT)/flow/uxq/config.mk $(HOOKS) $(SLICE_VIEW_FILES)
+	rm -rf $(call flow_logs,uxq)
 	$(call flow_make,uxq) do-yosys do-1_synth do-floorplan
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(UXQ_ROOT)/flow/scripts/report_place.tcl \
+		$(UXQ_ROOT)/flow/scripts/check_place.tcl
 	$(call flow_make,uxq) do-place
 	$(call place_reports,uxq,$(UXQ_FUNC_SDC))
+	$(call place_check,uxq)
 
-.PHONY: uxq_slice-reports uxq-reports
+.PHONY: uxq_slice-reports uxq-reports uxq_slice-check uxq-check
 uxq_slice-reports: $(SLICE_RESULTS)/3_place.odb
 	$(call place_reports,uxq_slice,$(UXQ_SLICE_FUNC_SDC))
 uxq-reports: $(TOP_RESULTS)/3_place.odb
 	$(call place_reports,uxq,$(UXQ_FUNC_SDC))
+uxq_slice-check: $(SLICE_RESULTS)/3_place.odb
+	$(call place_check,uxq_slice)
+uxq-check: $(TOP_RESULTS)/3_place.odb
+	$(call place_check,uxq)
 
 .PHONY: uxq_slice-floorplan uxq_slice-place uxq_slice-views uxq-floorplan uxq-place
 uxq_slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
 uxq_slice-place: $(SLICE_RESULTS)/3_place.odb
-uxq_slice-views: $(UXQ_SLICE_VIEWS)/uxq_slice.lef
+uxq_slice-views: $(SLICE_VIEW_FILES)
 uxq-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 uxq-place: $(TOP_RESULTS)/3_place.odb

@@ -1,5 +1,5 @@
-lassign $argv top folder sdc platform threads boxes views
-set sources [lrange $argv 7 end]
+lassign $argv top folder sdc platform threads boxes views kept
+set sources [lrange $argv 8 end]
 set nldm $platform/lib/NLDM
 
 set_thread_count $threads
@@ -42,6 +42,13 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# HIERARCHY
+# Kept modules stay whole, so that every cell of one instance carries that instance's path in a flat
+# netlist and the floorplan can place it by name.
+foreach module $kept {
+    set_keep_hierarchy $module
+}
+
 # DESIGN
 set blackboxes {}
 foreach box $boxes {
@@ -52,7 +59,7 @@ read_sdc -read_dir /opt/signoff $sdc
 
 # SYNTHESIS
 synthesize -stages $folder/stages
-write_netlist $folder/synth.v
+write_netlist -flat -paths $folder/synth.v
 
 # REPORTS
 report_results > $folder/results.txt
