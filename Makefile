@@ -1,56 +1,74 @@
 PYTHON ?= python3
-PLATFORM_STAMP := $(CURDIR)/build/platform/asap7/config.mk
+UXQ_ROOT := $(CURDIR)
+UXQ_BUILD ?= $(UXQ_ROOT)/build
+PLATFORM_STAMP := $(UXQ_BUILD)/platform/asap7/config.mk
 
 include tools/synth.mk
 include tools/eqcheck.mk
 include tools/flow.mk
 
 .DEFAULT_GOAL := layout
+.DELETE_ON_ERROR:
 .SECONDEXPANSION:
 LEVELS := uxq_slice uxq
 PLACED = $(call flow_results,$(1))/3_place.odb
+PLACED_DEF = $(UXQ_BUILD)/$(1)/place/$(1).def
 
 # PLATFORM
 $(PLATFORM_STAMP):
 	$(PYTHON) flow/setup/make_platform.py --out $(@D)
 
-RELEASE_FILES += $(foreach level,$(LEVELS),build/$(level)/place/$(level).def)
+RELEASE_FILES += $(foreach level,$(LEVELS),$(call PLACED_DEF,$(level)))
 .PHONY: check-release
-check-release:
-	$(PYTHON) flow/setup/check_release.py $(RELEASE_FILES)
+check-release: $(foreach level,$(LEVELS),$(call PLACED,$(level)))
+	$(PYTHON) flow/setup/check_release.py --copy $(UXQ_BUILD)/platform/asap7 $(RELEASE_FILES)
 
 # LAYOUT
 .PHONY: layout
 layout: uxq_slice-place uxq-place
 
 # FLOORPLAN AND SCAN CHECK
-LEVEL_LEFS = $(wildcard build/platform/asap7/lef/*.lef) $(if $(filter uxq,$(1)),build/uxq_slice/views/uxq_slice.lef)
+LEVEL_LEFS = $(wildcard $(UXQ_BUILD)/platform/asap7/lef/*.lef) $(if $(filter uxq,$(1)),$(UXQ_SLICE_VIEWS)/uxq_slice.lef)
 
 .PHONY: $(addprefix check-,$(LEVELS))
 $(addprefix check-,$(LEVELS)): check-%: $$(call PLACED,$$*)
-	$(PYTHON) flow/checks/floorplan_check.py $* --def build/$*/place/$*.def --config flow/$*/config.mk \
-		--outline build/$*/floorplan/outline.mk --lef $(call LEVEL_LEFS,$*)
+	$(PYTHON) flow/checks/floorplan_check.py $* --def $(call PLACED_DEF,$*) --config flow/$*/config.mk \
+		--outline $(UXQ_BUILD)/$*/floorplan/outline.mk --lef $(call LEVEL_LEFS,$*)
 
 # TIMING TRIAGE
 .PHONY: $(addprefix triage-,$(LEVELS))
 $(addprefix triage-,$(LEVELS)): triage-%: $$(call PLACED,$$*)
-	$(PYTHON) flow/triage/paths.py build/$*/place/func/paths_slow.rpt --endpoints build/$*/place/func/endpoints_slow.rpt
+	$(PYTHON) flow/triage/paths.py $(UXQ_BUILD)/$*/place/func/paths_slow.rpt \
+		--endpoints $(UXQ_BUILD)/$*/place/func/endpoints_slow.rpt \
+		--failing $(UXQ_BUILD)/$*/place/func/failing_slow.tsv
 
 # PICTURES
 # Standard cells are drawn only where a row is over a pixel high, so the slice is drawn at 0.25 um a
-# pixel. At the top's scale they are not drawn, and its picture shows the floorplan.
+# pixel. At the top's scale they are not drawn, and its picture shows the floorplan. Sixteen colours
+# keep the files small.
 PICTURE_RESOLUTION_uxq_slice := 0.25
 PICTURE_RESOLUTION_uxq := 0.75
 
 runs/%-place.png: $$(call PLACED,$$*) flow/scripts/picture.tcl
 	mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(call LEVEL_LEFS,$*)" PICTURE_DEF=build/$*/place/$*.def \
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(call LEVEL_LEFS,$*)" PICTURE_DEF=$(call PLACED_DEF,$*) \
 		PICTURE_PNG=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_$*) openroad -no_init -no_splash -exit flow/scripts/picture.tcl
+	convert $@ -colors 16 $@
 
 .PHONY: pictures
 pictures: $(foreach level,$(LEVELS),runs/$(level)-place.png)
 
 # EARLY SIGN-OFF
+# The sign-off configurations name their files under build/, so these checks run only on that folder.
 .PHONY: $(addprefix early-,$(LEVELS))
 $(addprefix early-,$(LEVELS)): early-%: $$(call PLACED,$$*)
-	signoff run signoff/$*.toml --early build/$*/place/$*.def --out build/flow/early-$*
+	@test "$$(realpath $(UXQ_BUILD))" = "$$(realpath build)" || \
+		(echo "early sign-off reads build/, but the layout is in $(UXQ_BUILD)"; exit 1)
+	signoff run signoff/$*.toml -j $(FLOW_CORES) --early $(call PLACED_DEF,$*) --out $(UXQ_BUILD)/$*/early
+
+# CONTINUOUS INTEGRATION
+# The layout part of CI: both levels synthesized, proved equal to their RTL, placed and checked.
+# Prerequisites are listed in flow order, so that a plain make runs them in it.
+.PHONY: ci-layout
+ci-layout: eqcheck-uxq_slice uxq_slice-place uxq_slice-views eqcheck-uxq uxq-place \
+	check-uxq_slice check-uxq check-release early-uxq_slice early-uxq

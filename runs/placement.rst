@@ -11,18 +11,44 @@ so its figures are estimates.
 Runs
 ----
 
+Every row is at placement, with a trial global route, but for the last two. TNS is in ns, and hold
+is not judged before the tree. The runs from the second table on stitch the scan chains and time the test controls
+against the shift period.
+
 =========  ===============================  ========  ========  ========  =====  ========
 level      run                              WNS (ps)  TNS (ns)  overflow  util.  outcome
 =========  ===============================  ========  ========  ========  =====  ========
 uxq_slice  comparator registers in regions  -93.2     -1.0      2,783     62%    dropped
 uxq_slice  no regions                       +25.2     0         119       62%    kept
 uxq_slice  south band 16.7 um               +39.0     0         123       62%    replaced
-uxq_slice  south band 12.4 um               +18.5     0         135       62%    current
+uxq_slice  south band 12.4 um               +18.5     0         135       62%    replaced
 uxq        descriptors beside the centre    -680.6    -1,148    64,259    59%    dropped
 uxq        descriptors at the strip ends    -675.6    -1,279    1,332     59%    kept
 uxq        placement density 0.35           -394.7    -24.7     4,270     57%    dropped
-uxq        placement density 0.60           -283.0    -9.1      7,760     57%    current
+uxq        placement density 0.60           -283.0    -9.1      7,760     57%    replaced
 =========  ===============================  ========  ========  ========  =====  ========
+
+=========  ==========================================  ========  ========  ========  =====  ========
+level      run                                         WNS (ps)  TNS (ns)  overflow  util.  record
+=========  ==========================================  ========  ========  ========  =====  ========
+uxq_slice  flat, comparators in centre                 +3.6      0         147       62%    [1]
+uxq_slice  comparators kept, in their channels         -352.1    -10.2     354,746   62%    [1]
+uxq_slice  comparators kept, in centre                 +36.5     0         2,611     61%    [1]
+uxq_slice  new RTL, flat, setup repair after placing   +87.1     0         250       62%    [1]
+uxq_slice  new RTL, comparators kept                   +60.4     0         3,340     60%    [1]
+uxq_slice  latest RTL, flat                            +85.4     0         225       62%    current
+uxq        band 39.9 um, rows 2 um from macros         -286.7    -8.6      8,199     55%    [2]
+uxq        band 52.3 um, rows 12.96 um from macros     -340.4    -13.2     909       53%    [2]
+uxq        new RTL, band 27.7 um, rows 2 um            +70.7     0         2,332     57%    [2]
+uxq        new RTL, band 27.7 um, rows 12.96 um        +74.4     0         1,770     57%    [2]
+uxq        the same, slice views written again         +61.2     0         917       57%    current
+uxq_slice  clock tree, latest RTL                      +9.3      0         ..        63%    [3]
+uxq_slice  global route, latest RTL                    +85.5     0         311       64%    [3]
+=========  ==========================================  ========  ========  ========  =====  ========
+
+[1] Comparators beside the key banks (``slice-comparators.rst``). [2] Congestion below the slices
+(``top-band.rst``), which also lists the runs between these. [3] Slice clock tree and global route
+(``slice-cts.rst``), with hold at +10 ps on both corners.
 
 The first two slice rows come from the first netlist, the others from the second. The 16.7 um band
 was a floor taken from the tapped row length, which does not apply to a band under the macros; the
@@ -31,9 +57,8 @@ within the spread of one placement to the next (1 to 2% of the period).
 
 Slack of the first two top runs is under the flow's constraints, where scan_en is timed at the core
 period. The later top rows and every slice row are the functional mode (scan_en and test_mode held
-at 0). Hold is not judged before the tree. The two current rows come from
-``make uxq_slice-place uxq-place``. The slice takes 51 s from netlist to placed reports and the top
-66 s, on six threads.
+at 0). Hold is not judged before the tree. The current rows come from
+``make uxq_slice-place uxq-place``.
 
 Comparator regions in the slice
 -------------------------------
@@ -71,13 +96,18 @@ A target density of 0.35 spread them and halved the overflow, but the functional
 Open
 ----
 
-- ``u_slice*`` to ``u_select``: -283 ps. The select logic takes the slices' outputs directly, so the
-  crossing has no register at the top end and the far slice's wire is added to the compare.
-- Under the flow's constraints scan_en is timed at 40% of the core period to the top's 5,586 flops
-  and the four slices (-525 ps).
-- ``rst_n`` reaches slice inputs through the test bypass in functional mode (-60 ps).
-- The overflow of 7,760 under the slices is not resolved.
+The first placement left these open. Each is settled as follows.
+
+- ``u_slice*`` to ``u_select`` (-283 ps): the RTL now registers the crossing at the top end, and
+  the worst such path has +85 ps.
+- scan_en timed at 40% of the core period (-525 ps): the flow SDC now gives scan_en and test_mode
+  the shift period, so the flow's slack equals the functional mode's.
+- ``rst_n`` through the test bypass (-60 ps): the reset synchronizer's bypass is now built from
+  kit cells, and the path is no longer among the worst.
+- The overflow of 7,760 under the slices: 1,770 with the wire-only band (``top-band.rst``).
+- Chain stitching: done after global placement, eight chains in each slice and nine at the top.
+
+Still open:
+
 - The slice's M5 straps that cross a macro edge lose 220 vias there (PDN-0110).
-- Not run: clock tree, hold repair, routing, chain stitching, the power grid and drop checks.
-  ``signoff run --early`` passed lock, placement (taps), constrained, exceptions and sdc at both
-  levels (SIGNOFF PARTIAL).
+- Not run: clock tree, hold repair, routing, the power grid and drop checks.

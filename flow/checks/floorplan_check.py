@@ -20,6 +20,7 @@ CLOCK_CORNER = 25.0
 SCAN_ENABLE = "scan_en"
 DATA_ORDER = ("arr_", "rcv_", "res_")
 WEST_PORTS = ("apb_", "scan_en", "test_mode", "scan_in", "scan_out")
+REPEATERS = ("BUF", "HB", "INV", "CKINV")                  # one input A, one output Y
 
 
 class Layout:
@@ -223,13 +224,13 @@ def main():
     plain = [name for name, box in cells.items() if re.match(r"(DFF|DHL|DLL)", box[0])]
     if plain:
         faults.append(f"{len(plain)} storage cells are no scan flops, {plain[0]} first")
-    # The enable may pass buffers and pairs of inverters; SE must see it with its own polarity.
-    reached = {}
-    frontier = [(net, 0) for net, pins in layout.nets.items() if ("PIN", SCAN_ENABLE) in pins]
     by_instance = defaultdict(list)
     for net, pins in layout.nets.items():
         for instance, pin in pins:
             by_instance[instance].append((net, pin))
+    # The enable may pass buffers and pairs of inverters; SE must see it with its own polarity.
+    reached = {}
+    frontier = [(net, 0) for net, pins in layout.nets.items() if ("PIN", SCAN_ENABLE) in pins]
     while frontier:
         net, inverted = frontier.pop()
         if net in reached:
@@ -239,8 +240,8 @@ def main():
         reached[net] = inverted
         for instance, pin in layout.nets[net]:
             master = layout.components.get(instance, ("",))[0]
-            if pin == "A" and master.startswith(("BUF", "INV")):
-                flip = inverted ^ master.startswith("INV")
+            if pin == "A" and master.startswith(REPEATERS):
+                flip = inverted ^ ("INV" in master)
                 frontier += [(other, flip) for other, other_pin in by_instance[instance] if other_pin == "Y"]
     scan = [name for name, box in cells.items() if box[0].startswith("SDF")]
     enable = {instance: net for net in layout.nets for instance, pin in layout.nets[net] if pin == "SE"}
@@ -249,7 +250,63 @@ def main():
         faults.append("no scan flops")
     if astray:
         faults.append(f"{len(astray)} scan flops have SE off the scan_en tree, {astray[0]} first")
-    notes.append(f"{len(scan)} scan flops on the scan_en tree; chains are not stitched yet")
+
+    # CHAINS
+    # Each chain runs from its scan_in port through flops (SI to QN), buffers, inverters and slices
+    # (scan_in to scan_out of the same chain) to its scan_out port.
+    net_of = {(instance, pin): net for net, pins in layout.nets.items() for instance, pin in pins}
+    chained = {}
+    ports = sorted((int(re.search(r"\[(\d+)\]", name).group(1)), name) for name in signals
+                   if name.startswith("scan_in["))
+    if not ports:
+        faults.append("no scan_in ports")
+    for index, port in ports:
+        net = net_of.get(("PIN", port))
+        flops, last, seen, ended = 0, None, set(), False
+        while net and net not in seen:
+            seen.add(net)
+            stops = []
+            frontier, visited = [net], set()
+            while frontier:
+                current = frontier.pop()
+                if current in visited:
+                    continue
+                visited.add(current)
+                for instance, pin in layout.nets.get(current, []):
+                    master = layout.components.get(instance, ("",))[0]
+                    if instance == "PIN" and pin == f"scan_out[{index}]":
+                        stops.append(("end", None))
+                    elif pin == "SI" and master.startswith("SDF"):
+                        stops.append(("flop", instance))
+                    elif pin == f"scan_in[{index}]" and master == "uxq_slice":
+                        stops.append(("slice", instance))
+                    elif pin == "A" and master.startswith(REPEATERS):
+                        frontier += [other for other, other_pin in by_instance[instance] if other_pin == "Y"]
+            if len(stops) != 1:
+                faults.append(f"chain {index} forks or stops after {flops} flops ({len(stops)} ways on)")
+                break
+            kind, instance = stops[0]
+            if kind == "end":
+                ended = True
+                break
+            if kind == "flop":
+                if instance in chained:
+                    faults.append(f"flop {instance} is on chains {chained[instance]} and {index}")
+                chained[instance] = index
+                flops += 1
+                last = instance
+                net = net_of.get((instance, "QN"))
+            else:
+                last = None
+                net = net_of.get((instance, f"scan_out[{index}]"))
+        if not ended:
+            faults.append(f"chain {index} does not reach scan_out[{index}]")
+        elif last and "stage1" in last:
+            faults.append(f"chain {index} ends on the synchronizer stage {last}")
+        notes.append(f"chain {index} {flops} flops")
+    unchained = [name for name in scan if name not in chained]
+    if unchained:
+        faults.append(f"{len(unchained)} scan flops are on no chain, {unchained[0]} first")
 
     for fault in faults[:40]:
         print(f"FAIL {fault}")

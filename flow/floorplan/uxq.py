@@ -9,6 +9,10 @@ import geometry as g  # noqa: E402
 ASPECT = 2.0                   # width over height of the die
 SLICE_CHANNEL = 10.8           # under a tapped row piece, so it stays free of cells
 DESC_CHANNEL = 18.036          # one tapped row piece and its halos, on the site grid
+# The pass bus and the results run along the band below the slices, and over the descriptor macros
+# only on M6. Rows stop this far from the slices' edge and from the macros, so that the band is left
+# to those wires and their repeaters stand below it, in the open middle of the strip.
+PIN_KEEPOUT = 12.96
 DIE_MARGIN = 0.54
 PIN_CORNER = 3.0
 PIN_PITCH = 4 * g.M5_PITCH
@@ -27,6 +31,14 @@ WEST = ("apb_pclk", "apb_presetn", "apb_psel", "apb_penable", "apb_pwrite", "apb
         "apb_prdata", "apb_pready", "apb_pslverr", "scan_en", "test_mode", "scan_in", "scan_out")
 CORNER = ("clk", "rst_n")
 
+# SCAN
+# Core chain k runs through the slices, which the RTL chains from slice 0 to slice 3, and then through
+# the top's own flops to its port. The top's segment comes last because the chain's output port is
+# timed against the core clock in the functional mode as well, and the west edge is far from slice 3.
+# Chain 8 holds the APB domain.
+CORE_CHAINS = 8
+FIRST_STAGES = ["*.stage1*"]
+
 
 def grouped(bits, names):
     """Bits of the named ports, in the order of the names."""
@@ -39,7 +51,7 @@ def grouped(bits, names):
     return [bit for name in names for bit in by_port[name]]
 
 
-def plan(sizes, cells, ports):
+def plan(sizes, cells, ports, pin_keepout=PIN_KEEPOUT):
     slice_width, slice_height = sizes[SLICE]
     desc_width, desc_height = sizes[MEMORY]
     bits = g.port_bits(ports)
@@ -56,6 +68,7 @@ def plan(sizes, cells, ports):
     step = g.snap_up(slice_width + SLICE_CHANNEL, g.M5_PITCH)
     core_width = g.snap_up(3 * step + slice_width + 2 * (first - DIE_MARGIN), g.SITE_WIDTH)
     die_width = core_width + 2 * DIE_MARGIN
+
     # The die is about twice as wide as high, and at least high enough for a tapped row band
     # between the descriptor macros and the slices.
     desc_y = g.macro_bottom(DIE_MARGIN, 0.0)
@@ -102,12 +115,18 @@ def plan(sizes, cells, ports):
                                g.M4_PITCH, g.M4_OFFSET, PIN_PITCH)
     pins += [{"name": bit, "layer": "M4", "x": 0.0, "y": y} for bit, y in zip(west, ys)]
 
+    chains = [{"name": index, "clock": "clk", "from": f"u_slice3/scan_out[{index}]", "to": f"scan_out[{index}]"}
+              for index in range(CORE_CHAINS)]
+    chains.append({"name": CORE_CHAINS, "clock": "apb_pclk", "from": f"scan_in[{CORE_CHAINS}]",
+                   "to": f"scan_out[{CORE_CHAINS}]"})
+
     return {
         "level": "uxq",
         "die": [0.0, 0.0, round(die_width, 4), round(die_height, 4)],
         "core": [DIE_MARGIN, DIE_MARGIN, round(DIE_MARGIN + core_width, 4), round(top, 4)],
         "cell_area": round(cells, 1),
         "row_halo": g.ROW_HALO,
+        "row_halo_y": pin_keepout,
         "min_row_piece": g.MIN_ROW_PIECE,
         "tap_distance": g.TAP_DISTANCE,
         "roles": {"slice": SLICE_PATTERN, "desc": DESC_PATTERN},
@@ -117,6 +136,9 @@ def plan(sizes, cells, ports):
             "band": [round(desc_y + desc_height, 4), round(top - slice_height, 4)],
         },
         "pins": pins,
+        "regions": [],
+        "chains": chains,
+        "scan_first_stages": FIRST_STAGES,
     }
 
 
@@ -126,6 +148,8 @@ def main():
     parser.add_argument("--netlist", required=True, help="synthesized netlist of uxq")
     parser.add_argument("--cell-area", type=float,
                         help="expected cell area after the tree and repair, in place of the netlist's")
+    parser.add_argument("--pin-keepout", type=float, default=PIN_KEEPOUT,
+                        help="distance of the rows from the slices' pins, and from the descriptor macros, in um")
     parser.add_argument("--out", required=True, help="folder for floorplan.dict and outline.mk")
     args = parser.parse_args()
 
@@ -140,7 +164,7 @@ def main():
         scan, extra = g.placed_cell_area(masters, sizes, len(g.port_bits(ports)), inputs, exclude=(SLICE, MEMORY))
         cells = scan + sum(extra.values())
         source = f"{scan:.0f} um2 of scan netlist, " + ", ".join(f"{name} {value:.0f}" for name, value in extra.items())
-    data = plan(sizes, cells, ports)
+    data = plan(sizes, cells, ports, args.pin_keepout)
     g.write_outputs(args.out, "flow/floorplan/uxq.py", data)
     die, centre = data["die"], data["channels"]["centre"]
     print(f"uxq: cells {cells:.0f} um2 ({source}), die {die[2]:.2f} x {die[3]:.2f} um "

@@ -18,6 +18,12 @@ KEY_PATTERN = r"u_key(\d+)"
 STAMP_PATTERN = r"u_stamp(\d+)"
 KEY_ROWS = 4
 
+# COMPARATORS
+COMPARE_CELLS = r"^g_column\\?\[(\d+)\\?\]\.u_compare\."   # cells of column c's comparator
+
+# SCAN
+SCAN_CHAINS = 8
+
 
 def port_order(bits):
     """South-edge order: control and appends, the pass bus around clk, then claims and results."""
@@ -37,14 +43,30 @@ def port_order(bits):
     middle = [bit for pair in zip(keys, masks) for bit in pair]
     clock = take("clk")
     east = take("claim_valid", "claim_hit", "done_valid", "done_hit", "done_stamp", "done_slot",
-                "ready", "head", "scan_out")
+                "ready", "head_group", "scan_out")
     if bits:
         raise SystemExit(f"no place on the south edge for {', '.join(bits[:8])}")
     half = len(middle) // 2
     return west + middle[:half] + clock + middle[half:] + east
 
 
-def plan(sizes, cells, ports):
+def compare_regions(macros, channels, height, core_y):
+    """One region a key row and channel, for the comparators of the two banks that face across it."""
+    regions = []
+    for record in macros:
+        if record["role"] != "key" or record["index"] % 8 >= 4:
+            continue
+        index = record["index"]
+        west, east = channels["west" if index < 8 else "east"]
+        bottom = core_y + g.snap_up(record["y"] - core_y, g.ROW_HEIGHT)
+        top = core_y + g.snap_down(record["y"] + height - core_y, g.ROW_HEIGHT)
+        regions.append({"name": f"compare_{index}_{index + 4}", "columns": [index, index + 4],
+                        "box": [round(west + g.ROW_HALO, 4), round(bottom, 4),
+                                round(east - g.ROW_HALO, 4), round(top, 4)]})
+    return regions
+
+
+def plan(sizes, cells, ports, regions):
     width, height = sizes[MEMORY]
     macro_area = 20 * width * height
     bits = port_order(g.port_bits(ports))
@@ -95,6 +117,9 @@ def plan(sizes, cells, ports):
     xs = g.pin_track_positions(PIN_CORNER, die[2] - PIN_CORNER, len(bits), g.M5_PITCH, g.M5_OFFSET, PIN_PITCH)
     pins = [{"name": bit, "layer": "M5", "x": x, "y": 0.0} for bit, x in zip(bits, xs)]
 
+    chains = [{"name": index, "clock": "clk", "from": f"scan_in[{index}]", "to": f"scan_out[{index}]"}
+               for index in range(SCAN_CHAINS)]
+
     channels = {
         "west": [x0 + w, x0 + w + key_channel],
         "centre": [x0 + 3 * w + key_channel, x0 + 3 * w + key_channel + centre_channel],
@@ -106,6 +131,7 @@ def plan(sizes, cells, ports):
         "core": [DIE_MARGIN, DIE_MARGIN, round(DIE_MARGIN + core_width, 4), round(top, 4)],
         "utilization": UTILIZATION,
         "row_halo": g.ROW_HALO,
+        "row_halo_y": g.ROW_HALO,
         "min_row_piece": g.MIN_ROW_PIECE,
         "tap_distance": g.TAP_DISTANCE,
         "cell_area": round(cells, 1),
@@ -114,6 +140,10 @@ def plan(sizes, cells, ports):
         "channels": {name: [round(v, 4) for v in span] for name, span in channels.items()},
         "south_band": round(band, 4),
         "pins": pins,
+        "compare_cells": COMPARE_CELLS,
+        "regions": compare_regions(macros, channels, h, DIE_MARGIN) if regions else [],
+        "chains": chains,
+        "scan_first_stages": [],
     }
 
 
@@ -123,6 +153,8 @@ def main():
     parser.add_argument("--netlist", required=True, help="synthesized netlist of uxq_slice")
     parser.add_argument("--cell-area", type=float,
                         help="expected cell area after the tree and repair, in place of the netlist's")
+    parser.add_argument("--compare-regions", action="store_true",
+                        help="hold each key row's comparators in their channel beside the banks")
     parser.add_argument("--out", required=True, help="folder for floorplan.dict and outline.mk")
     args = parser.parse_args()
 
@@ -138,13 +170,13 @@ def main():
         scan, extra = g.placed_cell_area(masters, sizes, len(g.port_bits(ports)), inputs, exclude=(MEMORY,))
         cells = scan + sum(extra.values())
         source = f"{scan:.0f} um2 of scan netlist, " + ", ".join(f"{name} {value:.0f}" for name, value in extra.items())
-    data = plan(sizes, cells, ports)
+    data = plan(sizes, cells, ports, args.compare_regions)
     g.write_outputs(args.out, "flow/floorplan/uxq_slice.py", data)
     die, core = data["die"], data["core"]
     print(f"uxq_slice: cells {cells:.0f} um2 ({source}), core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, "
           f"die {die[2]:.2f} x {die[3]:.2f} um, channels "
           + ", ".join(f"{name} {span[1] - span[0]:.2f}" for name, span in data["channels"].items())
-          + f", {len(data['pins'])} pins")
+          + f", {len(data['pins'])} pins, {len(data['regions'])} comparator regions")
 
 
 if __name__ == "__main__":

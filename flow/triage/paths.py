@@ -50,6 +50,39 @@ def read_endpoints(path):
     return ends
 
 
+def read_failing(path):
+    """Worst late path of each register from a tab-separated list with a header line."""
+    lines = Path(path).read_text().splitlines()
+    if not lines:
+        raise SystemExit(f"{path}: empty")
+    heads = lines[0].split("\t")
+    needed = {"register", "start_register", "start", "end", "slack", "allowed", "uncertainty", "setup",
+              "launch", "logic", "buffer", "wire", "best_wire", "gates", "distance", "length"}
+    missing = needed - set(heads)
+    if missing:
+        raise SystemExit(f"{path}: no column {', '.join(sorted(missing))}")
+    rows = []
+    for line in lines[1:]:
+        values = line.split("\t")
+        if len(values) != len(heads):
+            raise SystemExit(f"{path}: cannot read the line: {line}")
+        row = dict(zip(heads, values))
+        for key in needed - {"register", "start_register", "start", "end"}:
+            row[key] = float(row[key])
+        rows.append(row)
+    return rows
+
+
+def cause(row):
+    """RTL when the path misses even with the best wire, or when its buffers and wire take less than a
+    tenth of the period beyond the best wire; layout otherwise."""
+    least = row["launch"] + row["logic"] + row["best_wire"] + row["setup"] + row["uncertainty"]
+    if least > row["allowed"]:
+        return "RTL"
+    excess = row["buffer"] + row["wire"] - row["best_wire"]
+    return "layout" if excess > 0.1 * row["allowed"] else "RTL"
+
+
 def table(rows, heads):
     widths = [max(len(str(row[i])) for row in rows + [heads]) for i in range(len(heads))]
     lines = ["  ".join(str(cell).ljust(width) for cell, width in zip(heads, widths))]
@@ -62,6 +95,7 @@ def main():
     parser = argparse.ArgumentParser(description="Group the worst paths of a placed or routed level by unit.")
     parser.add_argument("paths", help="report_checks output, full format, sorted by slack")
     parser.add_argument("--endpoints", help="report_checks -format end output of the failing endpoints")
+    parser.add_argument("--failing", help="worst path of each register, with its time split by kind")
     parser.add_argument("--top", type=int, default=20, help="rows of each table")
     args = parser.parse_args()
 
@@ -87,6 +121,29 @@ def main():
             rows = sorted(([name, len(slacks), f"{min(slacks):.1f}", f"{sum(slacks):.1f}"]
                            for name, slacks in by_end.items()), key=lambda row: float(row[3]))
             print(table(rows[:args.top], ["end unit", "endpoints", "worst", "negative sum"]))
+
+    # A path is put down to the RTL when its logic alone, with the best wire, leaves it short or when
+    # the layout adds little to the best wire, and to the layout when buffers and detours take more
+    # than a tenth of the period.
+    if args.failing:
+        failing = read_failing(args.failing)
+        groups = defaultdict(list)
+        for row in failing:
+            kind = "port" if "/" not in row["start"] else "cell"
+            end_kind = "port" if "/" not in row["end"] else "cell"
+            groups[unit(row["start"], kind), unit(row["end"], end_kind)].append(row)
+        rows = []
+        for (start, end), members in groups.items():
+            worst = min(members, key=lambda row: row["slack"])
+            rows.append([start, end, len(members), f"{worst['slack']:.1f}", cause(worst),
+                         f"{worst['logic']:.0f}", f"{worst['buffer']:.0f}", f"{worst['wire']:.0f}",
+                         f"{worst['best_wire']:.0f}", int(worst["gates"]), f"{worst['distance']:.0f}",
+                         f"{worst['length']:.0f}", worst["start_register"], worst["register"]])
+        rows.sort(key=lambda row: float(row[3]))
+        print(f"\n{len(failing)} registers with slack under the listing's bound, by unit pair\n")
+        print(table(rows[:args.top], ["from", "to", "regs", "worst", "cause", "logic", "buffers", "wire",
+                                      "best wire", "gates", "um apart", "um routed", "start register",
+                                      "end register"]))
 
 
 if __name__ == "__main__":

@@ -33,6 +33,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
+export PRE_GLOBAL_PLACE_TCL = $(UXQ_ROOT)/flow/scripts/regions.tcl
+export POST_GLOBAL_PLACE_TCL = $(UXQ_ROOT)/flow/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(UXQ_ROOT)/flow/scripts/repair_place.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

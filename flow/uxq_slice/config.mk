@@ -32,6 +32,19 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # PLACEMENT
+export PRE_GLOBAL_PLACE_TCL = $(UXQ_ROOT)/flow/scripts/regions.tcl
+export POST_GLOBAL_PLACE_TCL = $(UXQ_ROOT)/flow/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(UXQ_ROOT)/flow/scripts/repair_place.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# CLOCK TREE
+# The port budgets count from the tree's mean arrival, so the stock repair after the tree is left
+# out, and post_cts.tcl reads the constraints again and repairs. Clock wires are estimated on M5.
+export LAYER_PARASITICS_FILE = $(UXQ_ROOT)/flow/scripts/set_rc.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(UXQ_ROOT)/flow/scripts/post_cts.tcl
+export UXQ_FLOW_SDC = $(UXQ_SLICE_SDC)
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10

@@ -1,0 +1,164 @@
+source [file join [file dirname [info script]] floorplan_data.tcl]
+set floorplan [floorplan_data]
+
+# SCAN CHAINS
+# After global placement every scan flop is chained by place. Each chain of the floorplan names
+# its clock, the port or pin that feeds it and the port or block pin that it ends on. The last flop
+# of each chain stands near its end, because the output port is timed against the core clock in the
+# functional mode too. SDFH has QN only, so each flop inverts the chain.
+set block [ord::get_db_block]
+
+proc scan_place {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Flops in wedges around the point where the chains end, one wedge a chain. Each wedge is run out
+# from that point on one half and back on the other, so that its last flop is the nearest.
+proc scan_wedges {flops count centre} {
+  lassign $centre cx cy
+  set keyed {}
+  foreach flop $flops {
+    lassign [scan_place $flop] x y
+    lappend keyed [list [expr {atan2($y - $cy, $x - $cx)}] [expr {hypot($x - $cx, $y - $cy)}] $flop]
+  }
+  set keyed [lsort -real -index 0 $keyed]
+  set size [expr {([llength $keyed] + $count - 1) / $count}]
+  set wedges {}
+  for {set index 0} {$index < $count} {incr index} {
+    set wedge [lrange $keyed [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+    set half [expr {[llength $wedge] / 2}]
+    set out [lsort -real -index 1 [lrange $wedge 0 [expr {$half - 1}]]]
+    set back [lsort -real -decreasing -index 1 [lrange $wedge $half end]]
+    lappend wedges [lmap item [concat $out $back] {lindex $item 2}]
+  }
+  return $wedges
+}
+
+# The net that a port or an instance pin puts on the chain, with a net made for a port that has
+# none. A buffer that placement put behind an input port is passed, so the chain starts after it.
+proc scan_source_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm ne "NULL"} {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block $name]
+      $bterm connect $net
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    }
+    return $net
+  }
+  set iterm [$block findITerm $name]
+  if {$iterm eq "NULL"} {
+    error "scan chain source $name is neither a port nor a pin"
+  }
+  return [$iterm getNet]
+}
+
+proc scan_output_net {block inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block [$inst getName]_scan]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# The chain's last flop drives its end, an output port or a block's scan input. Whatever drove the end
+# before (a tie, a port buffer or a wire from the chain's source) is cut off, and a tie that then
+# drives nothing is removed.
+proc scan_end {block name net} {
+  set target [$block findBTerm $name]
+  if {$target eq "NULL"} {
+    set target [$block findITerm $name]
+    if {$target eq "NULL"} {
+      error "scan chain end $name is neither a port nor a pin"
+    }
+  } elseif {[$target getNet] ne "NULL"} {
+    foreach iterm [[$target getNet] getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [string match BUF* [$master getName]]} {
+        set target [[$iterm getInst] findITerm A]
+      }
+    }
+  }
+  set cut [$target getNet]
+  $target disconnect
+  $target connect $net
+  if {$cut ne "NULL"} {
+    set loads 0
+    set ties {}
+    foreach iterm [$cut getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+        if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+          lappend ties [$iterm getInst]
+        }
+      } else {
+        incr loads
+      }
+    }
+    if {$loads == 0 && [llength [$cut getBTerms]] == 0} {
+      foreach tie $ties {
+        odb::dbInst_destroy $tie
+      }
+      odb::dbNet_destroy $cut
+    }
+  }
+}
+
+proc scan_end_place {block name} {
+  set term [$block findBTerm $name]
+  if {$term eq "NULL"} {
+    set term [$block findITerm $name]
+  }
+  set box [$term getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# FLOPS BY CLOCK
+set chains [dict get $floorplan chains]
+set clocks [lsort -unique [lmap chain $chains {dict get $chain clock}]]
+set first_stages [dict get $floorplan scan_first_stages]
+foreach clock $clocks {
+  set flops {}
+  foreach inst [all_registers -clock $clock -edge_triggered] {
+    set db_inst [sta::sta_to_db_inst $inst]
+    if {[string match SDFH* [[$db_inst getMaster] getName]]} {
+      lappend flops $db_inst
+    }
+  }
+  set members [lmap chain $chains {expr {[dict get $chain clock] eq $clock ? $chain : [continue]}}]
+  set count [llength $members]
+  if {$count == 0 || [llength $flops] < $count} {
+    error "clock $clock has [llength $flops] scan flops for $count chains"
+  }
+  set ends [lmap chain $members {scan_end_place $block [dict get $chain to]}]
+  set centre [list [expr {[tcl::mathop::+ {*}[lmap end $ends {lindex $end 0}]] / double($count)}] \
+    [expr {[tcl::mathop::+ {*}[lmap end $ends {lindex $end 1}]] / double($count)}]]
+  set wedges [scan_wedges $flops $count $centre]
+
+  foreach chain $members piece $wedges {
+    set source_net [scan_source_net $block [dict get $chain from]]
+
+    # A synchronizer's first stage never ends a chain, so the flop after it is always a scan flop.
+    set last [lindex $piece end]
+    foreach pattern $first_stages {
+      if {[string match $pattern [$last getName]] && [llength $piece] > 1} {
+        set piece [concat [lrange $piece 0 end-2] [list $last [lindex $piece end-1]]]
+        break
+      }
+    }
+
+    set net $source_net
+    foreach flop $piece {
+      [$flop findITerm SI] connect $net
+      set net [scan_output_net $block $flop]
+    }
+    scan_end $block [dict get $chain to] $net
+    puts "scan chain [dict get $chain name]: [llength $piece] flops on $clock from [dict get $chain from] to [dict get $chain to]"
+  }
+}
