@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed against the requirements alone, by working concrete
 cases through it. The first table keeps each finding and the second the
-cases of a later review of the fixed plan. Runs of the testbench are named
-``test=NAME``. Those names are placeholders until the testbench confirms
-them, and "to be named" marks a run not yet chosen.
+cases of a later review of the fixed plan. The third keeps the changes
+made to the architecture since, each reviewed in the same way. Runs of the
+testbench are named ``test=NAME`` as in the verification notes, and the
+models are those of the protocol models document.
 
 Findings
 --------
@@ -27,7 +28,7 @@ Findings
      - Removals write the word held with the winner. In the tail group, and
        in the group that held the tail at pass start, they write from exact
        copies that appends keep up to date.
-     - ``test=tail_group_removal``, pipeline model (to be named)
+     - ``test=review``, ``test=full``, pipeline model
    * - 2
      - A pass reads the tail row of a drained slice as empty, and an append
        then fills the last slot of that group. The head moves past the new
@@ -35,7 +36,7 @@ Findings
      - high
      - The head never moves past the group of the tail latched at pass
        start.
-     - ``test=drained_slice_append``, pipeline model (to be named)
+     - ``test=review``, pipeline model
    * - 3
      - Overlapping passes read head rows before the previous winners are
        cleared. Receives take stale winners and search again, and a slice
@@ -45,7 +46,7 @@ Findings
        held words, one write per word, so the period is 264 + w, at most 272
        at P = 8.
      - Figure ``pass_cycles`` of ``test=workload``, with all winners of a
-       pass in distinct words of one slice, pipeline model (to be named)
+       pass in distinct words of one slice (272), pipeline model
    * - 4
      - R1 and R2 both win E1 and R2 must search again. Y, posted later,
        takes E2 in an overlapping pass, although R2 would find E2 on its
@@ -54,7 +55,7 @@ Findings
      - Every receive that searches again joins the very next pass, and a
        hit commits only if it is older than the lost winner of every older
        receive that searches again.
-     - ``test=research_r1r2y``, the message model (run to be named), and
+     - ``test=review``, the message model, and
        ``test_research_sequence`` and
        ``test_younger_receive_waits_for_lost_winner`` in ``tests/model``
    * - 5
@@ -63,13 +64,13 @@ Findings
      - high
      - A pass reserves P result entries at its start. An entry returns when
        its result leaves or its receive searches again.
-     - ``test=result_backpressure``
+     - ``test=review``
    * - 6
      - The oldest groups of a full queue are emptied and traffic stops. The
        head never moves, so the intake stays blocked with free slots.
      - high
      - An idle slice reads its head row and moves the head.
-     - ``test=idle_head_advance``
+     - ``test=full``
    * - 7
      - One old entry stays while 16,384 later appends come and go. Its slice
        cannot reclaim past it, and the intake stops with almost every slot
@@ -78,8 +79,8 @@ Findings
      - No fix in the block, because a 15-bit stamp orders only 16,384
        appends whatever the allocation. The limit is specified, STATUS
        reports it, and firmware recovers with all-ones-mask receives.
-     - ``test=capacity_blocked``, and ``test_blocked_state_and_recovery`` in
-       ``tests/model``
+     - ``test=full``, the long run ``test=wrap``, and
+       ``test_blocked_state_and_recovery`` in ``tests/model``
    * - 8
      - Eight receives with the same key and mask all win the oldest entry.
        One commits per pass, about 4.2 million receives per second.
@@ -88,14 +89,15 @@ Findings
        interface specification states this rate beside the 33.8 million for
        distinct winners. The overlap that halved it again is gone (finding
        3).
-     - ``test=shared_match_rate``, which prints the rate as a figure
+     - Figure ``shared_rate_mps`` of ``test=shared``
    * - 9
      - A pending removal is retired at its write-back while its row is still
        in the pipeline without a mask. The entry is matched twice.
      - high
      - Every mask of a row is computed at its read and travels with the row.
        Removals do not wait across passes.
-     - Pipeline model (to be named)
+     - Pipeline model, and any run, where a double match shows as a wrong
+       result
    * - 10
      - ``rst_n`` falls in a cycle with ``arr_valid`` and ``arr_ready`` high.
        The parser sees the append accepted while the intake is cleared.
@@ -105,7 +107,7 @@ Findings
        synchronous assertion (second-review case 4, which replaced the
        asynchronously asserted gating). They stay low until every slice is
        out of reset. Clock gates are enabled during reset.
-     - ``test=reset_mid_transfer``
+     - ``test=reset``
    * - 11
      - With the port flops at the block's insertion delay (530 ps or more),
        ``arr_ready`` misses its 435 ps budget by about 250 ps.
@@ -113,14 +115,17 @@ Findings
      - Port budgets count from the mean clock arrival
        (``at_mean_arrival``), which stands for partner blocks balanced to
        ours. The insertion plan is 600 ps, with the M7 trunk built first.
-     - Sign-off port items in ``func``, and the insertion delay and skew script (to
-       be named)
+     - Sign-off port items in ``func``, and the insertion delay and skew
+       check of the clock tree (``flow/checks/clock_tree.tcl``)
    * - 12
      - A one-cycle post-order commit chains P decisions after the age
        compares, about 950 ps against 720 ps.
      - medium
-     - Commit takes two cycles, and the latency becomes 268 cycles.
-     - Placed timing of the commit stage at SS (to be named)
+     - The plan split the commit over two cycles. It now takes one, with
+       the decision written without a chain over the receives (change 1
+       below), and the freed cycle went to the capture registers.
+     - Placed timing at SS (run record "First placement of the slice and
+       the top"), figure ``latency_cycles`` of ``test=workload``
    * - 13
      - Within a slice, slot order already gives age order, so the age matrix
        and the wrap-aware running compare could go.
@@ -149,7 +154,7 @@ Second review
      - Open in this build and listed as a limitation. The firmware must keep
        each unexpected header elsewhere, for example in the payload buffer
        that the descriptor points to.
-     - ``test=capacity_blocked`` (eviction returns the descriptor only)
+     - ``test=full`` (eviction returns the descriptor only)
    * - 2
      - The top's IR analysis needs the power drawn inside each slice. A
        figure given in the top configuration would replace it and misstate
@@ -157,14 +162,14 @@ Second review
      - medium
      - Sign-off takes each hardened slice's power from its own run, and the
        top configuration does not override it. Not built yet.
-     - Top IR run (to be named)
+     - Top IR analysis at sign-off, not built yet
    * - 3
      - In a full slice the tail group and the head group are the same
        physical group, one lap apart. A winner matched to the tail copy by
        slot alone writes its removal from the wrong copy.
      - high
      - Winners are matched to the copies by pointer with the lap bit.
-     - ``test=full_slice_tail_removal``
+     - ``test=full``
    * - 4
      - ``rst_n`` falls within a cycle of a handshake. An output that drops
        asynchronously gives the partner and the block different views of
@@ -174,4 +179,38 @@ Second review
        from registers that reset first, so a port never changes within a
        cycle. Transfers completed before ready fell are discarded, as the
        interface specification states.
-     - ``test=reset_mid_transfer``, ``test=reset_min_length``
+     - ``test=reset``, ``test=crossing``
+
+Changes since the review
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - The path from the slices' running registers through the cross-slice
+       select to its registers, with the long wire from the slice pins and
+       the all-pairs select in one cycle, missed setup by 283 ps at the
+       first placement.
+     - high
+     - Every slice output is captured in a register at the top, and the
+       select and winner mux take the next cycle. The commit takes one
+       cycle in a form without a chain, so the latency is 271 cycles.
+     - Placed timing (run record "First placement of the slice and the
+       top", +85 ps on that crossing), figures ``latency_cycles`` (271) and
+       ``pass_cycles`` (272) of ``test=workload``
+   * - 2
+     - The head passes an emptied group at the claim, before that group's
+       removal write. An append refills the group while appends hold the
+       port, and the late removal write erases the new entries.
+     - high
+     - The slice drops a pending removal write when an append starts that
+       group again.
+     - Open. No run reaches this case yet: ``test=review`` and
+       ``test=full`` still pass with the drop taken out of the RTL.

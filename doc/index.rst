@@ -7,4 +7,6 @@ Rovigo-UXQ
    spec
    interface
    integration
+   verification
+   protocol_models
    design_review

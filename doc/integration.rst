@@ -12,7 +12,9 @@ specification.
 Placement and pins
 ------------------
 
-The block is a rectangle of about 760 x 384 um (est., frozen with the RTL).
+The block is a rectangle of 756.8 x 378.5 um, as placed in the run record
+"First placement of the slice and the top". The outline is derived again
+from each synthesis and frozen with the RTL.
 It should be placed with its south edge facing the packet parser, the
 receive-command engine and the result consumer.
 
@@ -145,14 +147,15 @@ Scan
      - 1 throughout scan test, which routes ``rst_n`` and ``apb_presetn``
        straight to the flops. Tie to 0 in functional operation.
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
-     - Chains 0 to 7, on ``clk``. Each runs through the top's own segment
-       and then slices 0 to 3.
+     - Chains 0 to 7, on ``clk``. Each runs through slices 0 to 3 and then
+       through the top's own segment to its port.
    * - ``scan_in[8]``, ``scan_out[8]``
      - Chain 8, on ``apb_pclk``.
 
 In the ``shift`` mode both clocks run at 10 ns, and the scan ports have
-4 ns outside the block in each direction. No chain mixes clocks. The chain
-lengths are reported with the hand-off.
+4 ns outside the block in each direction. No chain mixes clocks. The chains
+are stitched by location after placement, and their lengths are reported
+with the hand-off.
 
 
 Capacity limit and firmware recovery

@@ -362,22 +362,23 @@ Latency
 A single receive posted into an idle engine, on a full queue (16,384
 entries) with no appends in flight and ``res_ready`` held at 1, completes
 its result transfer at most 272 ``clk`` edges after its own transfer. The
-design plans 268.
+design takes 271 (figure ``latency_cycles`` of ``test=workload``).
 
 Pass rate
 ^^^^^^^^^
 
 With a backlog of receives, ``res_ready`` at 1 and no append written during
 a pass, a pass starts at most 272 cycles after the previous one. The pass
-period is 264 + w cycles, where w (1 to P) is the number of removal writes
-in the busiest slice, one per group of four slots that holds a winner.
+period is 264 + w cycles, where w (up to P) is the number of removal writes
+in the busiest slice, one per group of four slots that holds a winner. The
+period is never below 266 cycles.
 
 - When the receives of a pass find different winners, all P commit:
   8 x 1.15 GHz / 272 = 33.8 million receives per second at least.
 - When receives share their oldest match, only one of them commits per
   pass. In the worst case, with all waiting receives sharing one match, a
   single receive commits per pass: 1.15 GHz / 272 = 4.2 million receives
-  per second. With one removal write the pass lasts 265 cycles and the rate
+  per second. With one removal write the pass lasts 266 cycles and the rate
   is 4.3 million.
 
 Each append written into a slice during its scan costs that slice one

@@ -22,23 +22,31 @@ Levels and names
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 14 30 14 22
+   :widths: 17 12 25 12 12 22
 
    * - Level
      - Module
      - Placed
      - Planned cells
+     - Synthesized cells
      - Sign-off configuration
    * - Slice partition
      - ``uxq_slice``
      - four times, ``u_slice0`` to ``u_slice3``
      - 62,000 each
+     - 33,540 each
      - ``signoff/uxq_slice.toml``
    * - Top
      - ``uxq``
      - once
      - 25,000 of its own
+     - 16,902 of its own
      - ``signoff/uxq.toml``
+
+The slice figure comes from the synthesis of the current slice RTL in the
+run record "Comparators beside the key banks" (flat netlist), and the top
+figure from the first synthesis in the run record "First placement of the
+slice and the top". Both levels came out near half of the planned count.
 
 - Clocks are ``clk`` (core) and ``apb_pclk`` (APB, asynchronous to
   ``clk``). The SDC clock names equal the port names.
@@ -47,6 +55,13 @@ Levels and names
 - The sizing parameter is ``RECEIVES_PER_PASS`` (P) in the package
   ``uxq_pkg``, built at 8 and accepted from 4 to 10. A hardened block takes
   no parameter override, so P lives in the package.
+
+P stays at 8 although the cell count leaves room for more. A pass can owe
+one removal write per receive, so the pass period is 264 + P cycles at
+worst. P = 9 would give 273 cycles and P = 10 would give 274, over the
+272-cycle bound of the requirements. The slice at P = 10 would still be
+near 40,000 cells (est., no synthesis at that size was run), far below the
+62,000 planned, so area does not limit P and the pass period does.
 
 
 Queue organization
@@ -111,28 +126,28 @@ Each slice keeps a tail and a head as 13-bit pointers (slot and lap bit).
   whole stamp word from a tail-group register without a read.
 
 No slot at or beyond the tail takes part in any decision, so the SRAMs need
-no initialization after reset.
+no initialization after reset. Because the head is group aligned, the slice
+reports it to the top as ``head_group[10:0]``, the group pointer with its
+lap bit.
 
 Visibility
 ^^^^^^^^^^
 
 A receive sees exactly the appends accepted before it. Its horizon H is the
 stamp counter at its acceptance, that is, the stamp the next append would
-get. Slice s holds stamps s, s+4, s+8 and so on, and keeps ``next_stamp``,
-the stamp of its next append. The appends of the slice with a stamp from H
-onwards are those the receive must not see, so the slice converts H to a
-slot bound::
+get. Append m of slice s takes stamp 4m + s and slot pointer m, so the
+number of appends to slice s before the horizon is a 13-bit slot pointer
+with lap bit::
 
-    bound = tail - (((next_stamp - H) mod 2^15) >> 2)
+    bound = H[14:2] + (H[1:0] > s)        (modulo 8,192)
 
-The conversion uses every append that reached the slice's input register in
-the cycle of ``pass_start`` or earlier, and the top sends every append
-accepted before a receive no later than that receive's ``pass_start``. The
-difference is exact because fewer than 2^15 appends can be accepted between
-a receive's acceptance and its last pass. The queue holds 16,384 entries,
-and while the receive waits and searches, only the receives ahead of it in
-the intake and the younger receives of its own passes (fewer than P per
-pass, for at most P passes) can make room.
+This holds only because the stamp counter and the slice pointers restart
+together at reset. A 15-bit stamp covers 8,192 appends per slice, so the
+modulo of the bound matches that of the pointers. The slice subtracts the
+base of its head row from the bound at pass start. A difference above 4,108
+slots (a full slice whose head sits in the last group of its row) means
+that the head has passed the bound, and the receive then sees no slot of
+that slice.
 
 The bound is applied as a row compare and a column mask per receive. It is
 never a 15-bit stamp compare, because on a full queue the horizon lies
@@ -153,6 +168,10 @@ returned when its result leaves or its receive searches again. The top
 sends the keys, masks and horizons of the pass to all four slices on one
 parallel bus.
 
+Cycles are counted from the receive's handshake at cycle 0. A step given
+for cycle n is the logic of that cycle, and its result is held in a
+register from cycle n + 1.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 86
@@ -160,7 +179,7 @@ parallel bus.
    * - Cycle
      - Step
    * - 0
-     - Receive captured in the intake register
+     - Handshake, receive captured in the intake register
    * - 1
      - Pass start, receive in the pass register
    * - 2
@@ -176,25 +195,39 @@ parallel bus.
        wins a tie)
    * - k+4
      - Running oldest update, wrap-aware compare and select in one cycle
-       (262 for the last row)
+       (262 for the last row, with ``done_valid``)
    * - 263
-     - Cross-slice oldest select at the top from the slices' running
-       registers (all-pairs of four, lowest slice wins a tie)
+     - Every slice output in a capture register at the top
    * - 264
-     - Commit, pairwise compares of winners and ages
+     - Cross-slice oldest select (all-pairs of four, lowest slice wins a
+       tie) and winner mux
    * - 265
-     - Commit, post-order decision
+     - Commit: pairwise equality of winners and pairwise age compares, the
+       older duplicates and the decision
    * - 266
-     - Winners in the slice claim registers, descriptor SRAM read
+     - Claims in the slice claim registers, oldest committed result picked,
+       descriptor read request registered
    * - 267
-     - Descriptor output register
+     - Descriptor macro pin registers, first removal write in each slice
    * - 268
-     - ``res_valid``
+     - Descriptor macro read
+   * - 269
+     - Macro output register at the macro
+   * - 270
+     - Macro select, result output register
+   * - 271
+     - ``res_valid`` at the port, result handshake
 
-A single receive into an idle engine on a full queue takes 268 cycles of
-the 272 allowed, so four cycles are spare. The running registers drive the
-slice outputs, and every crossing between a slice and the top has one
-register at each end.
+A single receive into an idle engine on a full queue takes 271 cycles of
+the 272 allowed, and the testbench measures 271 (figure
+``latency_cycles`` of ``test=workload``). The running registers drive the
+slice outputs, and the top captures each of them in a register with no
+logic in front of it, because the wire from a slice pin to the centre of
+the south strip leaves no time for the select. The descriptor macros stand
+at the two ends of the south strip, about 300 um from the top logic, so
+the descriptor path has registers at the macro pins and at the macro
+outputs. The commit fits in one cycle because its rule can be written
+without a chain over the receives (see Post-order commit).
 
 The row select and the cross-slice select follow the highest-threshold
 search of "The Sector Logic demonstrator of the Level-1 Muon Barrel Trigger
@@ -210,9 +243,11 @@ Passes never overlap. A pass that read rows before the previous pass's
 removals were written would find stale winners, and its receives would have
 to search again. Under a backlog the next pass is loaded in cycles 266 and
 267 while the slices write the removals, and it reads its first row at
-267 + w. Here w (at least 1) is the number of removal writes in the busiest
-slice, one for each stamp word that holds a winner, so w is at most P. The
-pass period is 264 + w, at most 272 cycles at P = 8.
+267 + w. Here w is the number of removal writes in the busiest slice, one
+for each stamp word that holds a winner, so w is at most P. The pass period
+is 264 + w, at most 272 cycles at P = 8. The claim cycle and the head
+update that follows it take two cycles whatever w is, so the period is
+never below 266 cycles.
 
 The pass reserves its P result entries at its start, while up to P results
 of the previous pass are still in the FIFO. The result FIFO therefore holds
@@ -236,13 +271,15 @@ Each slice arbitrates its single-port banks per cycle, in this order:
 1. Append write. One key bank and one stamp word (from the tail-group
    register) in the same cycle, in the cycle after the append reaches the
    slice input register.
-2. Scan read of the next row. A cycle taken by an append is a bubble in
+2. Removal writes, between passes only. The first leaves in the claim
+   cycle, and the others follow one per cycle.
+3. Scan read of the next row. A cycle taken by an append is a bubble in
    which the row counter holds.
-3. Removal writes, between passes only.
 4. Idle head reads, when no pass is pending or running and no append is in
    the input register.
 
-We found these hazards in the review of the plan. Each has its rule.
+Each hazard below has its rule. The refilled group was found in the slice
+RTL, the others in the review of the plan.
 
 - Removal after an append in the same word. Each receive's running register
   keeps, beside its winner, the whole stamp word read with it, and the
@@ -261,13 +298,22 @@ We found these hazards in the review of the plan. Each has its rule.
 - Stale row masks. A pending removal must not be retired while its row is
   still in the pipeline. Every mask of a row is computed at its read and
   travels with the row, and removals do not wait across passes.
+- Removal write into a refilled group. The head passes an emptied group at
+  the claim, before that group's removal write. In a full slice an append
+  can then start that group again while appends hold the port, and the late
+  removal write would erase the new entries. The slice drops a pending
+  removal write when an append starts its group again, since the append
+  writes the whole word.
 - Descriptor reuse. In a full slice the group freed by a pass is the next
   tail group, so an append can reuse a slot whose winner's descriptor the
-  pass has not yet read. The descriptor reads of a pass are ordered before
-  any descriptor write of an append accepted after its claim.
-- Descriptor write and read. An append's descriptor passes through a write
-  buffer. A read of a slot still held in the buffer takes the buffered
-  value.
+  pass has not yet read. The top holds its copy of the slice heads while
+  the descriptors of a pass wait to be read, so the full check keeps such a
+  slot closed until its read has reached the macro.
+- Descriptor write and read. A write and a read take the same register
+  stages to a macro, and a write wins the macro. A read that meets a write
+  to its macro waits until the macro is free. A descriptor lands one cycle
+  after its key, and no pass can commit that slot and read it back that
+  soon.
 
 
 Post-order commit
@@ -287,10 +333,25 @@ receives that search again come first in the next pass.
 The second condition is needed because a younger receive can take the entry
 that an older receive would find on its second search. Every receive that
 searches again joins the very next pass, so at each commit all undecided
-older receives are in the same pass. The decision depends on every older
-receive of the pass, so it takes two cycles. Results enter the FIFO in
-commit order, so the result of a receive that searched again can follow
-those of younger receives.
+older receives are in the same pass. Results enter the FIFO in commit
+order, so the result of a receive that searched again can follow those of
+younger receives.
+
+Written this way, each decision depends on the decisions of the older
+receives, a chain of P steps. The commit uses an equivalent form that needs
+no chain. A receive with a hit searches again when an older receive of the
+pass has the same winner, or when an older receive that itself has an older
+duplicate has a winner older than its own. All pairwise equalities of
+winners and all pairwise age compares are made in parallel, then "has an
+older duplicate" for each receive, then the decision, all in cycle 265.
+
+The two forms agree for this reason. A receive with an older duplicate
+always searches again, since its winner was committed by an older receive
+or belongs to an older receive that searches again with the same winner.
+Any other receive searches again only behind an older one that searches
+again with an older winner, so following such receives back always ends
+at one with an older duplicate and a still older winner, and testing
+against the receives with an older duplicate is enough.
 
 The oldest receive of a pass always commits, so a receive searches at most P
 times. The pass-level model in ``tests/model`` runs the rule against the
@@ -310,10 +371,12 @@ Top:
 - ``uxq_intake``: arrival and receive intake, stamp counter, round-robin
   distribution, full check.
 - ``uxq_pass``: pass buffer, re-search queue, pass start, FIFO reservation.
-- ``uxq_select``: cross-slice oldest select.
-- ``uxq_commit``: two-cycle post-order commit.
-- ``uxq_desc_store``: descriptor macros, write buffer, read arbitration.
-- ``uxq_result``: result FIFO.
+- ``uxq_select``: cross-slice oldest select and winner registers, behind
+  the capture registers of the slice outputs in ``uxq``.
+- ``uxq_commit``: one-cycle post-order commit and the claims.
+- ``uxq_desc_store``: descriptor macros with registered pins and outputs,
+  read arbitration.
+- ``uxq_result``: result order, descriptor read requests, result FIFO.
 - ``uxq_apb``: registers in the APB domain.
 - ``uxq_cdc``: request and acknowledge handshake, synchronizers.
 
@@ -332,17 +395,28 @@ Wrappers: ``uxq_sram_256x64``, ``uxq_sram_2048x39``, ``uxq_clock_gate``
 Floorplan
 ---------
 
+The figures below are those of the floorplan generators as run for the
+placements in the run records "First placement of the slice and the top"
+and "Congestion below the slices". Each outline is derived again from the
+cell area of every synthesis.
+
 Slice
 ^^^^^
 
 Six macro columns face three channels. Key banks 0 to 7 stand in two
 columns of four around the west channel, key banks 8 to 15 around the east
-channel, and the four stamp banks in two columns of two around the centre
-channel. The macro pins are on one edge, so the column west of each channel
-is mirrored to face it. The comparators of each key column sit at its pins,
-so only P x 16 hit bits and 256 stamp bits travel to the centre, where the
-age matrix, row select, running oldest and slice control are placed. The
-slice ports are on the south edge, facing the top logic.
+channel, and the four stamp banks in the upper two rows of two columns
+around the centre channel. The macro pins are on one edge, so the column
+west of each channel is mirrored to face it. The macros stand on a south
+band that holds the port registers and buffers, and the slice ports are on
+the south edge, facing the top logic.
+
+The comparators are placed in the centre with the age matrix, row select,
+running oldest and slice control, not at the pins of their key columns.
+Kept at the key columns, they drew the 1,024 bits of receive keys and masks
+across the macro columns, where only M5 and M6 are left, and the trial
+route overflowed on nearly the whole slice (run record "Comparators beside
+the key banks").
 
 .. list-table::
    :header-rows: 1
@@ -352,32 +426,43 @@ slice ports are on the south edge, facing the top logic.
      - Value
    * - Macros, 20 x 16.72 x 42.0 um2
      - 14,045 um2
-   * - Standard cells, 62,000 at about 0.105 um2 (est.)
-     - 6,500 um2
-   * - Core at 63% utilization, (14,045 + 6,500) / 0.63
-     - 32,600 um2
-   * - Height: key column 4 x 42.0 = 168 um, plus the south port rows and
-       halos
-     - 184 um
-   * - Width: 32,600 / 184
-     - 178 um
-   * - Width left for the three channels, 178 - 6 x 16.72
-     - 77.7 um, about 24 um each after halos
+   * - Standard cells, 33,540 synthesized, with scan flops and port buffers
+     - about 6,100 um2
+   * - Core at 63% utilization, with taps
+     - about 32,300 um2
+   * - Height: key column 4 x 42.0 = 168 um, plus the 12.4 um south band
+     - 180.4 um core
+   * - Width: 32,300 / 180.4
+     - 179 um core
+   * - Channels, 179 - 6 x 16.72 = 78.7 um
+     - west and east 23.0 um, centre 32.7 um
+   * - Outline with the die margins
+     - about 181 x 182 um
 
 Utilization is standard cells, taps and macros over the core, measured on
-the routed slice. The outline is derived again from the first synthesis and
-frozen with the RTL. Slices route on M1 to M6 with supply pins on M6.
+the routed slice. Slices route on M1 to M6 with supply pins on M6.
 
 Top
 ^^^
 
-The top is a rectangle of about 2:1. The four slices stand in a row along
-the north edge, slice 0 at the west, with plain channels of at most 12 um.
-The south strip holds the eight descriptor macros in two groups of four,
-pins facing their channels, on either side of the top logic at the centre.
-The data ports are in the middle of the south edge, in the order arrival,
-receive, result. APB and test ports are on the west edge near the south,
-and ``clk`` enters at the southwest corner.
+The top is a rectangle of 2:1. The four slices stand in a row along the
+north edge, slice 0 at the west, with plain channels of 10.8 um. The
+eight descriptor macros stand in two groups of four at the two ends of the
+south strip, pins facing their channels, the west group behind an 18 um
+strip of rows for the APB and test logic. The middle of the strip is left
+to the top logic and to the wires between it and the slices. With the
+groups beside the centre logic, those wires had to cross the macros on M6
+and the trial route overflowed (run record "First placement of the slice
+and the top"). The data ports are in the middle of the south edge, in the
+order arrival, receive, result. APB and test ports are on the west edge
+near the south, and ``clk`` enters at the southwest corner.
+
+The pass bus (P x 143 = 1,144 bits) runs to all four slices along the
+band between the descriptor macros and the slices. Rows stop 12.96 um
+short of the slices' south edge and of the macros, so a band of about 13 um
+under the slices, and the whole band over the macro groups, carries only
+wires. The repeaters and registers stand below it, in the open middle of
+the strip (run record "Congestion below the slices").
 
 .. list-table::
    :header-rows: 1
@@ -385,33 +470,38 @@ and ``clk`` enters at the southwest corner.
 
    * - Item
      - Value
-   * - Slice row, 4 x 178 + 3 x 12 um
-     - 748 um, 760 um with the edge margins
-   * - Descriptor strip, macro height 166.6 um plus halos and port rows
-     - about 190 um
-   * - Height, 184 + 190 um plus margins
-     - 384 um
+   * - Slice row, 4 x 180.8 + 3 x 10.8 um
+     - 755.7 um, 756.8 um with the edge margins
+   * - Height, half the width
+     - 378.5 um
    * - Outline
-     - 760 x 384 um, aspect 1.98
+     - 756.8 x 378.5 um
    * - Descriptor macros, 8 x 20.33 x 166.6 um2
      - 27,100 um2
-   * - Top cells, 25,000 at about 0.105 um2 (est.)
-     - 2,600 um2
-   * - Strip utilization, (27,100 + 2,600) / (760 x 190)
+   * - Band between the macros and the slices, 378.5 - 181.5 - 166.6 um
+       less the margins
+     - 27.7 um
+   * - Top cells, 16,902 synthesized
+     - about 3,600 um2
+   * - Strip utilization, (27,100 + 3,600) / (756.8 x 196.5)
      - about 21%, sparse
 
-The top routes up to M7, and M8 and M9 carry power.
+The least height for a tapped row band under the slices is 369 um, so the
+2:1 outline sets the height. The top routes up to M7, and M8 and M9 carry
+power.
 
 
 Slice port budgets
 ------------------
 
-Every crossing between the top and a slice has a register at each end: the
-slice registers every input at its boundary, and every slice output comes
-straight from a flop. A crossing is therefore one full period, shared
-between the top's wire and the slice's own path. We give each side of the
-slice 45% of the period from the mean clock arrival (391 ps) as its input
-and output delay, which leaves the slice 55% (478 ps) for its own part.
+Every crossing between the top and a slice has a register at each end. The
+slice registers every input at its boundary and drives every output
+straight from a flop. The top drives every slice input from a flop and
+captures every slice output in a register with no logic in front of it. A
+crossing is therefore one full period, shared between the top's wire and
+the slice's own path. We give each side of the slice 45% of the period from
+the mean clock arrival (391 ps) as its input and output delay, which leaves
+the slice 55% (478 ps) for its own part.
 
 The top's share is set by the longest wire. The top logic sits at the
 centre of the south strip, and the farthest slice pin lies at the south
@@ -426,6 +516,11 @@ in all. The top's side keeps about 75 ps of margin, and the slice's side
 more than 250 ps, which lets the slice place its boundary registers toward
 the centre channel.
 
+The plan had the cross-slice select right behind this wire. At the first
+placement that path missed setup by 283 ps, and with the capture registers
+the worst slice-to-top path has +85 ps (run record "First placement of the
+slice and the top").
+
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
@@ -436,7 +531,7 @@ the centre channel.
    * - ``app_*``, ``pass_*``, ``claim_*``, ``rst_n``
      - input
      - 45% (391 ps)
-   * - ``done_*``, ``head``, ``ready``
+   * - ``done_*``, ``head_group``, ``ready``
      - output
      - 45% (391 ps)
    * - ``scan_in``, ``scan_out`` in ``shift``
@@ -549,8 +644,12 @@ synchronous reset reaches every flop.
 
 - Each slice has eight chains (``scan_in[7:0]``, ``scan_out[7:0]``),
   declared in its RTL and stitched in its layout.
-- Top chain k (0 to 7) runs through the top's own ``clk`` segment and then
-  slice 0 to slice 3.
+- Top chain k (0 to 7) runs through slice 0 to slice 3 and then through
+  the top's own ``clk`` segment to its port. Slice 3 stands 600 um from
+  the scan ports on the west edge, and with the top's segment first the
+  path from slice 3 to ``scan_out`` missed its functional-mode budget by
+  802 ps (run record "Test controls and scan chains in the flow").
+- Chains are stitched by location after placement, at both levels.
 - Chain 8 holds the ``apb_pclk`` domain.
 - No chain mixes clocks, and no chain ends on a synchronizer's first stage.
 - With ``test_mode`` at 1 the internal resets come straight from ``rst_n``
