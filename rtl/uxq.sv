@@ -46,47 +46,44 @@ module uxq
 
   localparam int P = RECEIVES_PER_PASS;
   localparam int COUNT_BITS = $clog2(RECEIVES_PER_PASS + 1);
+  localparam int GROUP_POINTER_BITS = POINTER_BITS - $clog2(GROUP_COLUMNS);
 
   // CORE RESET
   // Port flops take the synchronized reset first. The rest of the top
-  // follows one cycle later and the slices one cycle after that. Scan
-  // capture takes every stage straight from the pin.
-  logic port_rst_n;
-  logic core_rst_q;
-  logic slice_rst_q;
-  logic core_rst_n;
-  logic slice_rst_n;
+  // follows one cycle later and the slices one cycle after that. The
+  // larger units and every slice get copies of their own.
+  logic              port_rst_n;
+  logic              intake_rst_n;
+  logic              pass_rst_n;
+  logic              select_rst_n;
+  logic              commit_rst_n;
+  logic              result_rst_n;
+  logic              core_rst_n;
+  logic [SLICES-1:0] slice_rst_n;
 
-  uxq_reset_sync u_core_reset (
+  uxq_reset_sync #(
+    .TAPS   (7 + SLICES),
+    .DELAYS ({{SLICES{4'd2}}, {6{4'd1}}, 4'd0})
+  ) u_core_reset (
     .clk       (clk),
     .raw_rst_n (rst_n),
     .test_mode (test_mode),
-    .rst_n     (port_rst_n)
+    .rst_n     ({slice_rst_n, core_rst_n, result_rst_n, commit_rst_n, select_rst_n, pass_rst_n, intake_rst_n,
+                 port_rst_n})
   );
 
-  always_ff @(posedge clk) begin
-    core_rst_q <= port_rst_n;
-    slice_rst_q <= core_rst_n;
-  end
-
-  assign core_rst_n = test_mode ? rst_n : core_rst_q;
-  assign slice_rst_n = test_mode ? rst_n : slice_rst_q;
-
   // SLICE STATUS
-  logic [SLICES-1:0]              slice_ready;
-  logic [SLICES-1:0]              slice_ready_q;
-  logic [SLICES*POINTER_BITS-1:0] slice_head;
-  logic                           core_up;
+  logic [SLICES-1:0]                    slice_ready;
+  logic [SLICES-1:0]                    slice_ready_q;
+  logic [SLICES*GROUP_POINTER_BITS-1:0] slice_head_group;
+  logic [SLICES*GROUP_POINTER_BITS-1:0] head_group_q;
+  logic                                 core_up;
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      slice_ready_q <= '0;
+    if (!core_rst_n)
       core_up <= 1'b0;
-    end
-    else begin
-      slice_ready_q <= slice_ready;
+    else
       core_up <= &slice_ready_q;
-    end
   end
 
   // INTAKE
@@ -118,7 +115,7 @@ module uxq
   uxq_intake u_intake (
     .clk            (clk),
     .port_rst_n     (port_rst_n),
-    .rst_n          (core_rst_n),
+    .rst_n          (intake_rst_n),
     .scan_en        (scan_en),
     .enable         (enable_core),
     .core_up        (core_up),
@@ -137,7 +134,7 @@ module uxq
     .app_slice      (app_slice),
     .app_slot       (app_slot),
     .app_desc       (app_desc),
-    .slice_head     (slice_head),
+    .head_group     (head_group_q),
     .head_hold      (walk_busy),
     .shadow_wait    (shadow_wait),
     .shadow_key     (shadow_key),
@@ -172,7 +169,7 @@ module uxq
 
   uxq_pass u_pass (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (pass_rst_n),
     .scan_en        (scan_en),
     .core_up        (core_up),
     .credit_ok      (credit_ok),
@@ -210,7 +207,7 @@ module uxq
 
   uxq_slice u_slice0 (
     .clk          (clk),
-    .rst_n        (slice_rst_n),
+    .rst_n        (slice_rst_n[0]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
     .scan_in      (chain[0]),
@@ -231,12 +228,12 @@ module uxq
     .done_stamp   (done_stamp[0*P*STAMP_BITS +: P*STAMP_BITS]),
     .done_slot    (done_slot[0*P*SLOT_BITS +: P*SLOT_BITS]),
     .ready        (slice_ready[0]),
-    .head         (slice_head[0*POINTER_BITS +: POINTER_BITS])
+    .head_group   (slice_head_group[0*GROUP_POINTER_BITS +: GROUP_POINTER_BITS])
   );
 
   uxq_slice u_slice1 (
     .clk          (clk),
-    .rst_n        (slice_rst_n),
+    .rst_n        (slice_rst_n[1]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
     .scan_in      (chain[1]),
@@ -257,12 +254,12 @@ module uxq
     .done_stamp   (done_stamp[1*P*STAMP_BITS +: P*STAMP_BITS]),
     .done_slot    (done_slot[1*P*SLOT_BITS +: P*SLOT_BITS]),
     .ready        (slice_ready[1]),
-    .head         (slice_head[1*POINTER_BITS +: POINTER_BITS])
+    .head_group   (slice_head_group[1*GROUP_POINTER_BITS +: GROUP_POINTER_BITS])
   );
 
   uxq_slice u_slice2 (
     .clk          (clk),
-    .rst_n        (slice_rst_n),
+    .rst_n        (slice_rst_n[2]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
     .scan_in      (chain[2]),
@@ -283,12 +280,12 @@ module uxq
     .done_stamp   (done_stamp[2*P*STAMP_BITS +: P*STAMP_BITS]),
     .done_slot    (done_slot[2*P*SLOT_BITS +: P*SLOT_BITS]),
     .ready        (slice_ready[2]),
-    .head         (slice_head[2*POINTER_BITS +: POINTER_BITS])
+    .head_group   (slice_head_group[2*GROUP_POINTER_BITS +: GROUP_POINTER_BITS])
   );
 
   uxq_slice u_slice3 (
     .clk          (clk),
-    .rst_n        (slice_rst_n),
+    .rst_n        (slice_rst_n[3]),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
     .scan_in      (chain[3]),
@@ -309,51 +306,66 @@ module uxq
     .done_stamp   (done_stamp[3*P*STAMP_BITS +: P*STAMP_BITS]),
     .done_slot    (done_slot[3*P*SLOT_BITS +: P*SLOT_BITS]),
     .ready        (slice_ready[3]),
-    .head         (slice_head[3*POINTER_BITS +: POINTER_BITS])
+    .head_group   (slice_head_group[3*GROUP_POINTER_BITS +: GROUP_POINTER_BITS])
   );
 
   // Chain 8 holds the APB domain and is stitched after synthesis as well
   assign scan_out = {scan_in[SCAN_CHAINS-1], chain[SLICES]};
 
+  // SLICE OUTPUT REGISTERS
+  // Every slice output lands in a register of its own with nothing in front of it, so
+  // that the wire from the slice pin ends in a flop. They have no reset because the
+  // slices hold their outputs at reset values all through a core reset.
+  logic [SLICES-1:0]               done_valid_q;
+  logic [SLICES*P-1:0]             done_hit_q;
+  logic [SLICES*P*STAMP_BITS-1:0]  done_stamp_q;
+  logic [SLICES*P*SLOT_BITS-1:0]   done_slot_q;
+
+  always_ff @(posedge clk) begin
+    done_valid_q <= done_valid;
+    done_hit_q <= done_hit;
+    done_stamp_q <= done_stamp;
+    done_slot_q <= done_slot;
+    slice_ready_q <= slice_ready;
+    head_group_q <= slice_head_group;
+  end
+
   // SELECT AND COMMIT
   logic                            select_valid;
-  logic [P*SLICES-1:0]             select_win;
-  logic [SLICES*P*STAMP_BITS-1:0]  select_stamp;
-  logic [SLICES*P*SLOT_BITS-1:0]   select_slot;
   logic [P-1:0]                    win_hit;
   logic [P*2-1:0]                  win_slice;
   logic [P*SLOT_BITS-1:0]          win_slot;
+  logic [P*STAMP_BITS-1:0]         win_stamp;
   logic [P-1:0]                    commit;
   logic [COUNT_BITS-1:0]           return_count;
   logic [31:0]                     research_total;
 
   uxq_select u_select (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (select_rst_n),
     .scan_en      (scan_en),
-    .done_valid   (done_valid),
-    .done_hit     (done_hit),
-    .done_stamp   (done_stamp),
-    .done_slot    (done_slot),
+    .lane_valid   (pass_valid),
+    .done_valid   (done_valid_q),
+    .done_hit     (done_hit_q),
+    .done_stamp   (done_stamp_q),
+    .done_slot    (done_slot_q),
     .select_valid (select_valid),
-    .select_win   (select_win),
-    .select_stamp (select_stamp),
-    .select_slot  (select_slot)
+    .win_hit      (win_hit),
+    .win_slice    (win_slice),
+    .win_slot     (win_slot),
+    .win_stamp    (win_stamp)
   );
 
   uxq_commit u_commit (
     .clk            (clk),
-    .rst_n          (core_rst_n),
-    .scan_en        (scan_en),
+    .rst_n          (commit_rst_n),
     .select_valid   (select_valid),
-    .select_win     (select_win),
-    .select_stamp   (select_stamp),
-    .select_slot    (select_slot),
-    .lane_valid     (pass_valid),
-    .lane_older     (lane_older),
     .win_hit        (win_hit),
     .win_slice      (win_slice),
     .win_slot       (win_slot),
+    .win_stamp      (win_stamp),
+    .lane_valid     (pass_valid),
+    .lane_older     (lane_older),
     .decision_valid (decision_valid),
     .commit         (commit),
     .research       (research),
@@ -379,6 +391,7 @@ module uxq
   uxq_desc_store u_desc_store (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .write_valid  (|app_valid),
     .write_slice  (app_slice),
     .write_slot   (app_slot),
@@ -393,8 +406,9 @@ module uxq
   uxq_result u_result (
     .clk            (clk),
     .port_rst_n     (port_rst_n),
-    .rst_n          (core_rst_n),
+    .rst_n          (result_rst_n),
     .scan_en        (scan_en),
+    .select_valid   (select_valid),
     .decision_valid (decision_valid),
     .commit         (commit),
     .win_hit        (win_hit),

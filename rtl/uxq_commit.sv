@@ -1,29 +1,24 @@
-// Post-order commit of a pass over two cycles, and the claims to the slices.
+// Post-order commit of a pass in one cycle, and the claims to the slices.
 module uxq_commit
   import uxq_pkg::*;
 (
   input  logic                                            clk,
   input  logic                                            rst_n,
-  input  logic                                            scan_en,
 
-  // SELECT
+  // WINNERS
   input  logic                                            select_valid,
-  input  logic [RECEIVES_PER_PASS*SLICES-1:0]             select_win,
-  input  logic [SLICES*RECEIVES_PER_PASS*STAMP_BITS-1:0]  select_stamp,
-  input  logic [SLICES*RECEIVES_PER_PASS*SLOT_BITS-1:0]   select_slot,
+  input  logic [RECEIVES_PER_PASS-1:0]                    win_hit,
+  input  logic [RECEIVES_PER_PASS*2-1:0]                  win_slice,
+  input  logic [RECEIVES_PER_PASS*SLOT_BITS-1:0]          win_slot,
+  input  logic [RECEIVES_PER_PASS*STAMP_BITS-1:0]         win_stamp,
 
   // LANES
   input  logic [RECEIVES_PER_PASS-1:0]                    lane_valid,
   input  logic [RECEIVES_PER_PASS*RECEIVES_PER_PASS-1:0]  lane_older,
 
-  // WINNERS
-  output logic [RECEIVES_PER_PASS-1:0]                    win_hit,
-  output logic [RECEIVES_PER_PASS*2-1:0]                  win_slice,
-  output logic [RECEIVES_PER_PASS*SLOT_BITS-1:0]          win_slot,
-
   // DECISION
   output logic                                            decision_valid,
-  output logic [RECEIVES_PER_PASS-1:0]                    commit,
+  output logic [RECEIVES_PER_PASS-1:0]                    commit,        // with decision_valid only
   output logic [RECEIVES_PER_PASS-1:0]                    research,
   output logic                                            claim_valid,
   output logic [SLICES*RECEIVES_PER_PASS-1:0]             claim_hit,
@@ -44,10 +39,26 @@ module uxq_commit
     return first * P - first * (first + 1) / 2 + second - first - 1;
   endfunction
 
+  localparam int LOW_BITS = STAMP_BITS - 1;
+  localparam int TREE_BITS = 1 << $clog2(LOW_BITS);
+
+  // Wrap-aware stamp compare with a tree for the borrow of the low bits, as in
+  // uxq_select. Equal stamps give 1, which no reader sees, since the decision reads the
+  // compare only for different winners.
   function automatic logic newer(input logic [STAMP_BITS-1:0] a, input logic [STAMP_BITS-1:0] b);
-    logic [STAMP_BITS-1:0] difference;
-    difference = a - b;
-    return (difference != '0) && !difference[STAMP_BITS-1];
+    logic [TREE_BITS-1:0] below;
+    logic [TREE_BITS-1:0] equal;
+    for (int i = 0; i < TREE_BITS; i++) begin
+      below[i] = (i < LOW_BITS) ? (!a[i] & b[i]) : 1'b0;
+      equal[i] = (i < LOW_BITS) ? (a[i] ~^ b[i]) : 1'b1;
+    end
+    for (int span = 1; span < TREE_BITS; span = span * 2) begin
+      for (int i = 0; i < TREE_BITS; i = i + 2 * span) begin
+        below[i] = below[i+span] | (equal[i+span] & below[i]);
+        equal[i] = equal[i+span] & equal[i];
+      end
+    end
+    return !(a[LOW_BITS] ^ b[LOW_BITS] ^ below[0]);
   endfunction
 
   function automatic logic [COUNT_BITS-1:0] count_ones(input logic [P-1:0] bits);
@@ -58,84 +69,21 @@ module uxq_commit
     return total;
   endfunction
 
-  // STAGE 1: WINNER OF EACH RECEIVE
-  logic [P-1:0]            hit;
-  logic [1:0]              slice [P];
-  logic [SLOT_BITS-1:0]    slot [P];
-  logic [STAMP_BITS-1:0]   stamp [P];
-
-  always_comb begin
-    for (int j = 0; j < P; j++) begin
-      hit[j] = lane_valid[j] & (|select_win[j*SLICES +: SLICES]);
-      slice[j] = '0;
-      slot[j] = '0;
-      stamp[j] = '0;
-      for (int s = 0; s < SLICES; s++) begin
-        if (select_win[j*SLICES+s]) begin
-          slice[j] = slice[j] | 2'(s);
-          slot[j] = slot[j] | select_slot[(s*P+j)*SLOT_BITS +: SLOT_BITS];
-          stamp[j] = stamp[j] | select_stamp[(s*P+j)*STAMP_BITS +: STAMP_BITS];
-        end
-      end
-    end
-  end
-
-  // STAGE 1: PAIRWISE COMPARES
+  // PAIRWISE COMPARES
   logic [PAIRS-1:0] same;
   logic [PAIRS-1:0] second_newer;
 
   always_comb begin
     for (int a = 0; a < P; a++) begin
       for (int b = a + 1; b < P; b++) begin
-        same[pair_index(a, b)] = hit[a] && hit[b] && (slice[a] == slice[b]) && (slot[a] == slot[b]);
-        second_newer[pair_index(a, b)] = newer(stamp[b], stamp[a]);
+        same[pair_index(a, b)] = win_hit[a] && win_hit[b]
+                                 && (win_slice[a*2 +: 2] == win_slice[b*2 +: 2])
+                                 && (win_slot[a*SLOT_BITS +: SLOT_BITS] == win_slot[b*SLOT_BITS +: SLOT_BITS]);
+        second_newer[pair_index(a, b)] = newer(win_stamp[b*STAMP_BITS +: STAMP_BITS],
+                                               win_stamp[a*STAMP_BITS +: STAMP_BITS]);
       end
     end
   end
-
-  logic             compared;
-  logic [PAIRS-1:0] same_q;
-  logic [PAIRS-1:0] newer_q;
-  logic             stage_clk;
-
-  uxq_clock_gate u_gate (
-    .clk       (clk),
-    .enable    (select_valid | !rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (stage_clk)
-  );
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      compared <= 1'b0;
-    else
-      compared <= select_valid;
-  end
-
-  always_ff @(posedge stage_clk) begin
-    if (!rst_n)
-      win_hit <= '0;
-    else
-      win_hit <= hit;
-  end
-
-  always_ff @(posedge stage_clk) begin
-    same_q <= same;
-    newer_q <= second_newer;
-    for (int j = 0; j < P; j++) begin
-      win_slice[j*2 +: 2] <= slice[j];
-      win_slot[j*SLOT_BITS +: SLOT_BITS] <= slot[j];
-    end
-  end
-
-  // STAGE 2: POST-ORDER DECISION
-  // A receive searches again when an older receive of the pass found the
-  // same winner, or when an older one that searches again found an older
-  // winner. Because stamp age is transitive, the second case reduces to a
-  // duplicate older receive with an older winner, so no receive waits on
-  // the decision of another.
-  logic [P-1:0] duplicate;
-  logic [P-1:0] again;
 
   function automatic logic same_winner(input logic [PAIRS-1:0] pairs, input int a, input int b);
     if (a < b)
@@ -150,20 +98,30 @@ module uxq_commit
     return !pairs[pair_index(j, k)];
   endfunction
 
+  // POST-ORDER DECISION
+  // A receive with an older duplicate always searches again, since its winner is claimed
+  // or held by a receive that searches again, and any other receive searches again only
+  // behind an older one that searches again with a winner no younger than its own, so the
+  // oldest winner among the receives that search again always belongs to one with an older
+  // duplicate. Testing a hit against every older winner for equality and against the
+  // winners of older receives with a duplicate for age is thus the same as testing it
+  // against older commits and against the winners of every older receive that searches again.
+  logic [P-1:0] duplicate;
+  logic [P-1:0] again;
+
   always_comb begin
     for (int j = 0; j < P; j++) begin
       duplicate[j] = 1'b0;
       for (int k = 0; k < P; k++) begin
         if (k != j)
-          duplicate[j] = duplicate[j] | (lane_older[k*P+j] & same_winner(same_q, k, j));
+          duplicate[j] = duplicate[j] | (lane_older[k*P+j] & same_winner(same, k, j));
       end
-      duplicate[j] = duplicate[j] & win_hit[j];
     end
     for (int j = 0; j < P; j++) begin
       again[j] = duplicate[j];
       for (int k = 0; k < P; k++) begin
         if (k != j)
-          again[j] = again[j] | (lane_older[k*P+j] & duplicate[k] & younger(newer_q, j, k));
+          again[j] = again[j] | (lane_older[k*P+j] & duplicate[k] & younger(second_newer, j, k));
       end
       again[j] = again[j] & win_hit[j];
     end
@@ -178,26 +136,34 @@ module uxq_commit
       claim_hit <= '0;
     end
     else begin
-      decision_valid <= compared;
-      claim_valid <= compared;
-      if (compared) begin
-        commit <= lane_valid & ~again;
+      decision_valid <= select_valid;
+      claim_valid <= select_valid;
+      commit <= select_valid ? (lane_valid & ~again) : '0;
+      if (select_valid) begin
         research <= again;
         for (int s = 0; s < SLICES; s++) begin
           for (int j = 0; j < P; j++)
-            claim_hit[s*P+j] <= lane_valid[j] & win_hit[j] & !again[j] & (win_slice[j*2 +: 2] == 2'(s));
+            claim_hit[s*P+j] <= win_hit[j] & !again[j] & (win_slice[j*2 +: 2] == 2'(s));
         end
       end
     end
   end
 
   // PASS SUMMARY
+  // The re-search counter adds a registered count a cycle after the decision, and its
+  // halves step separately, which keeps the carry chain at 16 bits.
+  logic [COUNT_BITS-1:0] research_count;
+  logic [16:0]           research_low;
+
+  assign research_low = {1'b0, research_total[15:0]} + 17'(research_count);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       removal_valid <= 1'b0;
       removal_count <= '0;
       removal_total <= '0;
       return_count <= '0;
+      research_count <= '0;
       research_total <= '0;
     end
     else begin
@@ -207,7 +173,12 @@ module uxq_commit
           removal_count[s*COUNT_BITS +: COUNT_BITS] <= count_ones(claim_hit[s*P +: P]);
         removal_total <= count_ones(commit & win_hit);
         return_count <= COUNT_BITS'(P) - count_ones(commit);
-        research_total <= research_total + 32'(count_ones(research));
+        research_count <= count_ones(research);
+      end
+      if (removal_valid) begin
+        research_total[15:0] <= research_low[15:0];
+        if (research_low[16])
+          research_total[31:16] <= research_total[31:16] + 1'b1;
       end
     end
   end

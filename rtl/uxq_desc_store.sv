@@ -1,29 +1,33 @@
-// Descriptor store in eight 2048x39 macros with a write register and read arbitration.
+// Descriptor store in eight 2048x39 macros with registered pins and read arbitration.
 module uxq_desc_store
   import uxq_pkg::*;
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   // APPEND WRITES
   input  logic                          write_valid,
   input  logic [1:0]                    write_slice,
   input  logic [SLOT_BITS-1:0]          write_slot,
   input  logic [DESC_BITS-1:0]          write_desc,
-  output logic [DESC_MACROS-1:0]        write_busy,     // macro that the next write takes
+  output logic [DESC_MACROS-1:0]        write_busy,     // macro that the write in the append register takes
 
   // RESULT READS
   input  logic                          read_valid,
   input  logic [DESC_MACROS-1:0]        read_macro,
   input  logic [DESC_ADDRESS_BITS-1:0]  read_address,
-  output logic [DESC_BITS-1:0]          read_data
+  output logic [DESC_BITS-1:0]          read_data       // four cycles after read_valid
 );
 
-  // WRITE REGISTER
-  // An append is written in the cycle in which the slice writes its key,
-  // so no search can find a slot before its descriptor is stored. Writes
-  // always win the macro, and the result walker holds a read that
-  // collides with one.
+  localparam int GROUP_MACROS = 4;
+  localparam int DESC_GROUPS = DESC_MACROS / GROUP_MACROS;
+
+  // WRITE REQUEST
+  // A write and a read pass the same register stages on their way to a macro, so the
+  // result walker sees a collision through write_busy in the cycle it picks and holds
+  // that read. Writes always win the macro. A descriptor lands a cycle after the slice
+  // writes its key, and no pass can commit that slot and read it back that soon.
   logic [DESC_MACROS-1:0]       write_select;
   logic [DESC_ADDRESS_BITS-1:0] write_address;
   logic [DESC_BITS-1:0]         write_data;
@@ -48,25 +52,67 @@ module uxq_desc_store
     write_data <= write_desc;
   end
 
-  // READ REGISTER
+  // READ REQUEST
   logic [DESC_MACROS-1:0]       read_select;
-  logic [DESC_MACROS-1:0]       read_issued;
   logic [DESC_ADDRESS_BITS-1:0] read_address_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       read_select <= '0;
-      read_issued <= '0;
+    else
+      read_select <= read_valid ? read_macro : '0;
+  end
+
+  // The address loads every cycle and counts only where read_select is set
+  always_ff @(posedge clk)
+    read_address_q <= read_address;
+
+  // MACRO PIN REGISTERS
+  // The macros stand at both ends of the south strip, far from the request registers.
+  // Every pin is driven straight from a register placed at its macro, so that the long
+  // wire ends in a flop and carries only the write-or-read select in front of it.
+  logic [DESC_MACROS-1:0]       access;
+  logic [DESC_MACROS-1:0]       macro_enable;
+  logic [DESC_MACROS-1:0]       macro_write;
+  logic [DESC_ADDRESS_BITS-1:0] macro_address [DESC_MACROS];
+  logic [DESC_BITS-1:0]         group_data [DESC_GROUPS];
+
+  assign access = write_select | read_select;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      macro_enable <= '0;
+      macro_write <= '0;
     end
     else begin
-      read_select <= read_valid ? read_macro : '0;
-      read_issued <= read_select;
+      macro_enable <= access;
+      macro_write <= write_select;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_valid)
-      read_address_q <= read_address;
+  for (genvar g = 0; g < DESC_GROUPS; g++) begin : g_group
+    logic                         gated_clk;
+    logic [DESC_BITS-1:0]         data_q;
+    logic [DESC_ADDRESS_BITS-1:0] address_q [GROUP_MACROS];
+
+    uxq_clock_gate u_gate (
+      .clk       (clk),
+      .enable    ((|access[g*GROUP_MACROS +: GROUP_MACROS]) | !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      data_q <= write_data;
+      for (int i = 0; i < GROUP_MACROS; i++)
+        address_q[i] <= write_select[g*GROUP_MACROS+i] ? write_address : read_address_q;
+    end
+
+    assign group_data[g] = data_q;
+
+    for (genvar i = 0; i < GROUP_MACROS; i++) begin : g_macro
+      assign macro_address[g*GROUP_MACROS+i] = address_q[i];
+    end
   end
 
   // MACROS
@@ -74,84 +120,117 @@ module uxq_desc_store
 
   uxq_sram_2048x39 u_desc0 (
     .clk     (clk),
-    .ce_in   (write_select[0] | read_select[0]),
-    .we_in   (write_select[0]),
-    .addr_in (write_select[0] ? write_address : read_address_q),
-    .wd_in   (write_data),
+    .ce_in   (macro_enable[0]),
+    .we_in   (macro_write[0]),
+    .addr_in (macro_address[0]),
+    .wd_in   (group_data[0]),
     .rd_out  (macro_data[0])
   );
 
   uxq_sram_2048x39 u_desc1 (
     .clk     (clk),
-    .ce_in   (write_select[1] | read_select[1]),
-    .we_in   (write_select[1]),
-    .addr_in (write_select[1] ? write_address : read_address_q),
-    .wd_in   (write_data),
+    .ce_in   (macro_enable[1]),
+    .we_in   (macro_write[1]),
+    .addr_in (macro_address[1]),
+    .wd_in   (group_data[0]),
     .rd_out  (macro_data[1])
   );
 
   uxq_sram_2048x39 u_desc2 (
     .clk     (clk),
-    .ce_in   (write_select[2] | read_select[2]),
-    .we_in   (write_select[2]),
-    .addr_in (write_select[2] ? write_address : read_address_q),
-    .wd_in   (write_data),
+    .ce_in   (macro_enable[2]),
+    .we_in   (macro_write[2]),
+    .addr_in (macro_address[2]),
+    .wd_in   (group_data[0]),
     .rd_out  (macro_data[2])
   );
 
   uxq_sram_2048x39 u_desc3 (
     .clk     (clk),
-    .ce_in   (write_select[3] | read_select[3]),
-    .we_in   (write_select[3]),
-    .addr_in (write_select[3] ? write_address : read_address_q),
-    .wd_in   (write_data),
+    .ce_in   (macro_enable[3]),
+    .we_in   (macro_write[3]),
+    .addr_in (macro_address[3]),
+    .wd_in   (group_data[0]),
     .rd_out  (macro_data[3])
   );
 
   uxq_sram_2048x39 u_desc4 (
     .clk     (clk),
-    .ce_in   (write_select[4] | read_select[4]),
-    .we_in   (write_select[4]),
-    .addr_in (write_select[4] ? write_address : read_address_q),
-    .wd_in   (write_data),
+    .ce_in   (macro_enable[4]),
+    .we_in   (macro_write[4]),
+    .addr_in (macro_address[4]),
+    .wd_in   (group_data[1]),
     .rd_out  (macro_data[4])
   );
 
   uxq_sram_2048x39 u_desc5 (
     .clk     (clk),
-    .ce_in   (write_select[5] | read_select[5]),
-    .we_in   (write_select[5]),
-    .addr_in (write_select[5] ? write_address : read_address_q),
-    .wd_in   (write_data),
+    .ce_in   (macro_enable[5]),
+    .we_in   (macro_write[5]),
+    .addr_in (macro_address[5]),
+    .wd_in   (group_data[1]),
     .rd_out  (macro_data[5])
   );
 
   uxq_sram_2048x39 u_desc6 (
     .clk     (clk),
-    .ce_in   (write_select[6] | read_select[6]),
-    .we_in   (write_select[6]),
-    .addr_in (write_select[6] ? write_address : read_address_q),
-    .wd_in   (write_data),
+    .ce_in   (macro_enable[6]),
+    .we_in   (macro_write[6]),
+    .addr_in (macro_address[6]),
+    .wd_in   (group_data[1]),
     .rd_out  (macro_data[6])
   );
 
   uxq_sram_2048x39 u_desc7 (
     .clk     (clk),
-    .ce_in   (write_select[7] | read_select[7]),
-    .we_in   (write_select[7]),
-    .addr_in (write_select[7] ? write_address : read_address_q),
-    .wd_in   (write_data),
+    .ce_in   (macro_enable[7]),
+    .we_in   (macro_write[7]),
+    .addr_in (macro_address[7]),
+    .wd_in   (group_data[1]),
     .rd_out  (macro_data[7])
   );
 
+  // OUTPUT CAPTURE
+  // Each macro output goes straight into a register at the macro, loaded only in the
+  // cycle after a read. The selection among the macros follows in the next cycle.
+  logic [DESC_MACROS-1:0] fetched;
+  logic [DESC_MACROS-1:0] taken;
+  logic [DESC_BITS-1:0]   captured [DESC_MACROS];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetched <= '0;
+      taken <= '0;
+    end
+    else begin
+      fetched <= macro_enable & ~macro_write;
+      taken <= fetched;
+    end
+  end
+
+  for (genvar m = 0; m < DESC_MACROS; m++) begin : g_capture
+    logic                 gated_clk;
+    logic [DESC_BITS-1:0] data_q;
+
+    uxq_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (fetched[m] | !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk)
+      data_q <= macro_data[m];
+
+    assign captured[m] = data_q;
+  end
+
   // READ DATA
-  // An unread macro drives an unknown value, so only the one read in the
-  // previous cycle is selected.
   always_comb begin
     read_data = '0;
     for (int m = 0; m < DESC_MACROS; m++) begin
-      if (read_issued[m])
-        read_data = read_data | macro_data[m];
+      if (taken[m])
+        read_data = read_data | captured[m];
     end
   end
 

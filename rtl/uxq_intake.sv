@@ -31,7 +31,7 @@ module uxq_intake
   output logic [DESC_BITS-1:0]                        app_desc,
 
   // SLICE HEADS
-  input  logic [SLICES*POINTER_BITS-1:0]              slice_head,
+  input  logic [SLICES*(POINTER_BITS-$clog2(GROUP_COLUMNS))-1:0] head_group,
   input  logic                                        head_hold,
 
   // WAITING RECEIVES
@@ -61,31 +61,40 @@ module uxq_intake
   localparam int COUNT_BITS = $clog2(RECEIVES_PER_PASS + 1);
   localparam int PAIRS = P * (P - 1) / 2;
   localparam int LIVE_BITS = SLOT_BITS + 1;
+  localparam int OFFSET_BITS = $clog2(GROUP_COLUMNS);
+  localparam int GROUP_POINTER_BITS = POINTER_BITS - OFFSET_BITS;
 
   function automatic int pair_index(input int older, input int newer);
     return older * P - older * (older + 1) / 2 + newer - older - 1;
   endfunction
 
   // STAMP COUNTER AND TAILS
-  logic [STAMP_BITS-1:0]   stamp;
-  logic [POINTER_BITS-1:0] tail [SLICES];
-  logic [POINTER_BITS-1:0] head_seen [SLICES];
-  logic [1:0]              turn;
-  logic [1:0]              turn_next;
-  logic                    arr_accept;
-  logic [SLICES-1:0]       full;
-  logic                    open;
+  logic [STAMP_BITS-1:0]         stamp;
+  logic [STAMP_BITS-1:0]         stamp_next;
+  logic [POINTER_BITS-1:0]       tail [SLICES];
+  logic [GROUP_POINTER_BITS-1:0] head_seen [SLICES];
+  logic [1:0]                    turn;
+  logic [1:0]                    turn_next;
+  logic                          arr_accept;
+  logic [SLICES-1:0]             full;
+  logic                          open;
 
   assign turn = stamp[1:0];
   assign turn_next = turn + 2'd1;
   assign arr_accept = arr_valid & arr_ready;
   assign open = enable & core_up;
 
+  // The next stamp has a register of its own, so that an accepted append only
+  // selects between registers and the arrival input stays off the carry chain.
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       stamp <= '0;
-    else if (arr_accept)
-      stamp <= stamp + 1'b1;
+      stamp_next <= STAMP_BITS'(1);
+    end
+    else if (arr_accept) begin
+      stamp <= stamp_next;
+      stamp_next <= stamp + STAMP_BITS'(2);
+    end
   end
 
   // A tail moves one cycle after its append is accepted, which keeps it off
@@ -110,14 +119,16 @@ module uxq_intake
     end
     else if (!head_hold) begin
       for (int s = 0; s < SLICES; s++)
-        head_seen[s] <= slice_head[s*POINTER_BITS +: POINTER_BITS];
+        head_seen[s] <= head_group[s*GROUP_POINTER_BITS +: GROUP_POINTER_BITS];
     end
   end
 
+  // The head is group aligned, so a full slice has its tail at a group start
   always_comb begin
     for (int s = 0; s < SLICES; s++)
-      full[s] = (tail[s][SLOT_BITS-1:0] == head_seen[s][SLOT_BITS-1:0])
-                && (tail[s][SLOT_BITS] != head_seen[s][SLOT_BITS]);
+      full[s] = (tail[s][OFFSET_BITS-1:0] == '0)
+                && (tail[s][SLOT_BITS-1:OFFSET_BITS] == head_seen[s][GROUP_POINTER_BITS-2:0])
+                && (tail[s][SLOT_BITS] != head_seen[s][GROUP_POINTER_BITS-1]);
   end
 
   // ARRIVAL READY
@@ -248,8 +259,10 @@ module uxq_intake
   assign intake_idle = ~|shadow_wait;
 
   // STATISTICS
-  logic                  rcv_accepted;
-  logic [LIVE_BITS-1:0]  live [SLICES];
+  logic                       rcv_accepted;
+  logic [LIVE_BITS-1:0]       live [SLICES];
+  logic signed [COUNT_BITS:0] live_step [SLICES];
+  logic signed [COUNT_BITS:0] live_total_step;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -258,14 +271,41 @@ module uxq_intake
       rcv_accepted <= rcv_accept;
   end
 
+  // The halves of a counter step separately, which keeps its carry chain at 16 bits
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      append_total <= '0;
+    else if (|app_valid) begin
+      append_total[15:0] <= append_total[15:0] + 1'b1;
+      if (&append_total[15:0])
+        append_total[31:16] <= append_total[31:16] + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      receive_total <= '0;
+    else if (rcv_accepted) begin
+      receive_total[15:0] <= receive_total[15:0] + 1'b1;
+      if (&receive_total[15:0])
+        receive_total[31:16] <= receive_total[31:16] + 1'b1;
+    end
+  end
+
+  // The live counts change by a registered step, which leaves each sum with two
+  // operands. They lag the appends and removals by a cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      append_total <= '0;
-      receive_total <= '0;
+      live_total_step <= '0;
+      for (int s = 0; s < SLICES; s++)
+        live_step[s] <= '0;
     end
     else begin
-      append_total <= append_total + 32'(|app_valid);
-      receive_total <= receive_total + 32'(rcv_accepted);
+      live_total_step <= (COUNT_BITS+1)'(|app_valid)
+                         - (removal_valid ? (COUNT_BITS+1)'(removal_total) : '0);
+      for (int s = 0; s < SLICES; s++)
+        live_step[s] <= (COUNT_BITS+1)'(app_valid[s])
+                        - (removal_valid ? (COUNT_BITS+1)'(removal_count[s*COUNT_BITS +: COUNT_BITS]) : '0);
     end
   end
 
@@ -276,11 +316,9 @@ module uxq_intake
         live[s] <= '0;
     end
     else begin
-      live_total <= live_total + STAMP_BITS'(|app_valid)
-                    - (removal_valid ? STAMP_BITS'(removal_total) : '0);
+      live_total <= live_total + STAMP_BITS'(live_total_step);
       for (int s = 0; s < SLICES; s++)
-        live[s] <= live[s] + LIVE_BITS'(app_valid[s])
-                   - (removal_valid ? LIVE_BITS'(removal_count[s*COUNT_BITS +: COUNT_BITS]) : '0);
+        live[s] <= live[s] + LIVE_BITS'(live_step[s]);
     end
   end
 
