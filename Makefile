@@ -72,3 +72,16 @@ $(addprefix early-,$(LEVELS)): early-%: $$(call PLACED,$$*)
 .PHONY: ci-layout
 ci-layout: eqcheck-uxq_slice uxq_slice-place uxq_slice-views eqcheck-uxq uxq-place \
 	check-uxq_slice check-uxq check-release early-uxq_slice early-uxq
+
+# TESTS
+# The README's test command. Each step keeps going after a failure of another, and the run ends with
+# a count of passed and failed steps.
+.PHONY: check
+check:
+	bash scripts/check.sh
+
+# PROTOCOL MODELS
+# Model checking runs outside CI.
+.PHONY: model
+model:
+	bash model/murphi/run.sh
