@@ -28,11 +28,11 @@ step() {
 step model python3 -m pytest -q tests/model
 
 # lock, design description and testbench on the RTL
-step bench-uxq signoff run signoff/uxq.toml --only lock,design,bench --out build/check/signoff-uxq-bench
-step bench-uxq_slice signoff run signoff/uxq_slice.toml --only lock,design,bench --out build/check/signoff-uxq_slice-bench
+step bench-uxq signoff run signoff/uxq.toml -j 8 --only lock,design,bench --out build/check/signoff-uxq-bench
+step bench-uxq_slice signoff run signoff/uxq_slice.toml -j 8 --only lock,design,bench --out build/check/signoff-uxq_slice-bench
 
 # mutants of the RTL, judged by the top-level testbench
-step mutants-uxq signoff run signoff/uxq.toml --only mutants --out build/check/signoff-uxq-mutants
+step mutants-uxq signoff run signoff/uxq.toml -j 8 --only mutants --out build/check/signoff-uxq-mutants
 
 # synthesis, equivalence, placement of both levels, floorplan and release checks, early sign-off
 step layout make ci-layout
