@@ -15,6 +15,9 @@ PLACED = $(call flow_results,$(1))/3_place.odb
 PLACED_DEF = $(UXQ_BUILD)/$(1)/place/$(1).def
 
 # PLATFORM
+.PHONY: platform
+platform: $(PLATFORM_STAMP)
+
 $(PLATFORM_STAMP):
 	$(PYTHON) flow/setup/make_platform.py --out $(@D)
 

@@ -24,6 +24,9 @@ step() {
   fi
 }
 
+# released copy of the platform, which every later step reads
+step platform make platform
+
 # sequential reference model
 step model python3 -m pytest -q tests/model
 
