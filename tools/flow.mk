@@ -95,35 +95,86 @@ $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/2_floorplan.odb $(UXQ_ROOT)/flow/
 	$(call place_check,uxq_slice)
 
 # Each corner's view is written in a session of its own, from the constraints without driving cells,
-# so that no view takes another corner's clock-to-output or the clock port's driver.
-$(SLICE_VIEW_FILES) &: $(SLICE_RESULTS)/3_place.odb $(UXQ_SLICE_VIEW_SDC) $(UXQ_ROOT)/flow/scripts/views.tcl
+# so that no view takes another corner's clock-to-output or the clock port's driver. The views come
+# from the finished slice, with its tree and extracted wires.
+SLICE_VIEW_STAGE ?= 6_final
+
+$(SLICE_VIEW_FILES) &: $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb $(UXQ_SLICE_VIEW_SDC) $(UXQ_ROOT)/flow/scripts/views.tcl
 	mkdir -p $(UXQ_SLICE_VIEWS)
-	echo "source $(UXQ_SLICE_VIEW_SDC)" > $(SLICE_RESULTS)/3_place_views.sdc
+	echo "source $(UXQ_SLICE_VIEW_SDC)" > $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE)_views.sdc
 	$(foreach corner,slow typical fast,$(call flow_make,uxq_slice) run RUN_SCRIPT=$(UXQ_ROOT)/flow/scripts/views.tcl \
-		RUN_LOG_NAME_STEM=3_views_$(corner) CORNERS=$(corner) &&) true
+		RUN_LOG_NAME_STEM=$(SLICE_VIEW_STAGE)_views_$(corner) CORNERS=$(corner) UXQ_VIEW_STAGE=$(SLICE_VIEW_STAGE) &&) true
 
 # SLICE CLOCK TREE AND GLOBAL ROUTE
-# laypnr's tree builder spends skew on timing unless -max_skew bounds it. The bound leaves 15 ps of
-# the 60 ps within a slice for routing.
-SLICE_CTS_ARGS := -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L} -max_skew 45 -repair_clock_nets
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it. Clusters of up to 40 flops
+# under BUFx12f leaves, at a 55 ps slew, gave the shortest tree (runs/slice-clock-and-route.rst).
+SLICE_CTS_ARGS := -buf_list {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+	-sink_clustering_size 40 -max_slew 55 -max_skew 30 -no_gate_clones -repair_clock_nets
 
 define clock_reports
 	$(call flow_make,$(1)) run RUN_SCRIPT=$(UXQ_ROOT)/flow/scripts/report_clock.tcl \
 		RUN_LOG_NAME_STEM=$(2)_report UXQ_REPORT_STAGE=$(2)
 endef
 
-$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(UXQ_ROOT)/flow/scripts/post_cts.tcl \
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(UXQ_ROOT)/flow/scripts/pre_cts.tcl \
+		$(UXQ_ROOT)/flow/scripts/post_cts.tcl $(UXQ_ROOT)/flow/scripts/attach_sram_clocks.tcl \
 		$(UXQ_ROOT)/flow/scripts/report_clock.tcl
 	$(call flow_make,uxq_slice) do-cts CTS_ARGS='$(SLICE_CTS_ARGS)'
 	$(call clock_reports,uxq_slice,4_cts)
 
-$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(UXQ_ROOT)/flow/scripts/pre_grt.tcl
 	$(call flow_make,uxq_slice) do-5_1_grt
 	$(call clock_reports,uxq_slice,5_1_grt)
 
-.PHONY: uxq_slice-cts uxq_slice-grt
+# SLICE DETAILED ROUTE
+# The router runs on eight threads, the most a single flow run may take on this machine.
+ROUTE_CORES ?= 8
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
+	$(call flow_make,uxq_slice) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call clock_reports,uxq_slice,5_route)
+
+# SLICE FINISH AND GDS
+# The GDS is the flow's merge of the cells' layouts into the routed DEF. The SRAMs have no layout
+# in the kit and stay as empty cells of the right name.
+$(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/5_route.odb
+	$(call flow_make,uxq_slice) do-finish
+
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.odb
+	$(call flow_make,uxq_slice) do-gds
+
+.PHONY: uxq_slice-cts uxq_slice-grt uxq_slice-route uxq_slice-final uxq_slice-gds uxq_slice-handoff
 uxq_slice-cts: $(SLICE_RESULTS)/4_cts.odb
 uxq_slice-grt: $(SLICE_RESULTS)/5_1_grt.odb
+uxq_slice-route: $(SLICE_RESULTS)/5_route.odb
+uxq_slice-final: $(SLICE_RESULTS)/6_final.odb
+uxq_slice-gds: $(SLICE_RESULTS)/6_final.gds
+uxq_slice-handoff: $(SLICE_VIEW_FILES) $(SLICE_RESULTS)/6_final.gds
+
+# CLOCK TREE CHECK
+# Insertion delay and skew at every register and macro clock pin, one corner a session. A corner whose
+# report is missing or does not end in PASS fails the check. The constraints are read from their
+# source, since the copy that the flow writes names the slow library in its driving cells.
+SLICE_LATENCY_LIMIT := 220
+SLICE_SKEW_LIMIT := 60
+CLOCK_CHECK_STAGE ?= 4_cts
+CLOCK_CHECK_CORNERS := slow typical fast
+clock_report = $(UXQ_BUILD)/$(1)/$(CLOCK_CHECK_STAGE)/clock_$(2).rpt
+
+define clock_check
+	mkdir -p $(UXQ_BUILD)/$(1)/$(CLOCK_CHECK_STAGE)
+	echo "source $(4)" > $(call flow_results,$(1))/$(CLOCK_CHECK_STAGE)_clock.sdc
+	$(foreach corner,$(CLOCK_CHECK_CORNERS),$(call flow_make,$(1)) run RUN_SCRIPT=$(UXQ_ROOT)/flow/checks/clock_tree.tcl \
+		RUN_LOG_NAME_STEM=$(CLOCK_CHECK_STAGE)_clock_$(corner) CORNERS=$(corner) UXQ_CLOCK_STAGE=$(CLOCK_CHECK_STAGE) \
+		UXQ_LATENCY_LIMIT=$(2) UXQ_SKEW_LIMIT=$(3) UXQ_CLOCK_REPORT=$(call clock_report,$(1),$(corner)) ;) true
+	for report in $(foreach corner,$(CLOCK_CHECK_CORNERS),$(call clock_report,$(1),$(corner))); do \
+		test "$$(tail -n 1 $$report)" = PASS || { echo "clock tree check failed: $$report"; exit 1; }; \
+	done
+endef
+
+.PHONY: check-clock-uxq_slice
+check-clock-uxq_slice: $(SLICE_RESULTS)/$(CLOCK_CHECK_STAGE).odb $(UXQ_ROOT)/flow/checks/clock_tree.tcl
+	$(call clock_check,uxq_slice,$(SLICE_LATENCY_LIMIT),$(SLICE_SKEW_LIMIT),$(UXQ_SLICE_SDC))
 
 # TOP
 $(TOP_RESULTS)/2_floorplan.odb: $(UXQ_NETLIST) $(UXQ_BUILD)/uxq/floorplan/floorplan.dict \
