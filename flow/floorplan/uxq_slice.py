@@ -17,6 +17,7 @@ MEMORY = "fakeram_256x64"
 KEY_PATTERN = r"u_key(\d+)"
 STAMP_PATTERN = r"u_stamp(\d+)"
 KEY_ROWS = 4
+MACRO_GAP = 12 * g.M4_PITCH   # between stacked macros, since the router broke M4 spacing at an abutted rd_out[0]
 
 # COMPARATORS
 COMPARE_CELLS = r"^g_column\\?\[(\d+)\\?\]\.u_compare\."   # cells of column c's comparator
@@ -75,12 +76,13 @@ def plan(sizes, cells, ports, regions):
     # OUTLINE
     # The key columns stand on a south band that holds the port registers and buffers at the block's
     # mean cell density. Width and band height are found together, since the density needs the core.
-    core_width, core_height = 180.0, KEY_ROWS * height
+    stack_height = KEY_ROWS * height + (KEY_ROWS - 1) * MACRO_GAP
+    core_width, core_height = 180.0, stack_height
     for _ in range(6):
         taps = g.tap_area(core_width, core_height, sizes)
         density = (cells + taps) / (core_width * core_height - macro_area)
         band = g.macro_bottom(DIE_MARGIN, port_area / (core_width * density)) - DIE_MARGIN
-        core_height = band + KEY_ROWS * height
+        core_height = band + stack_height
         core_width = g.snap_up((cells + taps + macro_area) / UTILIZATION / core_height, g.SITE_WIDTH)
 
     # CHANNELS
@@ -108,7 +110,7 @@ def plan(sizes, cells, ports, regions):
     macros = []
     for role, banks, x, orient in columns:
         for row, index in enumerate(banks):
-            y = top - len(banks) * h + row * h
+            y = top - len(banks) * h - (len(banks) - 1) * MACRO_GAP + row * (h + MACRO_GAP)
             macros.append({"role": role, "index": index, "master": MEMORY,
                            "x": round(x, 4), "y": round(y, 4), "orient": orient})
 

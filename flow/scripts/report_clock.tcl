@@ -4,8 +4,10 @@ load_design $stage.odb $stage.sdc
 set_propagated_clock [all_clocks]
 if {$stage eq "4_cts"} {
   estimate_parasitics -placement
-} else {
+} elseif {$stage eq "5_1_grt"} {
   estimate_parasitics -global_routing
+} else {
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 }
 
 set out [file join $::env(UXQ_BUILD) $::env(DESIGN_NAME) $stage]

@@ -1,6 +1,17 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place_views.sdc
-estimate_parasitics -placement
+set stage $::env(UXQ_VIEW_STAGE)
+
+# A routed block is timed with its tree and extracted wires. A placed one, before the tree, with
+# ideal clocks and estimated wires.
+if {$stage eq "3_place"} {
+  load_design $stage.odb ${stage}_views.sdc
+  estimate_parasitics -placement
+} else {
+  set ::clock_tree_built 1
+  load_design $stage.odb ${stage}_views.sdc
+  set_propagated_clock [all_clocks]
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+}
 
 # The top balances its own tree to the block's latency, so the model holds none from the source.
 set corner $::env(CORNERS)

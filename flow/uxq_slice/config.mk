@@ -41,10 +41,16 @@ export GPL_ROUTABILITY_DRIVEN = 1
 
 # CLOCK TREE
 # The port budgets count from the tree's mean arrival, so the stock repair after the tree is left
-# out, and post_cts.tcl reads the constraints again and repairs. Clock wires are estimated on M5.
+# out, and post_cts.tcl reads the constraints again and repairs. Clock wires are estimated on M5, and
+# trunks are kept to M5 and M6 (M6 has 40% less resistance than M4).
+export PRE_CTS_TCL = $(UXQ_ROOT)/flow/scripts/pre_cts.tcl
+export MIN_CLK_ROUTING_LAYER = M5
 export LAYER_PARASITICS_FILE = $(UXQ_ROOT)/flow/scripts/set_rc.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(UXQ_ROOT)/flow/scripts/post_cts.tcl
 export UXQ_FLOW_SDC = $(UXQ_SLICE_SDC)
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(UXQ_ROOT)/flow/scripts/pre_grt.tcl
