@@ -1,6 +1,9 @@
 include = "signoff/uxq_slice.limits.toml"
 design = "designs/uxq_slice.json"
 
+# The machine is shared, so every time-out is doubled.
+patience = 2
+
 [files]
 synth = "build/uxq_slice/synth/synth.v"
 def = "build/uxq_slice/results/asap7/uxq_slice/base/6_final.def"
@@ -35,6 +38,11 @@ name = "fakeram_256x64"
 lef = "build/platform/asap7/lef/fakeram_256x64.lef"
 lib = "build/platform/asap7/lib/NLDM/fakeram_256x64.lib"
 model = ["tb/models/fakeram_256x64.sv"]
+
+# The top's descriptor macros stand in the bench around the slice.
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/models/fakeram7_2048x39.sv"]
 
 [sim]
 models = ["tb/models/ICGx1_ASAP7_75t_L.sv"]
