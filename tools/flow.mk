@@ -158,16 +158,18 @@ uxq_slice-handoff: $(SLICE_VIEW_FILES) $(SLICE_RESULTS)/6_final.gds
 SLICE_LATENCY_LIMIT := 220
 SLICE_SKEW_LIMIT := 60
 CLOCK_CHECK_STAGE ?= 4_cts
-CLOCK_CHECK_CORNERS := slow typical fast
+CLOCK_CHECK_CORNERS_uxq_slice := slow typical fast
+CLOCK_CHECK_CORNERS_uxq := slow fast
 clock_report = $(UXQ_BUILD)/$(1)/$(CLOCK_CHECK_STAGE)/clock_$(2).rpt
 
 define clock_check
 	mkdir -p $(UXQ_BUILD)/$(1)/$(CLOCK_CHECK_STAGE)
 	echo "source $(4)" > $(call flow_results,$(1))/$(CLOCK_CHECK_STAGE)_clock.sdc
-	$(foreach corner,$(CLOCK_CHECK_CORNERS),$(call flow_make,$(1)) run RUN_SCRIPT=$(UXQ_ROOT)/flow/checks/clock_tree.tcl \
+	$(foreach corner,$(CLOCK_CHECK_CORNERS_$(1)),$(call flow_make,$(1)) run RUN_SCRIPT=$(UXQ_ROOT)/flow/checks/clock_tree.tcl \
 		RUN_LOG_NAME_STEM=$(CLOCK_CHECK_STAGE)_clock_$(corner) CORNERS=$(corner) UXQ_CLOCK_STAGE=$(CLOCK_CHECK_STAGE) \
-		UXQ_LATENCY_LIMIT=$(2) UXQ_SKEW_LIMIT=$(3) UXQ_CLOCK_REPORT=$(call clock_report,$(1),$(corner)) ;) true
-	for report in $(foreach corner,$(CLOCK_CHECK_CORNERS),$(call clock_report,$(1),$(corner))); do \
+		UXQ_LATENCY_LIMIT=$(2) UXQ_SKEW_LIMIT=$(3) UXQ_BLOCK_PIN_LIMIT=$(5) \
+		UXQ_CLOCK_REPORT=$(call clock_report,$(1),$(corner)) ;) true
+	for report in $(foreach corner,$(CLOCK_CHECK_CORNERS_$(1)),$(call clock_report,$(1),$(corner))); do \
 		test "$$(tail -n 1 $$report)" = PASS || { echo "clock tree check failed: $$report"; exit 1; }; \
 	done
 endef
@@ -175,6 +177,16 @@ endef
 .PHONY: check-clock-uxq_slice
 check-clock-uxq_slice: $(SLICE_RESULTS)/$(CLOCK_CHECK_STAGE).odb $(UXQ_ROOT)/flow/checks/clock_tree.tcl
 	$(call clock_check,uxq_slice,$(SLICE_LATENCY_LIMIT),$(SLICE_SKEW_LIMIT),$(UXQ_SLICE_SDC))
+
+# At the top the cap on insertion counts inside the slices, by their models, and the slices' clock
+# pins have a limit of their own. The top has no typical corner.
+TOP_LATENCY_LIMIT := 650
+TOP_SKEW_LIMIT := 120
+TOP_BLOCK_PIN_LIMIT := 380
+
+.PHONY: check-clock-uxq
+check-clock-uxq: $(TOP_RESULTS)/$(CLOCK_CHECK_STAGE).odb $(UXQ_ROOT)/flow/checks/clock_tree.tcl
+	$(call clock_check,uxq,$(TOP_LATENCY_LIMIT),$(TOP_SKEW_LIMIT),$(UXQ_SDC),$(TOP_BLOCK_PIN_LIMIT))
 
 # TOP
 $(TOP_RESULTS)/2_floorplan.odb: $(UXQ_NETLIST) $(UXQ_BUILD)/uxq/floorplan/floorplan.dict \
@@ -188,6 +200,31 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(UXQ_ROOT)/flow/scri
 	$(call flow_make,uxq) do-place
 	$(call place_reports,uxq,$(UXQ_FUNC_SDC))
 	$(call place_check,uxq)
+
+# TOP CLOCK TREE AND GLOBAL ROUTE
+# The same cells, cluster size and slew as in the slice. The skew bound leaves the slices' own 80 ps
+# within the block's 120 ps. The trunk rule is set before global routing, so the tree builder sets none.
+TOP_CTS_ARGS := -buf_list {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+	-sink_clustering_size 40 -max_slew 55 -max_skew 40 -no_gate_clones -repair_clock_nets -apply_ndr none
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(UXQ_ROOT)/flow/scripts/pre_cts_top.tcl \
+		$(UXQ_ROOT)/flow/scripts/post_cts.tcl $(UXQ_ROOT)/flow/scripts/attach_sram_clocks.tcl \
+		$(UXQ_ROOT)/flow/scripts/report_clock.tcl
+	$(call flow_make,uxq) do-cts CTS_ARGS='$(TOP_CTS_ARGS)'
+	$(call clock_reports,uxq,4_cts)
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(UXQ_ROOT)/flow/scripts/pre_grt_top.tcl
+	$(call flow_make,uxq) do-5_1_grt
+	$(call clock_reports,uxq,5_1_grt)
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(call flow_make,uxq) NUM_CORES=$(FLOW_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call clock_reports,uxq,5_route)
+
+.PHONY: uxq-cts uxq-grt uxq-route
+uxq-cts: $(TOP_RESULTS)/4_cts.odb
+uxq-grt: $(TOP_RESULTS)/5_1_grt.odb
+uxq-route: $(TOP_RESULTS)/5_route.odb
 
 .PHONY: uxq_slice-reports uxq-reports uxq_slice-check uxq-check
 uxq_slice-reports: $(SLICE_RESULTS)/3_place.odb
