@@ -76,3 +76,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained by location after global placement"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice's reset arrives synchronized from the top, whose own synchronizer is bypassed in test mode, so the port is kept only to match the partition's port list"

@@ -18,12 +18,21 @@ set report $::env(UXQ_CLOCK_REPORT)
 file delete $report
 
 # CLOCK PINS
-set pins [all_registers -clock_pins]
+# A macro's clock pin is known by its LEF or by the tree's net, since some LEFs call it a signal.
+set pins [all_registers -clock_pins -clock clk]
+set block_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
     foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
-        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set net [$iterm getNet]
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"
+          || ([$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK")} {
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        if {[string match fakeram* [[$inst getMaster] getName]]} {
+          lappend pins $pin
+        } else {
+          lappend block_pins $pin
+        }
       }
     }
   }
@@ -31,6 +40,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 set unique {}
 foreach pin $pins {
   dict set unique [get_full_name $pin] $pin
+}
+foreach pin $block_pins {
+  dict unset unique [get_full_name $pin]
 }
 set pins [dict values $unique]
 if {[llength $pins] == 0} {
@@ -55,6 +67,37 @@ set late [lsort -real -decreasing -index 0 $late]
 set early [lsort -real -increasing -index 0 $early]
 set latest [lindex $late 0 0]
 set earliest [lindex $early 0 0]
+
+# HARDENED BLOCKS
+# A hardened block's registers are reached through its model's clock tree path, which the timer adds
+# to the pin's arrival only in its latency report. The earliest and latest arrivals are taken from
+# that report, and the block pins' own arrivals are held to their own limit.
+set block_latest 0
+if {[llength $block_pins] > 0} {
+  set latency_report [file rootname $report]_internal.rpt
+  report_clock_latency -include_internal_latency -scenes $corner -clocks clk -digits 1 > $latency_report
+  set stream [open $latency_report]
+  set found 0
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*([0-9.]+)\s+([0-9.]+)\s+latency$} $line -> low high]} {
+      lappend early [list $low "(latency report, with internal latency)"]
+      lappend late [list $high "(latency report, with internal latency)"]
+      set found 1
+      break
+    }
+  }
+  close $stream
+  if {!$found} {
+    error "no latency line in $latency_report"
+  }
+  foreach pin $block_pins {
+    set block_latest [expr {max($block_latest, [get_property $pin arrival_max_rise])}]
+  }
+  set late [lsort -real -decreasing -index 0 $late]
+  set early [lsort -real -increasing -index 0 $early]
+  set latest [lindex $late 0 0]
+  set earliest [lindex $early 0 0]
+}
 set skew [expr {$latest - $earliest}]
 
 # REPORT
@@ -62,6 +105,12 @@ set file [open $report w]
 puts $file "corner $corner, [llength $pins] clock pins"
 puts $file [format "insertion %.1f to %.1f ps, limit %.1f" $earliest $latest $latency_limit]
 puts $file [format "skew %.1f ps, limit %.1f" $skew $skew_limit]
+if {[llength $block_pins] > 0} {
+  puts $file [format "latest block clock pin %.1f ps, limit %.1f" $block_latest $::env(UXQ_BLOCK_PIN_LIMIT)]
+  foreach pin $block_pins {
+    puts $file [format "  %7.1f  %s" [get_property $pin arrival_max_rise] [get_full_name $pin]]
+  }
+}
 puts $file "latest"
 foreach entry [lrange $late 0 4] {
   puts $file [format "  %7.1f  %s" {*}$entry]
@@ -77,6 +126,10 @@ if {$latest > $latency_limit} {
 }
 if {$skew > $skew_limit} {
   puts $file "FAIL skew"
+  set failed 1
+}
+if {[llength $block_pins] > 0 && $block_latest > $::env(UXQ_BLOCK_PIN_LIMIT)} {
+  puts $file "FAIL block clock pin"
   set failed 1
 }
 if {!$failed} {

@@ -39,3 +39,18 @@ export POST_DETAIL_PLACE_TCL = $(UXQ_ROOT)/flow/scripts/repair_place.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# CLOCK TREE
+# The slices' clock pins are sinks whose models carry their internal latency, so the tree balances
+# the top's registers to the slices' own. The repair after the tree waits for the constraints to be
+# read again in post_cts.tcl, since the port budgets count from the tree's mean arrival.
+export PRE_CTS_TCL = $(UXQ_ROOT)/flow/scripts/pre_cts_top.tcl
+export MIN_CLK_ROUTING_LAYER = M6
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(UXQ_ROOT)/flow/scripts/post_cts.tcl
+export UXQ_FLOW_SDC = $(UXQ_SDC)
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(UXQ_ROOT)/flow/scripts/pre_grt_top.tcl

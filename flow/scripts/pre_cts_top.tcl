@@ -1,0 +1,75 @@
+# CLOCK LAYERS
+# Trunks are priced and routed on the top's upper layers, M6 across and M7 up. The flow's layer
+# variables are not set in this stage, so the ranges are repeated here.
+set_routing_layers -signal M2-M7 -clock M6-M7
+
+# PORT BUFFER
+# The core clock enters at the southwest corner. A locked BUFx24 beside the port drives the trunk, so
+# that the tree builder neither moves nor copies the root.
+set block [ord::get_db_block]
+set port_net [$block findNet clk]
+set clock_net [odb::dbNet_create $block clk_trunk]
+$clock_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $clock_net
+}
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] clkbuf_port]
+[$port_buffer findITerm A] connect $port_net
+[$port_buffer findITerm Y] connect $clock_net
+set port_box [[$block findBTerm clk] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_row ""
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  if {$port_x > [$row_box xMin] && $port_x < [$row_box xMax]
+      && ($port_row eq "" || [$row_box yMin] < [[$port_row getBBox] yMin])} {
+    set port_row $row
+  }
+}
+set row_box [$port_row getBBox]
+set site_width [[$port_row getSite] getWidth]
+set sites [expr {max(0, ($port_x - [$row_box xMin] - 1000) / $site_width)}]
+$port_buffer setOrient [$port_row getOrient]
+$port_buffer setLocation [expr {[$row_box xMin] + $sites * $site_width}] [$row_box yMin]
+$port_buffer setPlacementStatus LOCKED
+
+# DESCRIPTOR SRAM CLOCK PINS
+# The slices stay on the tree as sinks, and their models' internal latency sets the time that the
+# top's registers are balanced to. Each descriptor macro's 25 fF clock pin gets a BUFx12f of its own
+# before the tree is built, since a pin on the tree's macro branch saw a 192 ps slew. The tree
+# builder counts the delay behind the buffer, so the macros are balanced with the registers. Note
+# that rows stop 13 um short of these macros, so the buffer is placed as near the pin as rows allow.
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set index 0
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {![[$inst getMaster] isBlock] || ![string match fakeram* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set macro_box [$inst getBBox]
+  set side [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
+  set net [odb::dbNet_create $block clknet_sram_$index]
+  $net setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $net
+  [$buffer findITerm A] connect $clock_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {$pin_x + $side * 2000}] $pin_y
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+puts "descriptor SRAM clock pins on buffers of their own: $index"
+
+# The shared hook after the tree attaches the slice's SRAMs, and has nothing to do here.
+set ::sram_clock_pins {}
+
+# CLOCK GATES
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_L"} {
+    $inst swapMaster $gate_master
+  }
+}
