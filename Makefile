@@ -74,7 +74,15 @@ $(addprefix early-,$(LEVELS)): early-%: $$(call PLACED,$$*)
 # Prerequisites are listed in flow order, so that a plain make runs them in it.
 .PHONY: ci-layout
 ci-layout: eqcheck-uxq_slice uxq_slice-place uxq_slice-views eqcheck-uxq uxq-place \
-	check-uxq_slice check-uxq check-release early-uxq_slice early-uxq
+	check-uxq_slice check-uxq check-release early-uxq_slice early-uxq uxq-route \
+	route-check-uxq_slice route-check-uxq
+
+# ROUTED CHECK
+# Router violations, and routed slack below zero that signoff/pending does not list, fail the level.
+.PHONY: $(addprefix route-check-,$(LEVELS))
+$(addprefix route-check-,$(LEVELS)): route-check-%: $$(call flow_results,$$*)/5_route.odb
+	$(PYTHON) flow/checks/route_check.py $* --metrics $(UXQ_BUILD)/$*/logs/asap7/$*/base/5_2_route.json \
+		--slack $(UXQ_BUILD)/$*/5_route/slack.rpt --pending signoff/pending
 
 # TESTS
 # The README's test command. Each step keeps going after a failure of another, and the run ends with
