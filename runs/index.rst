@@ -1,0 +1,162 @@
+Runs
+====
+
+Every run that decided something, in order. Slack is the functional mode at SS (0.63 V, 100 C)
+with 5% derates and the specification's uncertainty, on estimated wires up to global routing and on
+extracted wires after detailed routing. Hold is judged from the clock tree on, at SS and FF.
+Overflow is in tracks, from a trial global route at placement. Area is the utilization of the core
+by cells, taps and macros. Each row names the record that holds its paths and reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 26 10 8 8 7 8 6 6 14
+
+   * - Level
+     - Run
+     - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - uxq_slice
+     - comparator registers in regions
+     - placement
+     - -93.2
+     - -1.0
+     -
+     - 2,783
+     -
+     - 62%
+     - placement
+   * - uxq_slice
+     - first netlist, no regions
+     - placement
+     - +18.5
+     - 0
+     -
+     - 135
+     -
+     - 62%
+     - placement
+   * - uxq
+     - descriptors beside the centre logic
+     - placement
+     - -680.6
+     - -1,148
+     -
+     - 64,259
+     -
+     - 59%
+     - placement
+   * - uxq
+     - descriptors at the strip ends, density 0.60
+     - placement
+     - -283.0
+     - -9.1
+     -
+     - 7,760
+     -
+     - 57%
+     - placement
+   * - uxq_slice
+     - comparators kept whole, in their channels
+     - placement
+     - -352.1
+     -
+     -
+     - 354,746
+     -
+     -
+     - slice-comparators
+   * - uxq_slice
+     - new RTL, flat, comparators in the centre
+     - placement
+     - +87.1
+     - 0
+     -
+     - 250
+     -
+     - 62%
+     - slice-comparators
+   * - uxq
+     - no rows in the band under the slices, capture registers
+     - placement
+     - +61.2
+     - 0
+     -
+     - 917
+     -
+     - 57%
+     - top-band
+   * - uxq_slice
+     - first clock tree
+     - global route
+     - +85.5
+     - 0
+     - +10.0
+     - 311
+     -
+     - 64%
+     - slice-cts
+   * - uxq_slice
+     - SRAM clocks on own buffers, router reserve per layer
+     - detailed route
+     - +85.9
+     - 0
+     - +6.2
+     - 16
+     - 0
+     - 64%
+     - slice-clock-and-route
+   * - uxq_slice
+     - whole sign-off of the routed slice
+     - sign-off
+     - +93.8
+     - 0
+     - +5.3
+     -
+     - 0
+     - 64%
+     - slice-signoff
+   * - uxq
+     - SRAMs attached after the tree
+     - global route
+     - -103.3
+     - -10.13
+     - +5.9
+     - 57
+     -
+     -
+     - top-clock-and-route
+   * - uxq
+     - descriptor SRAMs on own buffers
+     - detailed route
+     - +33.6
+     - 0
+     - +5.6
+     - 5
+     - 0
+     - 59%
+     - top-clock-and-route
+
+The routed figures of both levels come from the slice netlist of commit ef5b0da. The slice's RTL
+changed after that, so both levels are rebuilt by the CI layout target on every landing, and the
+figures above are not yet repeated on the newest netlist.
+
+Records
+-------
+
+.. toctree::
+   :maxdepth: 1
+
+   placement
+   slice-comparators
+   top-band
+   test-controls-and-chains
+   slice-cts
+   slice-clock-and-route
+   slice-signoff
+   top-clock-and-route
