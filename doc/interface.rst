@@ -179,7 +179,7 @@ Ports
      - 9
      - see note
      - Scan chain outputs. Driven 0 by the RTL and connected to the chains
-       in the layout.
+       in the layout, so their value in functional operation has no meaning.
 
 Chains 0 to 7 (``scan_in[7:0]``, ``scan_out[7:0]``) hold ``clk`` flops and
 chain 8 holds the ``apb_pclk`` flops. In scan shift both clocks run at

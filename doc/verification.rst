@@ -85,7 +85,6 @@ These hold at every rising ``clk`` edge once the core is out of reset:
 - From the fifth ``clk`` edge after the ``apb_pclk`` edge that completes a
   CTRL write of 0, ``arr_ready`` and ``rcv_ready`` are 0 until two edges
   after a write of 1 or an APB reset.
-- ``scan_out`` is 0.
 - Where no two receives can share an entry (the workload backlog, exact
   keys of distinct entries), results leave in acceptance order.
 
@@ -166,8 +165,8 @@ Runs
 
 The sign-off list has nine runs. Cycles are counted on ``clk``, and the
 times are Verilator's processor time for each run on the RTL in the bench
-check, 13.3 s in all. They vary by about a third with the load of the
-machine.
+check, 25.2 s in all. They vary by about a third with the load of the
+machine, and reached 38.6 s in all on a busy machine.
 
 .. list-table::
    :header-rows: 1
@@ -187,7 +186,7 @@ machine.
        RESEARCHES must not rise.
      - 3, 12
      - 41,000
-     - 1.6
+     - 2.1
    * - ``+test=shared +seed=2``
      - A pilot receive, then 2P identical wildcard receives that share their
        oldest match. Figure ``shared_rate_mps``. RESEARCHES must rise by the
@@ -195,7 +194,7 @@ machine.
        waiting receives as fit and commits one.
      - 8
      - 7,000
-     - 0.4
+     - 0.8
    * - ``+test=random +seed=3``
      - Twenty rounds of mixed traffic over a small key space with exact,
        tag, source, context, low-bit and all-ones masks. Random gaps,
@@ -203,12 +202,12 @@ machine.
        counter reads during traffic, register checks at quiet points.
      - 9
      - 34,000
-     - 2.1
+     - 2.9
    * - ``+test=random +seed=4 +verilator+rand+reset+2``
      - The same from a random start state.
      - 9
      - 34,000
-     - 1.9
+     - 2.7
    * - ``+test=review +seed=5``
      - Append and matching receive on the same edge, and a receive accepted
        before its append. Removal of the newest entry of every slice while
@@ -220,7 +219,7 @@ machine.
        90% stalls.
      - 1, 2, 4, 5
      - 41,000
-     - 1.7
+     - 3.1
    * - ``+test=full +seed=6``
      - Back-to-back fill to 16,384 entries with one more append waiting.
        One removal in the head group of every slice, which blocks the
@@ -230,10 +229,10 @@ machine.
        the old head group, one lap on. Newest entries removed while appends
        fill their group on the full queue. Sixteen head groups emptied, 2,000
        idle cycles, then 48 appends. Wildcards over the full queue, with ring
-       wrap in every slice.
+       wrap in every slice. Then the stamp-order cases below.
      - 1, 6, 7; case 1, case 3
-     - 34,000
-     - 1.7
+     - 111,000
+     - 7.5
    * - ``+test=reset +seed=8 +verilator+rand+reset+2``
      - Both resets from time 0. Four rounds of ``rst_n`` alone,
        ``apb_presetn`` alone and both, each asserted in a cycle with a
@@ -241,10 +240,13 @@ machine.
        reset with results waiting on ``res_ready``, a core-value read at the
        release, ENABLE kept through a core reset and restored by the APB
        reset, an access offered during the APB reset, and both resets
-       together. Counters checked after each group.
+       together. Counters checked after each group. Last, a core reset
+       inside a back-to-back fill, then 16,384 appends without a removal:
+       STATUS must read FULL in every slice and BLOCKED in none, and LIVE
+       16,384.
      - 10; case 4
-     - 21,000
-     - 1.3
+     - 38,000
+     - 3.1
    * - ``+test=crossing +seed=9 +verilator+rand+reset+2``
      - A read of APPENDS, with ``rst_n`` asserted in each ``clk`` cycle of
        the read and ``apb_presetn`` or both in each half ``apb_pclk``
@@ -252,16 +254,59 @@ machine.
        exact count.
      - case 4
      - 32,000
-     - 1.4
+     - 1.7
    * - ``+test=registers +seed=10``
      - Reset values, writes to every read-only register, CTRL bits, the
        unmapped and unaligned offsets (every single address bit above 5,
        aliases of CTRL), back-to-back core-value reads, counters read during
        and after traffic, ENABLE written 0 and 1 in mid-traffic with results
-       still leaving, and one search again counted in RESEARCHES.
+       still leaving, and one search again counted in RESEARCHES. Last,
+       ``test_mode`` at 1 with both resets high: ID, CTRL, a core-value read
+       and an append with its receive behave as in functional operation.
      - none
      - 20,000
-     - 1.2
+     - 1.4
+
+Stamp order
+^^^^^^^^^^^
+
+The choice of the oldest match rests on wrap-aware compares of 15-bit
+stamps in three places: between the sixteen columns of a row, between a
+row's winner and the running winner of the pass, and between the slices.
+The commit compares the winners of a pass in the same way. A compare that
+is wrong in one bit shows only for two candidates whose stamps first differ
+in that bit, so the full-queue run places its matches at chosen distances.
+After its fill, append n holds stamp n and sits at position n / 4 of slice
+n mod 4, and its key carries the position in the source field and n in the
+tag.
+
+- Pairs. For every slice, every position bit from 0 to 11 and every lane of
+  a pass, one receive leaves the tag and that one source bit open, so it
+  matches exactly two live entries whose stamps differ in a single bit,
+  from bit 2 to bit 13. It must take the older. Below bit 4 both lie in one row, above it
+  in different rows. The lower bits of the pair are random.
+- Rows. Two whole rows of every slice are drained oldest first, one entry
+  of each row per pass, so that every pair of columns of a row meets with
+  the older one as the row's candidate.
+- Open bits. 128 receives leave one to four random source bits open, so up
+  to sixteen entries compete within a row or across rows.
+- Commit. In 40 passes, lanes d - 1 and d take the same entry (d from 1 to
+  P - 2 in turn), so lane d searches again. Every later lane takes an entry
+  whose stamp first differs from the shared one in a chosen bit from 0 to
+  14, which changes from lane to lane and pass to pass. Below that bit the
+  stamp is random, or one step the other way, so that the low bits disagree
+  with the deciding bit. Bit 14 pairs an entry of the fill with one appended
+  after it, which crosses the half of the stamp range. RESEARCHES must rise
+  by exactly 1 plus the number of later lanes with a younger entry.
+- Kept lanes. In 16 passes the two top lanes match an entry E1 and a
+  younger entry W of one slice, and both lose E1 to the lane below them.
+  They search again and stay in their lanes for the next pass, where they
+  are older than the receives admitted into the lower lanes and both take
+  W. Each lower lane must then search again exactly when its winner is
+  younger than W, so RESEARCHES must rise by 3 plus that number.
+
+The stamp wrap itself needs 32,768 appends and 16,384 removals at eight per
+pass, so only the long run below reaches it.
 
 Findings 11, 12 and 13 and second-review case 2 concern timing, power or a
 choice kept, and have no bench run. Finding 9 has no run of its own: an
@@ -313,47 +358,130 @@ transfer with its edge number and its time.
      - Run
    * - ``latency_cycles``
      - at most 272
-     - 270
+     - 271
      - ``test=workload,seed=1``
    * - ``pass_cycles``
      - at most 272
-     - 273
+     - 272
      - ``test=workload,seed=1``
    * - ``receive_rate_mps``
      - at least 33.8
-     - 33.702
+     - 33.826
      - ``test=workload,seed=1``
    * - ``shared_rate_mps``
      - none (4.2 planned)
-     - 4.307
+     - 4.324
      - ``test=shared,seed=2``
 
-The pass period misses its goal by one cycle, and the receive rate follows
-from it (8 receives in 273 cycles of 0.8695 ns). The passes of the backlog
-lie 267 to 273 cycles apart, the shorter figure for the first pass, whose
-single winner needs one removal write.
+The RTL figures are those of the last bench check. The pass period meets
+its goal with no cycle to spare, and the receive rate follows from it (8
+receives in 272 cycles of 0.8695 ns). The passes of the backlog lie 266 to
+272 cycles apart, the shorter figure for the first pass, whose single
+winner needs one removal write.
 
 
 Results and gaps
 ----------------
 
-Every run of the list passes on the RTL in Verilator, and the workload,
-registers, reset and crossing runs also pass in the four-state simulator,
-from unknown register contents. We first debugged the bench against a
-behavioural stand-in of ``uxq``, and it failed as expected when the
-stand-in kept removed entries valid, ignored ENABLE, answered an unmapped
-offset without PSLVERR, or miscounted HITS.
+Every run of the list passes on the RTL in Verilator. The workload,
+registers, reset and crossing runs also passed in the four-state simulator,
+from unknown register contents, before the stamp-order cases, the test-mode
+accesses and the fill after a reset were added, and have not been repeated
+there since. We first debugged the bench against a behavioural stand-in of
+``uxq``, and it failed as expected when the stand-in kept removed entries
+valid, ignored ENABLE, answered an unmapped offset without PSLVERR, or
+miscounted HITS.
 
-Over the nine runs, sign-off's coverage check reaches 99.9% of the RTL's
-lines and 98.5% of its branches. The branches left are the reset bypasses
-for ``test_mode`` and one default case of ``uxq_cdc``. The mutant check has
-not run yet, because the RTL as synthesis reads it does not pass the runs
-with no mutant on.
+Over the nine runs as they stood before those additions, sign-off's
+coverage check reached 99.9% of the RTL's lines and 98.5% of its branches.
+It has not been repeated since.
+
+Mutants
+^^^^^^^
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic
+(``signoff run signoff/uxq.toml --only mutants``). The pair, commit,
+kept-lane and test-mode cases were each seen to fail with one of the
+earlier survivors switched on. The rows, the open bits and the fill after a
+reset caught none of this draw.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Bench
+     - All modules
+     - Control logic
+     - Required
+   * - Before the stamp-order cases
+     - 18 of 30 (60%)
+     - 15 of 20 (75%)
+     - 85% and 70%
+   * - With them
+     - 23 of 30 (76.7%)
+     - 16 of 20 (80%)
+     - 85% and 70%
+
+The second row comes from the RTL as it stood when the bench was last
+changed, so a few mutants were drawn at other lines. The full-queue run
+catches the commit and running-compare mutants, and the registers run the
+raw reset path that ``test_mode`` selects. The control figure passes and
+the figure over all modules does not. Of the eleven survivors, only two can
+change what the ports show:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Survivor
+     - Why no run catches it
+   * - ``uxq_commit``: equality of stamp bit 3 between lanes 1 and 4 ignored
+     - Reachable. Lane 1 must repeat lane 0's winner while lane 4 takes an
+       entry that is younger in bit 3, equal in bit 2 and older in bits 1
+       and 0. The commit cases give that about one chance in ten per seed.
+   * - ``uxq_running``: bit compare of slice 0, lane 7, forced towards
+       "older" (control)
+     - Reachable only when the running winner and a later hit of the pass
+       lie almost 16,384 stamps apart, the older one in the lower half of
+       the stamp range. That needs a match on the oldest entry of a slice
+       and on one appended nearly a full ring later. No run builds it.
+   * - ``uxq_intake``: bit 7 of the upper half of RECEIVES
+     - Needs 65,536 receives, about 2.2 million cycles at eight receives a
+       pass.
+   * - ``uxq_cdc``: capture no longer held by the acknowledge
+     - The value is taken again in every ``clk`` cycle while the request is
+       high. A read still returns the value of one ``clk`` edge within the
+       access, which is all that the ports can show. The crossings check
+       has to find this one.
+   * - ``uxq_slice_port``: queued removal write of lane 0 in slice 0 dropped
+       when an append takes the port
+     - The write is queued only when an append takes the claim cycle, and
+       goes out in the next cycle. A slice takes at most one append in four
+       cycles, so that cycle is always free.
+   * - ``uxq_select``: bit 1 of slice 1's stamp forced to 0
+     - Every stamp of slice 1 has bit 1 at 0.
+   * - ``uxq_age_matrix``: stamp bit 2 compare of columns 2 and 15 in
+       slice 0
+     - The two columns first differ in stamp bit 5, in one lap and across
+       laps, so bit 2 never decides between them.
+   * - ``uxq_slice_scan`` and ``uxq_slice_port``: idle head reads never
+       start (three mutants, two in control logic)
+     - After every claim the head already stands at the first occupied
+       group, or at the tail group of the pass, so an idle read never moves
+       it. Without idle reads a pass can start a few cycles earlier, which
+       the interface's bounds allow.
+   * - ``uxq_intake``: reset of the per-slice live step lost (control)
+     - The step is rebuilt from the append and removal strobes, which the
+       reset clears in its first cycle, long before the minimum reset
+       length ends.
+
+With nine of the eleven out of reach of any port test, this draw cannot
+reach 85%. Catching both reachable ones would give 24 of 30.
 
 Not covered:
 
-- Scan: ``scan_en`` and ``test_mode`` stay 0. The scan shift simulation
-  covers the chains.
+- Scan: ``scan_en`` stays 0, and ``test_mode`` is set only with both resets
+  high. The scan shift simulation covers the chains.
 - Any P other than 8. The bench takes P from ``uxq_pkg`` and its expected
   figures follow it, but only P = 8 was run.
 - The pass rate with appends arriving during the passes.
@@ -365,7 +493,9 @@ Not covered:
 - Result order beyond the acceptance order of receives that cannot share
   an entry.
 - The blocked state reached by appends that come and go, and the stamp
-  wrap, outside the long run.
+  wrap, outside the long run. Stamp compares across the wrap are covered
+  only as far as the half of the range (bit 14), which the full-queue run
+  crosses.
 
 
 Running the bench

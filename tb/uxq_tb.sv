@@ -360,8 +360,8 @@ module uxq_tb;
     end
 
     // output protocol
-    if (normal && scan_out !== '0)
-      fail($sformatf("scan_out is %b in functional operation", scan_out));
+    // The scan outputs carry the last flop of each chain in a stitched netlist, so their value in
+    // functional operation is not checked.
     if (normal) begin
       if ($isunknown({arr_ready, rcv_ready, res_valid}))
         fail($sformatf("unknown control output arr_ready=%b rcv_ready=%b res_valid=%b", arr_ready, rcv_ready, res_valid));
@@ -1543,12 +1543,276 @@ module uxq_tb;
     return make_key(50 + int'(n % 4), int'(n / 4), int'(n));
   endfunction
 
+  // Entries of the full queue by append number, which is also their stamp
+  // until the counter passes 2^15.
+  function automatic bit full_free(ref bit used [longint], input longint n);
+    return n >= 128 && reference.is_live(n) && !used.exists(n);
+  endfunction
+
+  // OLDEST OF TWO AT EVERY STAMP DISTANCE
+  // Each receive matches two entries of one slice whose positions differ in
+  // bit n alone, so the row order (n below 4) or the running compare decides
+  // on that bit. Receive r of the batch takes lane r mod P.
+  task automatic full_age_pairs(ref bit used [longint]);
+    bit [15:0] pilot;
+    longint position;
+    longint older;
+    longint newer;
+    int tries;
+    int posted;
+    post_pilot(pilot);
+    posted = 0;
+    for (int s = 0; s < 4; s++)
+      for (int n = 0; n < 12; n++)
+        for (int lane = 0; lane < P; lane++) begin
+          tries = 0;
+          do begin
+            position = longint'(32 + pick(4064)) & ~(longint'(1) << n);
+            older = 4 * position + s;
+            newer = 4 * (position | (longint'(1) << n)) + s;
+            tries++;
+          end while (tries < 200 && !(full_free(used, older) && full_free(used, newer)));
+          if (tries >= 200)
+            continue;
+          used[older] = 1'b1;
+          used[newer] = 1'b1;
+          post_receive(make_key(50 + s, int'(position), 0), ANY_TAG | (64'd1 << (24 + n)));
+          posted++;
+        end
+    wait_results(posted * 60 + 4000, "stamp distance pairs");
+
+    // whole rows drained oldest first, so that every pair of columns meets
+    // with the older one in front
+    begin
+      int rows [$];
+      int row_slice [$];
+      int row;
+      bit whole;
+      for (int s = 0; s < 4; s++) begin
+        tries = 0;
+        while (rows.size() < 2 * (s + 1) && tries < 400) begin
+          row = 2 + pick(254);
+          whole = 1'b1;
+          for (int c = 0; c < COLUMNS; c++)
+            whole &= full_free(used, 4 * (16 * row + c) + s);
+          if (whole) begin
+            rows.push_back(row);
+            row_slice.push_back(s);
+            for (int c = 0; c < COLUMNS; c++)
+              used[4 * (16 * row + c) + s] = 1'b1;
+          end
+          tries++;
+        end
+      end
+      for (int t = 0; t < COLUMNS; t++)
+        foreach (rows[i])
+          post_receive(make_key(50 + row_slice[i], 16 * rows[i], 0), ANY_TAG | (64'hF << 24));
+      wait_results(rows.size() * COLUMNS * 60 + 4000, "rows drained");
+    end
+
+    // a few source bits left open, so that up to sixteen entries in one or
+    // more rows compete
+    for (int i = 0; i < 16 * P; i++) begin
+      logic [63:0] open_bits;
+      open_bits = '0;
+      for (int k = 0; k < 1 + pick(4); k++)
+        open_bits[24 + (i % 2 == 0 ? pick(4) : pick(12))] = 1'b1;
+      post_receive(make_key(50 + pick(4), 32 + pick(4064), 0), ANY_TAG | open_bits);
+    end
+    wait_results(16 * P * 60 + 4000, "open source bits");
+  endtask
+
+  // COMMIT ORDER AT EVERY STAMP DISTANCE
+  // Lanes duplicate - 1 and duplicate take the same entry, so the second
+  // searches again. Every later lane searches again exactly when its own
+  // winner is younger, which RESEARCHES counts. Each later winner differs
+  // from the shared one first in a chosen stamp bit.
+  task automatic full_commit_ages(ref bit used [longint], input int rounds);
+    bit [15:0] pilot;
+    longint recent [$];
+    longint shared;
+    longint winner;
+    longint researches_start;
+    longint researches_end;
+    int duplicate;
+    int expected;
+    int bit_index;
+    int tries;
+    logic [63:0] keys [$];
+    read_researches(researches_end);
+    for (int round = 0; round < rounds; round++) begin
+      recent.delete();
+      for (longint n = QUEUE_ENTRIES; n < reference.appends; n++)
+        if (full_free(used, n))
+          recent.push_back(n);
+      duplicate = 1 + round % (P - 2);
+      tries = 0;
+      do begin
+        if (round % 5 == 4 && recent.size() > 0)
+          shared = recent[pick(recent.size())];
+        else
+          shared = longint'(128 + pick(QUEUE_ENTRIES - 128));
+        tries++;
+      end while (tries < 200 && !full_free(used, shared));
+      used[shared] = 1'b1;
+      keys.delete();
+      expected = 1;
+      for (int lane = 0; lane < P; lane++) begin
+        if (lane == duplicate - 1 || lane == duplicate) begin
+          keys.push_back(full_key(shared));
+          continue;
+        end
+        bit_index = (round / (P - 2) + 2 * lane) % 15;
+        tries = 0;
+        do begin
+          if (lane < duplicate)
+            winner = 128 + pick(QUEUE_ENTRIES - 128);
+          else if (bit_index == 14)
+            winner = shared < QUEUE_ENTRIES && recent.size() > 0 ? recent[pick(recent.size())]
+                                                                  : longint'(128 + pick(QUEUE_ENTRIES - 128));
+          else
+            winner = full_near(shared, bit_index);
+          tries++;
+        end while (tries < 100 && !full_free(used, winner));
+        if (tries >= 100) begin
+          do
+            winner = 128 + pick(QUEUE_ENTRIES - 128);
+          while (!full_free(used, winner));
+        end
+        used[winner] = 1'b1;
+        if (lane > duplicate && winner > shared)
+          expected++;
+        keys.push_back(full_key(winner));
+      end
+      researches_start = researches_end;
+      post_pilot(pilot);
+      foreach (keys[i])
+        post_receive(keys[i], EXACT);
+      wait_results(4000, "commit ages");
+      read_researches(researches_end);
+      if (researches_end - researches_start != expected)
+        fail($sformatf("commit ages round %0d: RESEARCHES rose by %0d, %0d expected (shared entry %0d, duplicate lane %0d)",
+                       round, researches_end - researches_start, expected, shared, duplicate));
+    end
+  endtask
+
+  // A winner whose stamp first differs from shared in bit_index. Below that
+  // bit it is random, or one step the other way, so that the low bits
+  // disagree with the deciding bit.
+  function automatic longint full_near(longint shared, int bit_index);
+    longint low;
+    longint below_mask;
+    below_mask = (longint'(1) << bit_index) - 1;
+    low = shared & below_mask;
+    if (pick(3) == 0)
+      low = longint'(pick(1 << bit_index));
+    else if (shared[bit_index])
+      low = low + 1;
+    else
+      low = low - 1;
+    return ((shared ^ (longint'(1) << bit_index)) & ~below_mask) | (low & below_mask);
+  endfunction
+
+  // COMMIT AGAINST KEPT LANES
+  // The two top lanes both take E1 behind the lane below them, so both search
+  // again and stay in their lanes for the next pass, where both take W. The
+  // receives admitted into the lower lanes are younger, and each searches
+  // again exactly when its winner is younger than W. The kept lanes must be
+  // the top ones, since a new receive waits behind a kept lane of its own
+  // index.
+  task automatic full_kept_ages(ref bit used [longint], input int rounds);
+    bit [15:0] pilot;
+    longint position;
+    longint first;
+    longint shared;
+    longint winner;
+    longint researches_start;
+    longint researches_end;
+    int kept;
+    int bit_index;
+    int expected;
+    int tries;
+    int s;
+    int n;
+    logic [63:0] first_keys [$];
+    logic [63:0] first_masks [$];
+    logic [63:0] second_keys [$];
+    read_researches(researches_end);
+    for (int round = 0; round < rounds; round++) begin
+      kept = P - 1;
+      tries = 0;
+      do begin
+        s = pick(4);
+        n = pick(12);
+        position = longint'(1024 + pick(3000)) & ~(longint'(1) << n);
+        first = 4 * position + s;
+        shared = 4 * (position | (longint'(1) << n)) + s;
+        tries++;
+      end while (tries < 400 && !(full_free(used, first) && full_free(used, shared)));
+      used[first] = 1'b1;
+      used[shared] = 1'b1;
+      first_keys.delete();
+      first_masks.delete();
+      second_keys.delete();
+      expected = 3;
+      for (int lane = 0; lane < P; lane++) begin
+        if (lane == kept - 2) begin
+          first_keys.push_back(full_key(first));
+          first_masks.push_back(EXACT);
+          continue;
+        end
+        if (lane == kept - 1 || lane == kept) begin
+          first_keys.push_back(make_key(50 + s, int'(position), 0));
+          first_masks.push_back(ANY_TAG | (64'd1 << (24 + n)));
+          continue;
+        end
+        do
+          winner = 128 + pick(int'(first) - 128);
+        while (!full_free(used, winner));
+        used[winner] = 1'b1;
+        first_keys.push_back(full_key(winner));
+        first_masks.push_back(EXACT);
+      end
+      for (int lane = 0; lane < P; lane++) begin
+        if (lane == kept - 1 || lane == kept)
+          continue;
+        bit_index = (round + 5 * lane) % 14;
+        tries = 0;
+        do begin
+          winner = full_near(shared, bit_index);
+          tries++;
+        end while (tries < 100 && !full_free(used, winner));
+        if (tries >= 100)
+          do
+            winner = 128 + pick(QUEUE_ENTRIES - 128);
+          while (!full_free(used, winner));
+        used[winner] = 1'b1;
+        if (winner > shared)
+          expected++;
+        second_keys.push_back(full_key(winner));
+      end
+      researches_start = researches_end;
+      post_pilot(pilot);
+      foreach (first_keys[i])
+        post_receive(first_keys[i], first_masks[i]);
+      wait_cycles(40);
+      foreach (second_keys[i])
+        post_receive(second_keys[i], EXACT);
+      wait_results(5000, "kept lanes");
+      read_researches(researches_end);
+      if (researches_end - researches_start != expected)
+        fail($sformatf("kept lanes round %0d: RESEARCHES rose by %0d, %0d expected (W %0d, kept lanes %0d and %0d)",
+                       round, researches_end - researches_start, expected, shared, kept - 1, kept));
+    end
+  endtask
+
   task automatic run_full();
     longint next;
     int evictions;
     int offsets [3] = '{30, 150, 262};
     logic [31:0] data;
-    watchdog_cycles = 120000;
+    bit used [longint];
+    watchdog_cycles = 250000;
     quiet_traffic();
     append_gap = 1;
 
@@ -1633,6 +1897,12 @@ module uxq_tb;
     wait_results(20000, "full queue wildcards");
     for (int i = 0; i < 4; i++)
       post_append(full_key(next++), make_desc(next));
+    wait_appends(10000, "last appends");
+
+    // oldest choice and commit order over stamp distances
+    full_age_pairs(used);
+    full_commit_ages(used, 40);
+    full_kept_ages(used, 16);
     check_registers("full queue");
   endtask
 
@@ -1856,6 +2126,24 @@ module uxq_tb;
     wait_cycles(600);
     traffic_on = 1'b0;
     check_counters("after both resets");
+
+    // a core reset inside a back-to-back fill, then the queue filled without
+    // a hole, which must read FULL in every slice and BLOCKED in none
+    append_gap = 1;
+    for (int i = 0; i < 600; i++)
+      post_append(unique_key(64), make_desc(unique_tag));
+    wait_cycles(200 + pick(50));
+    assert_core_reset();
+    release_core_reset();
+    expect_ready_after_reset("reset inside a fill");
+    wait_appends(2000, "reset inside a fill");
+    for (longint n = reference.appends; n < QUEUE_ENTRIES; n++)
+      post_append(unique_key(64), make_desc(unique_tag));
+    wait_appends(2 * QUEUE_ENTRIES, "fill after the reset");
+    if (reference.status() !== 32'h0000_00F1)
+      fail($sformatf("fill after the reset: reference STATUS %h", reference.status()));
+    settle_registers("fill after the reset");
+    append_gap = 2;
   endtask
 
   // RESETS DURING A CORE-VALUE READ
@@ -2045,6 +2333,22 @@ module uxq_tb;
     read_researches(researches_end);
     if (researches_end - researches_start != 1)
       fail($sformatf("RESEARCHES rose by %0d for one receive that searched again", researches_end - researches_start));
+
+    // test_mode with both resets high changes nothing seen at the ports
+    wait_cycles(50);
+    away_from_edges();
+    test_mode = 1'b1;
+    wait_cycles(20);
+    expect_register(ADDR_ID, ID_VALUE, "ID in test mode");
+    set_enable(1'b1);
+    expect_register(ADDR_CTRL, 32'h1, "CTRL in test mode");
+    post_append(make_key(83, 0, 0), make_desc(++unique_tag));
+    post_receive(make_key(83, 0, 0), EXACT);
+    drain("traffic in test mode");
+    expect_register(ADDR_APPENDS, 32'(count_appends), "APPENDS in test mode");
+    away_from_edges();
+    test_mode = 1'b0;
+    wait_cycles(20);
   endtask
 
 endmodule
