@@ -106,7 +106,8 @@ Findings
      - Ready and valid outputs are registered and reset first, after a
        synchronous assertion (second-review case 4, which replaced the
        asynchronously asserted gating). They stay low until every slice is
-       out of reset. Clock gates are enabled during reset.
+       out of reset. Clock gates in front of registers with a reset are enabled
+       during reset.
      - ``test=reset``
    * - 11
      - With the port flops at the block's insertion delay (530 ps or more),

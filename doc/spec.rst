@@ -639,8 +639,11 @@ Test
 ----
 
 The design is full scan with SDFH flops and clock gating. The clock gates
-take SE from ``scan_en`` and are enabled during reset, so that the
-synchronous reset reaches every flop.
+take SE from ``scan_en``. A gate in front of registers that have a reset is
+enabled during reset, so that the synchronous reset reaches every such flop.
+The gates of the slice's data registers (receive keys and masks, stamps, key
+rows and removal words) keep their functional enable, because those registers
+have no reset and are always loaded before they are read.
 
 - Each slice has eight chains (``scan_in[7:0]``, ``scan_out[7:0]``),
   declared in its RTL and stitched in its layout.
