@@ -1,22 +1,29 @@
 const
   SLICES: 2;
-  SLOTS: 4;                 -- two rows of two columns
-  GROUP: 2;
-  POINTERS: 8;              -- slot and lap bit
-  STAMPS: 16;
-  CAPACITY: 8;              -- half the stamp range, as 16,384 is of 2^15
+  SLOTS: 2;                 -- per slice
+  POINTERS: 4;              -- slot and lap bit
+  STAMPS: 8;
+  CAPACITY: 4;              -- half the stamp range, as 16,384 is of 2^15
   PASS: 3;                  -- receives per pass
-  RECEIVES: 4;
-  FIFO_DEPTH: 3;
+  RECEIVES: 3;              -- outstanding at once
 
   -- FIXES
   -- Each is set false by run.sh in one variant to show the hazard it closes.
   WAIT_FOR_APPENDS: true;   -- pass waits until its receives' appends reach the slices
   OLDER_THAN_LOST: true;    -- second condition of the commit rule
-  RESERVE_FIFO: true;       -- pass reserves P result entries at its start
   SLOT_BOUND: true;         -- horizon applied as a slot bound, not a stamp compare
-  WRAP_COMPARE: true;       -- cross-slice select compares stamps modulo 2^4
+  WRAP_COMPARE: true;       -- cross-slice select compares stamps modulo 2^3
   BOUND_ROUNDS_DOWN: true;  -- horizon to slot bound counts only this slice's later stamps
+
+  -- Every state is turned back by one slot per slice when the stamp counter reaches SLICES,
+  -- which keeps one state of each rotation and cuts the count by four. Traces then show
+  -- stamps relative to the counter. The plain compare is not rotation invariant, so its
+  -- variant runs without this.
+  ROTATE: true;
+
+  -- Liveness doubles the run time, so run.sh checks it at P = 2. The inputs can then stop
+  -- for good, so the engine is seen to finish its work on its own.
+  CHECK_LIVENESS: false;
 
 type
   slice_t: 0..SLICES-1;
@@ -24,24 +31,20 @@ type
   pointer_t: 0..POINTERS-1;
   stamp_t: 0..STAMPS-1;
   index_t: 0..PASS-1;
-  id_t: scalarset(RECEIVES);
+  order_t: 0..RECEIVES-1;
   key_t: scalarset(2);
 
-  receive_state_t: enum { FREE, WAITING, RESEARCH, SEARCHING, ANSWERED };
-  slice_phase_t: enum { IDLE, LOADED, DONE };
-
+  -- Outstanding receives are kept in acceptance order, so a pass is always the first entries.
   receive_t: record
-    state: receive_state_t;
     any: boolean;                             -- mask all ones
     key: key_t;
     horizon: stamp_t;
     unwritten: array [slice_t] of boolean;    -- an older append is still on its way
-    researches: 0..PASS-1;
     expect_hit: boolean;
     expect_desc: stamp_t;
-    result_hit: boolean;
-    result_desc: stamp_t;
   end;
+
+  slice_phase_t: enum { IDLE, DONE };
 
   slice_state_t: record
     phase: slice_phase_t;
@@ -49,7 +52,6 @@ type
     key: array [slot_t] of key_t;
     head: pointer_t;
     tail: pointer_t;
-    bound: array [index_t] of pointer_t;
     hit: array [index_t] of boolean;
     winner: array [index_t] of pointer_t;
   end;
@@ -67,24 +69,14 @@ type
 var
   -- INTAKE
   stamp_counter: stamp_t;
-  sent: array [slice_t] of pointer_t;         -- tail as counted by the top
   append_link: array [slice_t] of append_t;
-  receive: array [id_t] of receive_t;
-  waiting: array [0..RECEIVES-1] of id_t;
-  waiting_count: 0..RECEIVES;
+  receive: array [order_t] of receive_t;
+  receive_count: 0..RECEIVES;
 
   -- PASS AND COMMIT
   pass_running: boolean;
-  pass_valid: array [index_t] of boolean;
-  pass_id: array [index_t] of id_t;
-  research: array [index_t] of id_t;
-  research_count: 0..PASS;
+  pass_count: 0..PASS;
   descriptor: array [slice_t] of array [slot_t] of stamp_t;
-
-  -- RESULT FIFO
-  fifo: array [0..FIFO_DEPTH-1] of id_t;
-  fifo_count: 0..FIFO_DEPTH;
-  reserved: 0..PASS;
 
   -- SLICES AND LINKS
   slice: array [slice_t] of slice_state_t;
@@ -95,7 +87,7 @@ var
   -- REFERENCE
   reference_live: array [stamp_t] of boolean;
   entry_key: array [stamp_t] of key_t;
-  taken: array [stamp_t] of boolean;
+  quiet: boolean;                             -- inputs have stopped for good
 
 -- ARITHMETIC
 
@@ -132,22 +124,76 @@ begin
   return r.key = key;
 end;
 
-function group_empty(s: slice_t; pointer: pointer_t): boolean;
+-- Appends sent to slice s, counted by the top.
+function sent(s: slice_t): pointer_t;
 begin
-  for column: 0..GROUP-1 do
-    if slice[s].valid[(pointer + column) % SLOTS] then
-      return false;
+  return pointer_wrap((stamp_counter + SLICES - 1 - s) / SLICES);
+end;
+
+-- Turn the state back by one slot in every slice, and every stamp by SLICES.
+procedure rotate();
+var
+  live: array [stamp_t] of boolean;
+  key: array [stamp_t] of key_t;
+  valid: array [slot_t] of boolean;
+  slot_key: array [slot_t] of key_t;
+  desc: array [slot_t] of stamp_t;
+begin
+  stamp_counter := stamp_wrap(stamp_counter - SLICES);
+  live := reference_live;
+  key := entry_key;
+  for stamp: stamp_t do
+    reference_live[stamp] := live[(stamp + SLICES) % STAMPS];
+    if isundefined(key[(stamp + SLICES) % STAMPS]) then
+      undefine entry_key[stamp];
+    else
+      entry_key[stamp] := key[(stamp + SLICES) % STAMPS];
     end;
   end;
-  return true;
+
+  for s: slice_t do
+    slice[s].head := pointer_wrap(slice[s].head - 1);
+    slice[s].tail := pointer_wrap(slice[s].tail - 1);
+    for i: index_t do
+      if !isundefined(slice[s].winner[i]) then
+        slice[s].winner[i] := pointer_wrap(slice[s].winner[i] - 1);
+      end;
+    end;
+    valid := slice[s].valid;
+    slot_key := slice[s].key;
+    desc := descriptor[s];
+    for slot: slot_t do
+      slice[s].valid[slot] := valid[(slot + 1) % SLOTS];
+      if isundefined(slot_key[(slot + 1) % SLOTS]) then
+        undefine slice[s].key[slot];
+      else
+        slice[s].key[slot] := slot_key[(slot + 1) % SLOTS];
+      end;
+      if isundefined(desc[(slot + 1) % SLOTS]) then
+        undefine descriptor[s][slot];
+      else
+        descriptor[s][slot] := stamp_wrap(desc[(slot + 1) % SLOTS] - SLICES);
+      end;
+    end;
+  end;
+
+  for j: order_t do
+    if j < receive_count then
+      receive[j].horizon := stamp_wrap(receive[j].horizon - SLICES);
+      if receive[j].expect_hit then
+        receive[j].expect_desc := stamp_wrap(receive[j].expect_desc - SLICES);
+      end;
+    end;
+  end;
 end;
 
 -- INTAKE
 
 ruleset key: key_t do
   rule "arrival"
+    !quiet &
     !append_link[stamp_counter % SLICES].valid &
-    pointer_wrap(sent[stamp_counter % SLICES] - slice[stamp_counter % SLICES].head) < SLOTS
+    pointer_wrap(sent(stamp_counter % SLICES) - slice[stamp_counter % SLICES].head) < SLOTS
   ==>
   var
     s: slice_t;
@@ -155,65 +201,70 @@ ruleset key: key_t do
     s := stamp_counter % SLICES;
     append_link[s].valid := true;
     append_link[s].key := key;
-    assert isundefined(descriptor[s][sent[s] % SLOTS]) "descriptor slot still in use";
-    descriptor[s][sent[s] % SLOTS] := stamp_counter;
-    sent[s] := pointer_wrap(sent[s] + 1);
+    assert isundefined(descriptor[s][sent(s) % SLOTS]) "descriptor slot still in use";
+    descriptor[s][sent(s) % SLOTS] := stamp_counter;
 
     assert !reference_live[stamp_counter] "stamp reused while live";
     reference_live[stamp_counter] := true;
     entry_key[stamp_counter] := key;
-    taken[stamp_counter] := false;
     stamp_counter := stamp_wrap(stamp_counter + 1);
+    if ROTATE & stamp_counter = SLICES then
+      rotate();
+    end;
   end;
 endruleset;
 
-procedure post(id: id_t);
+procedure post(any: boolean; key: key_t);
 var
   stamp: stamp_t;
+  r: receive_t;
 begin
-  receive[id].state := WAITING;
-  receive[id].horizon := stamp_counter;
-  receive[id].researches := 0;
+  undefine r;
+  r.any := any;
+  if !any then
+    r.key := key;
+  end;
+  r.horizon := stamp_counter;
   for s: slice_t do
-    receive[id].unwritten[s] := append_link[s].valid;
+    r.unwritten[s] := append_link[s].valid;
   end;
 
   -- reference: oldest live match at acceptance
-  receive[id].expect_hit := false;
+  r.expect_hit := false;
   for distance := CAPACITY to 1 by -1 do
     stamp := stamp_wrap(stamp_counter - distance);
-    if !receive[id].expect_hit & reference_live[stamp] & matches(receive[id], entry_key[stamp]) then
-      receive[id].expect_hit := true;
-      receive[id].expect_desc := stamp;
-      reference_live[stamp] := false;
-      undefine entry_key[stamp];
+    if !r.expect_hit & reference_live[stamp] then
+      if matches(r, entry_key[stamp]) then
+        r.expect_hit := true;
+        r.expect_desc := stamp;
+        reference_live[stamp] := false;
+        undefine entry_key[stamp];
+      end;
     end;
   end;
 
-  waiting[waiting_count] := id;
-  waiting_count := waiting_count + 1;
+  receive[receive_count] := r;
+  receive_count := receive_count + 1;
 end;
 
-ruleset id: id_t; key: key_t do
+ruleset key: key_t do
   rule "post exact"
-    receive[id].state = FREE
+    !quiet & receive_count < RECEIVES
   ==>
   begin
-    receive[id].any := false;
-    receive[id].key := key;
-    post(id);
+    post(false, key);
   end;
 endruleset;
 
-ruleset id: id_t do
-  rule "post all ones"
-    receive[id].state = FREE
-  ==>
-  begin
-    receive[id].any := true;
-    post(id);
-  end;
-endruleset;
+rule "post all ones"
+  !quiet & receive_count < RECEIVES
+==>
+var
+  unused: key_t;
+begin
+  undefine unused;
+  post(true, unused);
+end;
 
 -- SLICE
 
@@ -232,9 +283,9 @@ ruleset s: slice_t do
     slice[s].tail := pointer_wrap(slice[s].tail + 1);
     undefine append_link[s];
     append_link[s].valid := false;
-    for id: id_t do
-      if receive[id].state != FREE then
-        receive[id].unwritten[s] := false;
+    for j: order_t do
+      if j < receive_count then
+        receive[j].unwritten[s] := false;
       end;
     end;
   end;
@@ -247,7 +298,9 @@ ruleset s: slice_t do
   var
     next_stamp: stamp_t;
     distance: 0..STAMPS-1;
+    bound: pointer_t;
     pointer: pointer_t;
+    candidate: boolean;
   begin
     if claim_link[s].valid then
       -- claim
@@ -264,132 +317,84 @@ ruleset s: slice_t do
       undefine claim_link[s];
       claim_link[s].valid := false;
 
-      -- head past empty groups, up to the tail group
-      for g: 1..SLOTS/GROUP do
-        if slice[s].head != slice[s].tail - slice[s].tail % GROUP & group_empty(s, slice[s].head) then
-          slice[s].head := pointer_wrap(slice[s].head + GROUP);
+      -- head past free slots, up to the tail
+      for step: 1..SLOTS do
+        if slice[s].head != slice[s].tail & !slice[s].valid[slice[s].head % SLOTS] then
+          slice[s].head := pointer_wrap(slice[s].head + 1);
         end;
       end;
       slice[s].phase := IDLE;
-      undefine slice[s].bound;
       undefine slice[s].hit;
       undefine slice[s].winner;
     else
-      -- pass load
+      -- pass load and search
       assert slice[s].phase = IDLE "pass load before the previous claim";
+      assert !done_link[s] "result sent twice";
       load_link[s] := false;
       next_stamp := stamp_of(s, slice[s].tail);
       for i: index_t do
-        if pass_valid[i] then
-          distance := stamp_wrap(next_stamp - receive[pass_id[i]].horizon);
+        slice[s].hit[i] := false;
+        if i < pass_count then
+          distance := stamp_wrap(next_stamp - receive[i].horizon);
           if BOUND_ROUNDS_DOWN then
             distance := distance / SLICES;
           else
             distance := (distance + SLICES - 1) / SLICES;
           end;
           assert distance <= pointer_wrap(slice[s].tail - slice[s].head) "slot bound below the head";
-          slice[s].bound[i] := pointer_wrap(slice[s].tail - distance);
-        end;
-      end;
-      slice[s].phase := LOADED;
-    end;
-  end;
-endruleset;
+          bound := pointer_wrap(slice[s].tail - distance);
 
-ruleset s: slice_t do
-  rule "slice search"
-    slice[s].phase = LOADED & !done_link[s]
-  ==>
-  var
-    pointer: pointer_t;
-    candidate: boolean;
-  begin
-    for i: index_t do
-      slice[s].hit[i] := false;
-      if pass_valid[i] then
-        for offset: 0..SLOTS-1 do
-          pointer := pointer_wrap(slice[s].head + offset);
-          if SLOT_BOUND then
-            candidate := offset < pointer_wrap(slice[s].bound[i] - slice[s].head);
-          else
-            candidate := older(stamp_of(s, pointer), receive[pass_id[i]].horizon);
-          end;
-          candidate := candidate & offset < pointer_wrap(slice[s].tail - slice[s].head);
-          if !slice[s].hit[i] & candidate & slice[s].valid[pointer % SLOTS] then
-            if matches(receive[pass_id[i]], slice[s].key[pointer % SLOTS]) then
-              slice[s].hit[i] := true;
-              slice[s].winner[i] := pointer;
+          for offset: 0..SLOTS-1 do
+            pointer := pointer_wrap(slice[s].head + offset);
+            if SLOT_BOUND then
+              candidate := offset < pointer_wrap(bound - slice[s].head);
+            else
+              candidate := older(stamp_of(s, pointer), receive[i].horizon) &
+                           offset < pointer_wrap(slice[s].tail - slice[s].head);
+            end;
+            if !slice[s].hit[i] & candidate & slice[s].valid[pointer % SLOTS] then
+              if matches(receive[i], slice[s].key[pointer % SLOTS]) then
+                slice[s].hit[i] := true;
+                slice[s].winner[i] := pointer;
+              end;
             end;
           end;
         end;
+        if !slice[s].hit[i] then
+          undefine slice[s].winner[i];
+        end;
       end;
-      if !slice[s].hit[i] then
-        undefine slice[s].winner[i];
-      end;
+      slice[s].phase := DONE;
+      done_link[s] := true;
     end;
-    slice[s].phase := DONE;
-    done_link[s] := true;
   end;
 endruleset;
 
 -- PASS START
 
--- Every append accepted before the newest receive of the next pass has reached its slice.
+-- Every append accepted before the newest receive of the pass has reached its slice.
 function appends_written(): boolean;
 var
-  newest: id_t;
+  newest: order_t;
 begin
-  if waiting_count = 0 then
-    return true;
-  end;
-  if research_count + waiting_count <= PASS then
-    newest := waiting[waiting_count - 1];
+  if receive_count < PASS then
+    newest := receive_count - 1;
   else
-    newest := waiting[PASS - research_count - 1];
+    newest := PASS - 1;
   end;
   return forall s: slice_t do !receive[newest].unwritten[s] end;
 end;
 
 rule "pass start"
   !pass_running &
-  research_count + waiting_count > 0 &
-  (!RESERVE_FIFO | fifo_count + PASS <= FIFO_DEPTH) &
+  receive_count > 0 &
   (!WAIT_FOR_APPENDS | appends_written())
 ==>
-var
-  count: 0..PASS;
 begin
-  count := 0;
-  for i: index_t do
-    if i < research_count then
-      pass_id[i] := research[i];
-      pass_valid[i] := true;
-      count := count + 1;
-    end;
-  end;
-  research_count := 0;
-  undefine research;
-
-  while count < PASS & waiting_count > 0 do
-    pass_id[count] := waiting[0];
-    pass_valid[count] := true;
-    for j: 0..RECEIVES-2 do
-      if j + 1 < waiting_count then
-        waiting[j] := waiting[j + 1];
-      end;
-    end;
-    waiting_count := waiting_count - 1;
-    undefine waiting[waiting_count];
-    count := count + 1;
-  end;
-
-  for i: index_t do
-    if pass_valid[i] then
-      receive[pass_id[i]].state := SEARCHING;
-    end;
-  end;
-  if RESERVE_FIFO then
-    reserved := PASS;
+  if receive_count < PASS then
+    pass_count := receive_count;
+  else
+    pass_count := PASS;
   end;
   for s: slice_t do
     load_link[s] := true;
@@ -409,12 +414,13 @@ var
   stamp: array [index_t] of stamp_t;
   commits: array [index_t] of boolean;
   candidate: stamp_t;
-  id: id_t;
+  kept: 0..RECEIVES;
+  desc: stamp_t;
 begin
   -- cross-slice select, lowest slice wins a tie
   for i: index_t do
     hit[i] := false;
-    if pass_valid[i] then
+    if i < pass_count then
       for s: slice_t do
         if slice[s].hit[i] then
           candidate := stamp_of(s, slice[s].winner[i]);
@@ -431,92 +437,80 @@ begin
 
   -- post order
   for i: index_t do
-    commits[i] := false;
-    if pass_valid[i] then
-      commits[i] := true;
-      if hit[i] then
-        for j: index_t do
-          if j < i & pass_valid[j] & hit[j] then
-            if commits[j] & winner_slice[j] = winner_slice[i] & winner[j] = winner[i] then
-              commits[i] := false;
-            end;
-            if OLDER_THAN_LOST & !commits[j] & !older(stamp[i], stamp[j]) then
-              commits[i] := false;
-            end;
+    commits[i] := i < pass_count;
+    if i < pass_count & hit[i] then
+      for j: index_t do
+        if j < i & hit[j] then
+          if commits[j] & winner_slice[j] = winner_slice[i] & winner[j] = winner[i] then
+            commits[i] := false;
+          end;
+          if OLDER_THAN_LOST & !commits[j] & !older(stamp[i], stamp[j]) then
+            commits[i] := false;
           end;
         end;
       end;
     end;
   end;
 
+  -- The oldest receive of a pass always commits, so a receive searches again at most P-1
+  -- times and every pass makes progress.
+  assert pass_count = 0 | commits[0] "oldest receive of the pass searched again";
+
   -- claims, one message per slice and pass
   for s: slice_t do
     claim_link[s].valid := true;
     for i: index_t do
-      claim_link[s].hit[i] := pass_valid[i] & hit[i] & commits[i] & winner_slice[i] = s;
+      claim_link[s].hit[i] := i < pass_count & hit[i] & commits[i] & winner_slice[i] = s;
     end;
     done_link[s] := false;
   end;
 
-  -- results in commit order, re-searches in post order
-  reserved := 0;
+  -- results, checked against the reference as they leave
   for i: index_t do
-    if pass_valid[i] then
-      id := pass_id[i];
-      if commits[i] then
-        receive[id].result_hit := hit[i];
-        if hit[i] then
-          assert !taken[stamp[i]] "entry taken twice";
-          taken[stamp[i]] := true;
-          assert !isundefined(descriptor[winner_slice[i]][winner[i] % SLOTS]) "descriptor of a free slot";
-          receive[id].result_desc := descriptor[winner_slice[i]][winner[i] % SLOTS];
-          undefine descriptor[winner_slice[i]][winner[i] % SLOTS];
-        end;
-        assert fifo_count < FIFO_DEPTH "result FIFO overflow";
-        fifo[fifo_count] := id;
-        fifo_count := fifo_count + 1;
-        receive[id].state := ANSWERED;
-      else
-        assert receive[id].researches < PASS - 1 "receive searched more than P-1 times again";
-        receive[id].researches := receive[id].researches + 1;
-        receive[id].state := RESEARCH;
-        research[research_count] := id;
-        research_count := research_count + 1;
+    if i < pass_count & commits[i] then
+      assert hit[i] = receive[i].expect_hit "hit differs from the sequential reference";
+      if hit[i] then
+        assert slice[winner_slice[i]].valid[winner[i] % SLOTS] "entry taken twice";
+        desc := descriptor[winner_slice[i]][winner[i] % SLOTS];
+        assert desc = receive[i].expect_desc "descriptor differs from the sequential reference";
+        undefine descriptor[winner_slice[i]][winner[i] % SLOTS];
       end;
     end;
   end;
 
-  undefine pass_id;
-  for i: index_t do
-    pass_valid[i] := false;
+  -- re-searches stay at the front, in post order
+  kept := 0;
+  for j: order_t do
+    if j < receive_count then
+      if j < pass_count & commits[j] then
+        undefine receive[j];
+      else
+        receive[kept] := receive[j];
+        if kept != j then
+          undefine receive[j];
+        end;
+        kept := kept + 1;
+      end;
+    end;
   end;
+  receive_count := kept;
+  pass_count := 0;
   pass_running := false;
 end;
 
--- RESULT PORT
-
-rule "result"
-  fifo_count > 0
+rule "inputs stop"
+  CHECK_LIVENESS & !quiet
 ==>
-var
-  id: id_t;
 begin
-  id := fifo[0];
-  assert receive[id].state = ANSWERED "result of a receive that is not answered";
-  assert receive[id].result_hit = receive[id].expect_hit "hit differs from the sequential reference";
-  if receive[id].expect_hit then
-    assert receive[id].result_desc = receive[id].expect_desc "descriptor differs from the sequential reference";
-  end;
+  quiet := true;
+end;
 
-  for j: 0..FIFO_DEPTH-2 do
-    if j + 1 < fifo_count then
-      fifo[j] := fifo[j + 1];
-    end;
-  end;
-  fifo_count := fifo_count - 1;
-  undefine fifo[fifo_count];
-  undefine receive[id];
-  receive[id].state := FREE;
+-- A finished run stays where it is. A receive left without a result is then caught by
+-- the liveness property rather than as a stuck state.
+rule "idle after inputs stop"
+  quiet
+==>
+begin
 end;
 
 -- START
@@ -525,7 +519,6 @@ startstate
 begin
   stamp_counter := 0;
   for s: slice_t do
-    sent[s] := 0;
     append_link[s].valid := false;
     load_link[s] := false;
     claim_link[s].valid := false;
@@ -537,20 +530,12 @@ begin
       slice[s].valid[slot] := false;
     end;
   end;
-  for id: id_t do
-    receive[id].state := FREE;
-  end;
-  waiting_count := 0;
+  receive_count := 0;
+  quiet := false;
   pass_running := false;
-  for i: index_t do
-    pass_valid[i] := false;
-  end;
-  research_count := 0;
-  fifo_count := 0;
-  reserved := 0;
+  pass_count := 0;
   for stamp: stamp_t do
     reference_live[stamp] := false;
-    taken[stamp] := false;
   end;
 end;
 
@@ -572,7 +557,10 @@ invariant "no live slot outside head to tail"
     end
   end;
 
-liveness "every receive is answered"
-  forall id: id_t do
-    receive[id].state = FREE
+invariant "results only during a pass"
+  forall s: slice_t do
+    done_link[s] -> pass_running
   end;
+
+liveness "every receive is answered"
+  !CHECK_LIVENESS | (quiet & receive_count = 0);
