@@ -142,9 +142,10 @@ by cells, taps and macros. Each row names the record that holds its paths and re
      - 59%
      - top-clock-and-route
 
-The routed figures of both levels come from the slice netlist of commit ef5b0da. The slice's RTL
-changed after that, so both levels are rebuilt by the CI layout target on every landing, and the
-figures above are not yet repeated on the newest netlist.
+The routed figures of both levels come from the RTL of commit ef5b0da. The CI layout target rebuilt
+both levels from a clean clone of commit f33c5e1, whose RTL is the same, and gave the same routed
+slack (slice +85.9 and +6.2 ps, top +33.6 and +5.6 ps) with no router violations. The slice's
+sign-off row is from the earlier build of the same netlist.
 
 Records
 -------
