@@ -8,5 +8,4 @@ Rovigo-UXQ
    interface
    integration
    verification
-   protocol_models
    design_review
