@@ -8,4 +8,5 @@ Rovigo-UXQ
    interface
    integration
    verification
+   protocol_models
    design_review

@@ -85,13 +85,16 @@ safety=$states
 check messages_liveness uxq_messages stuck pass PASS=2 RECEIVES=2 CHECK_LIVENESS=true
 liveness=$states
 check messages_wait_for_appends uxq_messages stuck "slot bound below the head" WAIT_FOR_APPENDS=false
+check messages_same_winner uxq_messages stuck "entry taken twice" SAME_WINNER=false
 check messages_older_than_lost uxq_messages stuck "hit differs" OLDER_THAN_LOST=false
+check messages_partial_pass uxq_messages stuck "every receive is answered" \
+  PARTIAL_PASS=false PASS=2 RECEIVES=2 CHECK_LIVENESS=true
 check messages_slot_bound uxq_messages stuck "descriptor differs" SLOT_BOUND=false
 check messages_wrap_compare uxq_messages stuck "descriptor differs" \
   WRAP_COMPARE=false ROTATE=false PASS=1 RECEIVES=1
 check messages_bound_rounds_down uxq_messages stuck "slot bound below the head" BOUND_ROUNDS_DOWN=false
 if [ "$failed" -eq 0 ]; then verdict=pass; else verdict=FAIL; fi
-echo "uxq_messages: $safety states (P=3), $liveness with liveness (P=2), $variants of 5 variants fail as expected: $verdict" >> "$out/summary.txt"
+echo "uxq_messages: $safety states (P=3), $liveness with liveness (P=2), $variants of 7 variants fail as expected: $verdict" >> "$out/summary.txt"
 total_failed=$((total_failed + failed))
 
 # PIPELINE
@@ -101,18 +104,21 @@ check pipeline uxq_pipeline off pass
 safety=$states
 check pipeline_liveness uxq_pipeline off pass RECEIVES=2 CHECK_LIVENESS=true
 liveness=$states
+check pipeline_head_after_writes uxq_pipeline off pass HEAD_AT_CLAIM=false
+check pipeline_no_idle_head_read uxq_pipeline off pass IDLE_HEAD_READ=false RECEIVES=2 CHECK_LIVENESS=true
 check pipeline_tail_copies uxq_pipeline off "a live entry keeps its valid bit" TAIL_COPIES=false
 check pipeline_head_limit_latched uxq_pipeline off "head never moves past a live entry" HEAD_LIMIT_LATCHED=false
 check pipeline_scan_waits_for_removals uxq_pipeline off "entry taken twice" SCAN_WAITS_FOR_REMOVALS=false
-check pipeline_idle_head_read uxq_pipeline off "head comes to rest" \
-  IDLE_HEAD_READ=false RECEIVES=2 CHECK_LIVENESS=true
 check pipeline_removals_never_wait uxq_pipeline off "a valid bit belongs to a live entry" REMOVALS_NEVER_WAIT=false
 check pipeline_lap_match uxq_pipeline off "a live entry keeps its valid bit" LAP_MATCH=false
-check pipeline_head_after_writes uxq_pipeline off "a live entry keeps its valid bit" HEAD_AFTER_WRITES=false
+check pipeline_drop_refilled_write uxq_pipeline off "a live entry keeps its valid bit" DROP_REFILLED_WRITE=false
+check pipeline_partial_pass uxq_pipeline off "every receive is answered" \
+  PARTIAL_PASS=false RECEIVES=2 CHECK_LIVENESS=true
+check pipeline_wrap_compare uxq_pipeline off "descriptor differs" WRAP_COMPARE=false ROTATE=false RECEIVES=1
 check pipeline_copy_at_write uxq_pipeline off "a live entry keeps its valid bit" COPY_AT_WRITE=false
 check pipeline_tail_register_update uxq_pipeline off "a valid bit belongs to a live entry" TAIL_REGISTER_UPDATE=false
 if [ "$failed" -eq 0 ]; then verdict=pass; else verdict=FAIL; fi
-echo "uxq_pipeline: $safety states (3 receives), $liveness with liveness (2 receives), $variants of 9 variants fail as expected: $verdict" >> "$out/summary.txt"
+echo "uxq_pipeline: $safety states (3 receives), $liveness with liveness (2 receives), $variants of 10 variants fail as expected: $verdict" >> "$out/summary.txt"
 total_failed=$((total_failed + failed))
 
 cat "$out/summary.txt"

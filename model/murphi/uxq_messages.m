@@ -10,7 +10,9 @@ const
   -- FIXES
   -- Each is set false by run.sh in one variant to show the hazard it closes.
   WAIT_FOR_APPENDS: true;   -- pass waits until its receives' appends reach the slices
+  SAME_WINNER: true;        -- first condition of the commit rule
   OLDER_THAN_LOST: true;    -- second condition of the commit rule
+  PARTIAL_PASS: true;       -- a pass starts without waiting for P receives
   SLOT_BOUND: true;         -- horizon applied as a slot bound, not a stamp compare
   WRAP_COMPARE: true;       -- cross-slice select compares stamps modulo 2^3
   BOUND_ROUNDS_DOWN: true;  -- horizon to slot bound counts only this slice's later stamps
@@ -388,6 +390,7 @@ end;
 rule "pass start"
   !pass_running &
   receive_count > 0 &
+  (PARTIAL_PASS | receive_count >= PASS) &
   (!WAIT_FOR_APPENDS | appends_written())
 ==>
 begin
@@ -441,7 +444,7 @@ begin
     if i < pass_count & hit[i] then
       for j: index_t do
         if j < i & hit[j] then
-          if commits[j] & winner_slice[j] = winner_slice[i] & winner[j] = winner[i] then
+          if SAME_WINNER & commits[j] & winner_slice[j] = winner_slice[i] & winner[j] = winner[i] then
             commits[i] := false;
           end;
           if OLDER_THAN_LOST & !commits[j] & !older(stamp[i], stamp[j]) then
@@ -468,9 +471,12 @@ begin
   -- results, checked against the reference as they leave
   for i: index_t do
     if i < pass_count & commits[i] then
+      if hit[i] then
+        assert slice[winner_slice[i]].valid[winner[i] % SLOTS] &
+               !isundefined(descriptor[winner_slice[i]][winner[i] % SLOTS]) "entry taken twice";
+      end;
       assert hit[i] = receive[i].expect_hit "hit differs from the sequential reference";
       if hit[i] then
-        assert slice[winner_slice[i]].valid[winner[i] % SLOTS] "entry taken twice";
         desc := descriptor[winner_slice[i]][winner[i] % SLOTS];
         assert desc = receive[i].expect_desc "descriptor differs from the sequential reference";
         undefine descriptor[winner_slice[i]][winner[i] % SLOTS];

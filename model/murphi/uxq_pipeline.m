@@ -16,21 +16,28 @@ const
   TAIL_COPIES: true;              -- removals in the scan-start tail group written from its copy
   HEAD_LIMIT_LATCHED: true;       -- head stops at the tail group latched at scan start
   SCAN_WAITS_FOR_REMOVALS: true;  -- a scan starts only after the previous removals are written
-  IDLE_HEAD_READ: true;           -- an idle slice reads its head row and moves the head
   REMOVALS_NEVER_WAIT: true;      -- no removal waits behind a scan under a late mask
   LAP_MATCH: true;                -- copies matched to a winner with the lap bit
+  DROP_REFILLED_WRITE: true;      -- an append that starts a group again drops its pending removal
+  PARTIAL_PASS: true;             -- a pass starts without waiting for P receives
+  WRAP_COMPARE: true;             -- running update compares stamps modulo 2^3
 
   -- DECISIONS
   -- Each is set false in one run to show why the rule is needed.
-  HEAD_AFTER_WRITES: true;        -- head moves once the removal writes are done
   COPY_AT_WRITE: true;            -- appends keep a pending write from a copy up to date
   TAIL_REGISTER_UPDATE: true;     -- a removal in the tail group also clears the tail-group register
 
   -- Every state is turned back by one row per slice when the stamp counter reaches SHIFT,
   -- which keeps one state of each rotation and cuts the count by four. Traces then show
-  -- stamps and pointers relative to the counter.
+  -- stamps and pointers relative to the counter. The plain compare is not rotation
+  -- invariant, so its variant runs without this.
   ROTATE: true;
   SHIFT: 2;                       -- SLICES * COLUMNS stamps
+
+  -- OPTIONS
+  -- run.sh also checks the model with each of these false.
+  HEAD_AT_CLAIM: true;            -- else the head waits for the last removal write of the pass
+  IDLE_HEAD_READ: true;           -- an idle slice reads its head row and moves the head
 
   -- Liveness doubles the run time, so run.sh checks it at two receives outstanding. The
   -- inputs can then stop for good, so the engine is seen to finish its work on its own.
@@ -88,7 +95,7 @@ type
   end;
 
   phase_t: enum { IDLE, HELD, SCAN, DONE };
-  top_phase_t: enum { WAIT, SEARCH, SELECT, COMMIT_FIRST, COMMIT_SECOND };
+  top_phase_t: enum { WAIT, SEARCH, SELECT, COMMIT };
 
   slice_state_t: record
     -- SRAM
@@ -177,7 +184,11 @@ end;
 -- Stamp a is older than stamp b.
 function older(a: stamp_t; b: stamp_t): boolean;
 begin
-  return stamp_wrap(b - a) >= 1 & stamp_wrap(b - a) < CAPACITY;
+  if WRAP_COMPARE then
+    return stamp_wrap(b - a) >= 1 & stamp_wrap(b - a) < CAPACITY;
+  else
+    return a < b;
+  end;
 end;
 
 function same_group(a: pointer_t; b: pointer_t): boolean;
@@ -229,7 +240,6 @@ var
   group: pointer_t;
   slot: slot_t;
   merged: boolean;
-  seen: array [row_t] of array [column_t] of boolean;
   stop: boolean;
   limit: pointer_t;
   best: column_t;
@@ -248,7 +258,6 @@ begin
   -- CLAIMS
   if this.claim_valid then
     assert this.phase = DONE "claim in a slice that has no finished pass";
-    seen := this.read_live;
     for i: index_t do
       if this.claim_hit[i] then
         pointer := this.running[i].pointer;
@@ -293,8 +302,7 @@ begin
     end;
     assert this.write_count <= PASS "slice owes more than P removal writes";
 
-    -- Head past the groups the scan saw empty, and past the first group it saw live if this
-    -- pass emptied it. Groups emptied further on are left to the idle head read.
+    -- head past every group the pass left empty
     if HEAD_LIMIT_LATCHED then
       limit := this.pass_group;
     else
@@ -303,16 +311,14 @@ begin
     this.head_target := this.scan_head;
     stop := false;
     for g: 0..ROWS-1 do
-      if !stop & this.head_target != limit & this.head_target != group_of(this.tail) then
-        if forall c: column_t do !this.read_live[row_of(this.head_target)][c] end then
-          stop := exists c: column_t do seen[row_of(this.head_target)][c] end;
-          this.head_target := pointer_wrap(this.head_target + COLUMNS);
-        else
-          stop := true;
-        end;
+      if !stop & this.head_target != limit & this.head_target != group_of(this.tail) &
+         forall c: column_t do !this.read_live[row_of(this.head_target)][c] end then
+        this.head_target := pointer_wrap(this.head_target + COLUMNS);
+      else
+        stop := true;
       end;
     end;
-    if this.write_count = 0 | !HEAD_AFTER_WRITES then
+    if this.write_count = 0 | HEAD_AT_CLAIM then
       head_next := this.head_target;
       undefine this.head_target;
     end;
@@ -375,6 +381,35 @@ begin
     port_used := true;
     slot := this.tail % SLOTS;
     assert pointer_wrap(this.tail - this.head) < SLOTS "append to a full slice";
+    -- The append writes the whole word, so a removal still pending for the last lap of this
+    -- group is dropped rather than written over it.
+    if DROP_REFILLED_WRITE & slot % COLUMNS = 0 then
+      for w: write_index_t do
+        if w < this.write_count then
+          if row_of(this.write[w].group) = row_of(this.tail) then
+            for c: column_t do
+              if this.write[w].removed[c] then
+                removing[s][(this.write[w].group + c) % SLOTS] := false;
+                undefine this.key[(this.write[w].group + c) % SLOTS];
+              end;
+            end;
+            this.write[w].valid := false;
+          end;
+        end;
+      end;
+      for w: write_index_t do
+        if w < this.write_count & !this.write[w].valid then
+          for v: write_index_t do
+            if v >= w & v + 1 < this.write_count then
+              this.write[v] := this.write[v + 1];
+            end;
+          end;
+          this.write_count := this.write_count - 1;
+          undefine this.write[this.write_count];
+          this.write[this.write_count].valid := false;
+        end;
+      end;
+    end;
     assert !live[s][slot] & !removing[s][slot] "append over a live entry";
     this.key[slot] := this.append_key;
     this.tail_word[slot % COLUMNS].valid := true;
@@ -425,7 +460,7 @@ begin
     undefine this.write[this.write_count];
     this.write[this.write_count].valid := false;
     if this.write_count = 0 & this.phase != SCAN then
-      if HEAD_AFTER_WRITES then
+      if !HEAD_AT_CLAIM then
         head_next := this.head_target;
       end;
       undefine this.head_target;
@@ -592,10 +627,12 @@ begin
   end;
   for i: index_t do
     if i < pass_count & commits[i] then
+      if hit[i] then
+        assert live[winner_slice[i]][winner[i] % SLOTS] "entry taken twice";
+      end;
       assert hit[i] = receive[i].expect_hit "hit differs from the sequential reference";
       if hit[i] then
         slot := winner[i] % SLOTS;
-        assert live[winner_slice[i]][slot] "entry taken twice";
         assert descriptor[winner_slice[i]][slot] = receive[i].expect_desc "descriptor differs from the sequential reference";
         live[winner_slice[i]][slot] := false;
         removing[winner_slice[i]][slot] := true;
@@ -625,18 +662,16 @@ end;
 
 procedure top_cycle(done: boolean);
 begin
-  if top_phase = COMMIT_SECOND then
+  if top_phase = COMMIT then
     commit();
     top_phase := WAIT;
-  elsif top_phase = COMMIT_FIRST then
-    top_phase := COMMIT_SECOND;
   elsif top_phase = SELECT then
-    top_phase := COMMIT_FIRST;
+    top_phase := COMMIT;
   elsif top_phase = SEARCH then
     if done then
       top_phase := SELECT;
     end;
-  elsif receive_count > 0 then
+  elsif receive_count > 0 & (PARTIAL_PASS | receive_count >= PASS) then
     if receive_count < PASS then
       pass_count := receive_count;
     else
