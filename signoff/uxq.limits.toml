@@ -69,3 +69,7 @@ max = 272
 [[goal]]
 figure = "bench_receive_rate_mps"
 min = 33.8
+
+[[goal]]
+figure = "die_area_um2"
+max = 295100

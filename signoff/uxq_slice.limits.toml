@@ -27,3 +27,7 @@ uncertainty_ns = [0.008, 0.026]
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.008, 0.026]
+
+[[goal]]
+figure = "die_area_um2"
+max = 33250
