@@ -77,10 +77,15 @@ Findings
        free.
      - high
      - No fix in the block, because a 15-bit stamp orders only 16,384
-       appends whatever the allocation. The limit is specified, STATUS
-       reports it, and firmware recovers with all-ones-mask receives.
-     - ``test=full``, the long run ``test=wrap``, and
-       ``test_blocked_state_and_recovery`` in ``tests/model``
+       appends whatever the allocation. The intake stays stalled until
+       firmware acts, and nothing in the block moves entries. STATUS
+       reports the state, and firmware evicts the oldest entries one at a
+       time with all-ones-mask receives into its own list, which it
+       searches before the block (interface specification, Capacity
+       limit).
+     - ``test=full`` and the long run ``test=wrap`` for the block's part,
+       ``test_blocked_state_and_recovery`` and
+       ``test_firmware_recovery_keeps_match_order`` in ``tests/model``
    * - 8
      - Eight receives with the same key and mask all win the oldest entry.
        One commits per pass, about 4.2 million receives per second.
@@ -152,10 +157,18 @@ Second review
        descriptor. The evicted message's key is lost, so the firmware cannot
        match or re-queue that message from the block alone.
      - medium
-     - Open in this build and listed as a limitation. The firmware must keep
-       each unexpected header elsewhere, for example in the payload buffer
-       that the descriptor points to.
-     - ``test=full`` (eviction returns the descriptor only)
+     - The key is read from the full header that the packet parser must
+       store with the payload, at the descriptor (integration notes).
+       Firmware keeps each evicted key and descriptor in its own list and
+       searches it before it posts a receive. It posts no other receive
+       while an eviction's result is outstanding, or a receive can take a
+       newer entry with the same key. What stays: the block returns only
+       the descriptor, nothing in it moves entries, and its intake stays
+       stalled until firmware acts.
+     - ``test=full`` (eviction returns the descriptor only), and
+       ``test_firmware_recovery_keeps_match_order`` and
+       ``test_eviction_race_breaks_match_order`` (the race with the rule
+       broken) in ``tests/model``
    * - 2
      - The top's IR analysis needs the power drawn inside each slice. A
        figure given in the top configuration would replace it and misstate

@@ -22,31 +22,28 @@ Levels and names
 
 .. list-table::
    :header-rows: 1
-   :widths: 17 12 25 12 12 22
+   :widths: 18 12 28 18 24
 
    * - Level
      - Module
      - Placed
      - Planned cells
-     - Synthesized cells
      - Sign-off configuration
    * - Slice partition
      - ``uxq_slice``
      - four times, ``u_slice0`` to ``u_slice3``
-     - 62,000 each
-     - 33,540 each
+     - 33,054 each
      - ``signoff/uxq_slice.toml``
    * - Top
      - ``uxq``
      - once
-     - 25,000 of its own
-     - 16,902 of its own
+     - 16,912 of its own
      - ``signoff/uxq.toml``
 
-The slice figure comes from the synthesis of the current slice RTL in the
-run record "Comparators beside the key banks" (flat netlist), and the top
-figure from the first synthesis in the run record "First placement of the
-slice and the top". Both levels came out near half of the planned count.
+The planned cells are those of the synthesis of the frozen RTL, derived
+unit by unit under Size below. They replace the estimate of the
+requirements (62,000 per slice and 25,000 at the top), which the built
+units do not reach.
 
 - Clocks are ``clk`` (core) and ``apb_pclk`` (APB, asynchronous to
   ``clk``). The SDC clock names equal the port names.
@@ -59,9 +56,9 @@ slice and the top". Both levels came out near half of the planned count.
 P stays at 8 although the cell count leaves room for more. A pass can owe
 one removal write per receive, so the pass period is 264 + P cycles at
 worst. P = 9 would give 273 cycles and P = 10 would give 274, over the
-272-cycle bound of the requirements. The slice at P = 10 would still be
-near 40,000 cells (est., no synthesis at that size was run), far below the
-62,000 planned, so area does not limit P and the pass period does.
+272-cycle bound of the requirements. A trial synthesis of the slice at
+P = 10 gives 42,578 cells (Size, below), still well below the requirements'
+62,000, so area does not limit P and the pass period does.
 
 
 Queue organization
@@ -397,6 +394,153 @@ Slice:
 Wrappers: ``uxq_sram_256x64``, ``uxq_sram_2048x39``, ``uxq_clock_gate``
 (the kit's ICG cell with SE on ``scan_en``), ``uxq_sync``,
 ``uxq_reset_sync``.
+
+
+Size
+----
+
+The requirements estimated 62,000 cells per slice and 25,000 at the top,
+273,000 with four slices, without a breakdown by unit. The synthesis of the
+frozen RTL (``make synth``) gives 33,054 standard cells per slice and
+16,912 of the top's own, 149,128 in all, about 55% of the estimate. We plan on
+the synthesized counts and derive them here from the units.
+
+The counts are taken from the two netlists of that run,
+``build/uxq_slice/synth/synth.v`` and ``build/uxq/synth/synth.v``. Both are
+flat, and every register keeps the instance path of the RTL. A logic cell
+is counted with the unit whose registers or ports it feeds. A cell that
+feeds several units, mostly the inverter behind a flop's inverted output,
+is counted with the unit of the register that drives it, and the few left
+over are shown as shared. Registers include the clock gates.
+
+.. list-table:: Slice, P = 8
+   :header-rows: 1
+   :widths: 46 14 20 20
+
+   * - Unit
+     - Copies
+     - Registers
+     - Cells
+   * - Comparators (``uxq_compare``)
+     - 16
+     - 1,168
+     - 13,186
+   * - Receive registers of the pass
+     - 1
+     - 1,153
+     - 1,153
+   * - Age matrix (``uxq_age_matrix``)
+     - 1
+     - 120
+     - 3,276
+   * - Stamp row registers, k2 to k4
+     - 1
+     - 769
+     - 1,282
+   * - Row select (``uxq_row_select``)
+     - 8
+     - 232
+     - 2,706
+   * - Running oldest (``uxq_running``)
+     - 8
+     - 776
+     - 4,116
+   * - Slice port (``uxq_slice_port``)
+     - 1
+     - 1,100
+     - 5,610
+   * - Row scan (``uxq_slice_scan``)
+     - 1
+     - 329
+     - 1,591
+   * - Input registers and shared control
+     - 1
+     - 94
+     - 134
+   * - Slice
+     -
+     - 5,741
+     - 33,054
+
+- The comparators are 16 x 8 = 128 masked compares of 64 bits, about 75
+  cells each (9,604). Each column also holds its 64 key flops and 8 hit
+  flops, and 2,414 inverters fan the key and receive bits out to the
+  compares.
+- The age order is computed once per row and shared by all eight
+  receives. Its 120 wrap-aware pair compares take about 26 cells each. One
+  matrix per receive would add 7 x 3,276, about 22,900 cells.
+- Each receive has its own row select (29 registers, 338 cells) and
+  running oldest (97 registers, 515 cells). The running registers hold the
+  winner's stamp and slot and the 64-bit stamp word of its removal.
+- The slice port holds the removal word of each receive (512 registers),
+  the tail-group and pass-start copies (64 each), 64 flags for winners
+  that share a stamp word, the head and tail, the records that move the
+  head, and the pending removals.
+- Per receive, the comparators, the receive registers (144 bits), the row
+  select and the running oldest come to about 2,400 cells.
+
+A trial synthesis of the slice at P = 10, with only the package changed in
+a copy of the frozen RTL and the same script, gives 42,578 cells, 4,762 per
+added receive. That is more than the 2,400 above, because the inverters
+that fan each key bit out to the compares grow faster than the compares
+(2,414 at P = 8, 5,012 at P = 10). The port grows by 1,790 cells with the
+removal words, same-word flags, head records and write selection of the
+two added receives. That netlist was not kept.
+
+.. list-table:: Top, own cells, P = 8
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Unit
+     - Registers
+     - Cells
+   * - Intake (``uxq_intake``)
+     - 1,737
+     - 2,856
+   * - Pass buffer (``uxq_pass``)
+     - 1,318
+     - 3,850
+   * - Capture registers of the slice outputs
+     - 949
+     - 951
+   * - Cross-slice select (``uxq_select``)
+     - 246
+     - 2,712
+   * - Commit (``uxq_commit``)
+     - 111
+     - 2,052
+   * - Descriptor store (``uxq_desc_store``)
+     - 597
+     - 1,104
+   * - Result (``uxq_result``)
+     - 1,281
+     - 2,702
+   * - APB registers (``uxq_apb``)
+     - 40
+     - 209
+   * - Clock-domain crossing (``uxq_cdc``)
+     - 42
+     - 249
+   * - Reset synchronizers (``uxq_reset_sync``)
+     - 18
+     - 44
+   * - Shared between units
+     -
+     - 183
+   * - Top
+     - 6,339
+     - 16,912
+
+- The intake's receive shadow and the pass buffer's lanes each hold the
+  key, mask, horizon and ID of eight receives (1,272 registers). The
+  inverters that drive the 1,144-bit pass bus to the slices count with the
+  pass buffer.
+- The capture registers take every slice output, 237 bits per slice.
+- The cross-slice select compares the four slices' winners all-pairs for
+  each receive (about 340 cells per receive), and the commit compares the
+  winners of the 28 pairs of receives for equality and age.
+- The result unit holds the 16 result entries of 56 bits, 15 of them in
+  the FIFO and one in the output register.
 
 
 Floorplan

@@ -359,6 +359,199 @@ def test_weaker_rule_is_caught_by_random_traces():
     assert failures > 0
 
 
+# FIRMWARE RECOVERY
+# The reference answers each receive at once, in post order, which is the order the commit gives.
+# Firmware sees a result only when it reads it, as it would some 271 cycles later.
+
+RECOVERY_ID = 0xFFFF
+CHURN_KEY = 1 << 60
+CHURN_DESC = 0x100000
+
+
+def blocked_slices(block):
+    return block.status() >> 8 & 0xF
+
+
+class Parser:
+    def __init__(self, block, log):
+        self.block = block
+        self.log = log
+        self.payloads = {}
+
+    def arrive(self, key_value, desc):
+        self.block.append(key_value, desc)
+        self.payloads[desc] = key_value    # full header beside the payload
+        self.log.append(("A", key_value, desc))
+
+
+class Firmware:
+    def __init__(self, block, payloads, log, wait_for_evictions=True):
+        self.block = block
+        self.payloads = payloads
+        self.log = log
+        self.wait_for_evictions = wait_for_evictions
+        self.evicted = []
+        self.in_flight = []
+        self.delivered = {}
+
+    def evict(self):
+        self.in_flight.append(self.block.receive(0, ALL_ONES, RECOVERY_ID))
+
+    def read_results(self):
+        for result in self.in_flight:
+            if result.receive_id != RECOVERY_ID:
+                self.delivered[result.receive_id] = result.desc if result.hit else None
+            elif result.hit:
+                self.evicted.append((self.payloads[result.desc], result.desc))
+        self.in_flight = []
+
+    def recover(self):
+        evictions = 0
+        while blocked_slices(self.block):
+            self.evict()
+            self.read_results()
+            evictions += 1
+        return evictions
+
+    def receive(self, key_value, mask, receive_id):
+        self.log.append(("R", key_value, mask, receive_id))
+        eviction_out = any(result.receive_id == RECOVERY_ID for result in self.in_flight)
+        if eviction_out and self.wait_for_evictions:
+            self.read_results()
+
+        care = ~mask & ALL_ONES
+        for index, (stored_key, desc) in enumerate(self.evicted):
+            if (stored_key ^ key_value) & care == 0:
+                del self.evicted[index]
+                self.delivered[receive_id] = desc
+                return
+        self.in_flight.append(self.block.receive(key_value, mask, receive_id))
+
+
+def unlimited_queue(log):
+    queue = []
+    delivered = {}
+    for kind, *fields in log:
+        if kind == "A":
+            queue.append(fields)
+            continue
+        key_value, mask, receive_id = fields
+        care = ~mask & ALL_ONES
+        match = next((entry for entry in queue if (entry[0] ^ key_value) & care == 0), None)
+        if match:
+            queue.remove(match)
+        delivered[receive_id] = match[1] if match else None
+    return delivered
+
+
+def pass_through(parser, firmware, number):
+    parser.arrive(CHURN_KEY + number, CHURN_DESC + number)
+    firmware.receive(CHURN_KEY + number, 0, number)
+    firmware.read_results()
+
+
+def test_firmware_recovery_keeps_match_order():
+    log = []
+    block = Reference()
+    parser = Parser(block, log)
+    firmware = Firmware(block, parser.payloads, log)
+    wanted = key(3, 17, 0x99)
+    other = key(3, 18, 0x42)
+
+    # Old entries at the heads of slices 0 and 1
+    parser.arrive(other, 0xA0)
+    parser.arrive(wanted, 0xA1)
+
+    number = 0
+    while block.can_append():
+        if number == 16000:
+            parser.arrive(wanted, 0xA2)
+        else:
+            pass_through(parser, firmware, number)
+        number += 1
+    assert blocked_slices(block) == 0b0011
+    assert block.live == 3
+
+    # Evictions, oldest first
+    assert firmware.recover() == 2
+    assert firmware.evicted == [(other, 0xA0), (wanted, 0xA1)]
+    assert blocked_slices(block) == 0 and block.can_append()
+
+    arrival = {entry[2]: order for order, entry in enumerate(log) if entry[0] == "A"}
+    left = [entry.desc for entry in block.entries.values()]
+    assert left == [0xA2]
+    assert max(arrival[desc] for _, desc in firmware.evicted) < min(arrival[desc] for desc in left)
+
+    # Receives of the application
+    parser.arrive(wanted, 0xA3)
+    firmware.receive(wanted, 0, 0x8001)
+    assert firmware.delivered[0x8001] == 0xA1
+    assert not firmware.in_flight
+    assert block.find(wanted, 0).desc == 0xA2
+
+    firmware.receive(wanted, 0, 0x8002)
+    firmware.receive(key(3, 0, 0), key(0, 0xFFFFFF, 0xFFFFFF), 0x8003)
+    firmware.receive(wanted, 0, 0x8004)
+    firmware.read_results()
+    assert [firmware.delivered[number] for number in (0x8002, 0x8003, 0x8004)] == [0xA2, 0xA0, 0xA3]
+    assert firmware.evicted == [] and block.live == 0
+    assert firmware.delivered == unlimited_queue(log)
+
+
+def blocked_with_two_matches(wait_for_evictions):
+    log = []
+    block = Reference()
+    parser = Parser(block, log)
+    firmware = Firmware(block, parser.payloads, log, wait_for_evictions)
+    wanted = key(5, 2, 0x77)
+
+    parser.arrive(wanted, 0xB0)
+    number = 0
+    while block.can_append():
+        if number == 16000:
+            parser.arrive(wanted, 0xB1)
+        else:
+            pass_through(parser, firmware, number)
+        number += 1
+    assert blocked_slices(block) == 0b0001
+    return log, block, firmware, wanted
+
+
+def test_eviction_race_breaks_match_order():
+    # A receive posted while the eviction is out finds B1, because B0 already left the block
+    # but has not reached the firmware's list.
+    log, _, firmware, wanted = blocked_with_two_matches(wait_for_evictions=False)
+    firmware.evict()
+    firmware.receive(wanted, 0, 0x9001)
+    firmware.read_results()
+    firmware.receive(wanted, 0, 0x9002)
+    assert (firmware.delivered[0x9001], firmware.delivered[0x9002]) == (0xB1, 0xB0)
+    expected = unlimited_queue(log)
+    assert (expected[0x9001], expected[0x9002]) == (0xB0, 0xB1)
+    assert firmware.delivered != expected
+
+    # With the wait, the same sequence keeps the order
+    log, _, firmware, wanted = blocked_with_two_matches(wait_for_evictions=True)
+    firmware.evict()
+    firmware.receive(wanted, 0, 0x9001)
+    firmware.read_results()
+    firmware.receive(wanted, 0, 0x9002)
+    firmware.read_results()
+    assert (firmware.delivered[0x9001], firmware.delivered[0x9002]) == (0xB0, 0xB1)
+    assert firmware.delivered == unlimited_queue(log)
+
+    # In one pass the eviction is older, takes B0, and the receive searches again for B1
+    engine = PassEngine(8)
+    engine.append(wanted, 0xB0)
+    engine.append(wanted, 0xB1)
+    engine.receive(0, ALL_ONES, RECOVERY_ID)
+    engine.receive(wanted, 0, 0x9001)
+    while engine.busy():
+        engine.run_pass()
+    assert [(result.receive_id, result.desc, receive["searches"]) for receive, result in engine.committed] == [
+        (RECOVERY_ID, 0xB0, 1), (0x9001, 0xB1, 2)]
+
+
 # COMMAND LINE
 
 @pytest.mark.parametrize("name", ["same_edge", "research", "masks"])
