@@ -175,8 +175,12 @@ Second review
        the drop that the two levels share.
      - medium
      - Sign-off takes each hardened slice's power from its own run, and the
-       top configuration does not override it. Not built yet.
-     - Top IR analysis at sign-off, not built yet
+       top configuration does not override it. The top's drop analysis
+       gives each slice copy the slice run's 110.07 mW, drawn at the copy's
+       own supply pins.
+     - Top IR analysis at sign-off on the final top (run record Top power
+       grid, section Slice load at the top): 1.867% on VDD and 1.704% on
+       VSS against 2.0%
    * - 3
      - In a full slice the tail group and the head group are the same
        physical group, one lap apart. A winner matched to the tail copy by

@@ -38,6 +38,18 @@ Once a slice run with power stood beside it, the report reads
 ``note: each uxq_slice counts with the 110.1 mW of its own run`` and the total is 495 mW. A top
 run is only valid with that note, so we read it in every run below.
 
+The drop analysis of the final top (``build/grid/signoff-uxq-final``, on the regenerated feed
+points) was read to confirm where that power is drawn. Its script for each rail gives every instance
+its power by name before the grid is solved, and the four slice copies carry the slice run's figure::
+
+    "u_slice0" "0.11007033402828008"   ...   "u_slice3" "0.11007033402828008"
+
+The grid analysis places an instance's current where its own supply pins join the grid, which for a slice are the
+M6 pins of its abstract, so each copy loads the top's grid with 110.07 mW where it stands. The
+descriptor SRAMs carry 5.73 mW each from their Liberty view and the activity of the run, above the
+requirements' estimate of 2.5 mW a macro. That run read 1.867% on VDD and 1.704% on VSS against
+2.0% (last table).
+
 Cause
 -----
 
