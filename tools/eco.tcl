@@ -5,6 +5,8 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_3_route_before_eco.odb
 
+source $::env(UXQ_ROOT)/flow/scripts/balance_clock.tcl
+
 # PARASITICS
 # Hold is judged on the extracted wires of the routed block, which sign-off reads too.
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
@@ -34,7 +36,7 @@ foreach inst [$block getInsts] {
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
-repair_timing -hold -hold_margin $margin -hold_missed_only -hold_beyond 0 -verbose
+repair_timing -hold -hold_margin $margin -setup_margin $::env(UXQ_ECO_HOLD_SETUP_KEEP) -hold_missed_only -hold_beyond 0 -verbose
 detailed_placement
 
 set added {}

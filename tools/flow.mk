@@ -223,17 +223,28 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(UXQ_ROOT)/flow/scripts/pr
 	$(call clock_reports,uxq,5_1_grt)
 
 # TOP ECO
-# The routed top is timed once more on its extracted wires. Ends that miss 8 ps of setup get SLVT cells
-# on their paths, which keeps every wire, and ends that miss 9 ps of hold get delay buffers, whose nets
-# alone are routed again. Sign-off read the descriptor SRAM inputs 6.5 ps below the flow's extraction
-# (run record Top sign-off). The routed database before the ECO is kept as 5_3_route_before_eco.odb.
+# The routed top is timed once more on its extracted wires. First the clock is balanced: leaf nets
+# whose sinks arrive more than 100 ps before the latest register of the block, or 80 ps for the
+# registers that launch outputs, get buffers after their driver (flow/scripts/balance_clock.tcl).
+# Then ends that miss the setup margin get SLVT cells on their paths, which keeps every wire, and
+# ends that miss the hold margin get delay buffers, whose nets alone are routed again. Sign-off read
+# setup up to 4.0 ps and hold up to 9.4 ps worse than the flow on the same database (run record
+# Extraction and constraint gap), so each margin is that gap and 4 ps more. Hold repair keeps 35 ps
+# of setup, because the flat timing of the ports counts from the mean over the slices' registers
+# too, which lies about 34 ps later at SS than the top's own. The routed database before the ECO is
+# kept as 5_3_route_before_eco.odb.
 ECO_SETUP_MARGIN := 8
-ECO_HOLD_MARGIN := 9
+ECO_HOLD_MARGIN := 14
+ECO_HOLD_SETUP_KEEP := 35
+ECO_SKEW_GOAL := 100
+ECO_OUTPUT_SKEW_GOAL := 80
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(UXQ_ROOT)/tools/eco.tcl
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(UXQ_ROOT)/tools/eco.tcl $(UXQ_ROOT)/flow/scripts/balance_clock.tcl
 	$(call flow_make,uxq) NUM_CORES=$(FLOW_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call flow_make,uxq) NUM_CORES=$(FLOW_CORES) run RUN_SCRIPT=$(UXQ_ROOT)/tools/eco.tcl \
-		RUN_LOG_NAME_STEM=5_4_eco UXQ_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) UXQ_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+		RUN_LOG_NAME_STEM=5_4_eco UXQ_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) UXQ_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		UXQ_ECO_HOLD_SETUP_KEEP=$(ECO_HOLD_SETUP_KEEP) UXQ_ECO_SKEW_GOAL=$(ECO_SKEW_GOAL) \
+		UXQ_ECO_OUTPUT_SKEW_GOAL=$(ECO_OUTPUT_SKEW_GOAL)
 	$(call clock_reports,uxq,5_route)
 
 .PHONY: uxq-cts uxq-grt uxq-route
