@@ -192,6 +192,17 @@ by cells, taps and macros. Each row names the record that holds its paths and re
      - 57%
      - final-signoff
 
+   * - uxq
+     - clock balance and margins in the routed ECO
+     - routed
+     - +8.0
+     - 0
+     - +14.1
+     -
+     - 0
+     - 57%
+     - clock-balance
+
 Every routed figure comes from the RTL of commit ef5b0da, which is the frozen RTL. The CI layout
 target rebuilt both levels from clean clones and repeated the routed slack of the layouts in the
 records. The two sign-off rows at the end are the frozen layouts (``final-signoff``), and the top's
@@ -215,3 +226,4 @@ Records
    clock-trees
    top-grid
    final-signoff
+   clock-balance
