@@ -148,4 +148,22 @@ A trial with a skew goal of 85 ps would bring that figure to about 105 ps and me
 (84.8 ps of skew, +12.2 ps of port hold at FF), but left the flow's hold at +9.5 ps, which the gap
 above would spend at sign-off, so the goal stays at 100 ps and that row stays open.
 
+Paths through the descriptor macros
+-----------------------------------
+
+The descriptor SRAMs stand at the two ends of the south strip, up to about 350 um from the result
+port. On the balanced top (SS, extracted wires, flow constraints) the worst paths through them are
+far from limiting::
+
+    u_desc_store.u_desc7.u_macro/wd_in[14]                 slack 156.9 (into the macros)
+    u_desc_store.g_capture[3].data_q[1]$_DFF_P_/D          slack 290.6 (from a macro's read port)
+    done_slot_q[309]$_DFF_P_/D                             slack   8.1 (worst of the block)
+    u_select.win_slot[55]$_DFF_P_/D                        slack   8.6
+
+The read path from ``u_desc3`` spends 220 ps in three repeaters to its capture registers and still
+has 290 ps in hand, so the macro positions do not limit the top. The top's worst paths are the
+slices' winners captured in ``done_slot_q`` and ``done_stamp_q`` and the cross-slice select behind
+them, which cross from the slice row into the strip. The next step there would be to place those
+capture registers in a band along the slices' south edges, not to move the macros.
+
 Not run here: the whole sign-off of the balanced top.
