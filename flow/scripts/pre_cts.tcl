@@ -47,3 +47,28 @@ foreach inst [$block getInsts] {
     $inst swapMaster $gate_master
   }
 }
+
+# GATE ROOT
+# Every sink behind a clock gate or an SRAM clock buffer takes that cell's stage on top of the leaf
+# level, so the receive gate's 1,152 registers set the slice's latest arrival (244.5 ps at SS). The
+# gates and SRAM clock buffers hang instead on a net of their own from a second buffer beside the
+# port, one level below the root, and the tree builder balances the rest to them.
+set gate_net [odb::dbNet_create $block clk_gates]
+$gate_net setSigType CLOCK
+set gate_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] clkbuf_gates]
+[$gate_root findITerm A] connect $port_net
+[$gate_root findITerm Y] connect $gate_net
+lassign [$port_buffer getLocation] port_buffer_x port_buffer_y
+$gate_root setOrient [$port_buffer getOrient]
+$gate_root setLocation [expr {$port_buffer_x + 40 * $site_width}] $port_buffer_y
+$gate_root setPlacementStatus LOCKED
+set gated 0
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]] || [string match clkbuf_sram_* [$inst getName]]} {
+    $iterm disconnect
+    $iterm connect $gate_net
+    incr gated
+  }
+}
+puts "clock gates and SRAM clock buffers on the gate root: $gated"
