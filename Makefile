@@ -3,11 +3,37 @@ UXQ_ROOT := $(CURDIR)
 UXQ_BUILD ?= $(UXQ_ROOT)/build
 PLATFORM_STAMP := $(UXQ_BUILD)/platform/asap7/config.mk
 
+# CONTENT STAMPS
+# A stage depends on a stamp of its sources in their place. The stamp holds a hash of each source and
+# the value of each make variable that shapes the stage, and is written again only when one of them
+# changes, so a new checkout, whose files all carry new dates, rebuilds only what changed in content.
+# $(call content_stamp,NAME,FILES,VARIABLES) gives the stamp's path. Stamps are written under make -n
+# too, so that a dry run does not list a stage whose sources are unchanged.
+STAMPS = $(UXQ_BUILD)/stamps
+content_stamp = $(eval STAMP_FILES_$(1) := $(2))$(eval STAMP_VARIABLES_$(1) := $(3))$(eval STAMP_NAMES += $(1))$(STAMPS)/$(1)
+stamp_value = $(subst ','\'',$(subst $(UXQ_ROOT)/,,$($(1))))
+
+$(STAMPS)/%: FORCE
+	+@mkdir -p $(@D)
+	+@( $(foreach variable,$(STAMP_VARIABLES_$*),echo '$(variable) = $(call stamp_value,$(variable))';) \
+		sha256sum $(patsubst $(UXQ_ROOT)/%,%,$(STAMP_FILES_$*)) ) > $@.$$$$ || { rm -f $@.$$$$; exit 1; }; \
+		cmp -s $@.$$$$ $@ && rm $@.$$$$ || mv $@.$$$$ $@
+
+# A build folder made before the stamps has none, so each of its stages would be built once more.
+# make seed-stamps writes every stamp from the sources as they stand and dates it back to the
+# platform copy, so that the stages in the build folder count as built from these sources. It is
+# right only for a build folder that was made from the same sources.
+.PHONY: seed-stamps
+seed-stamps:
+	$(MAKE) --no-print-directory $(addprefix $(STAMPS)/,$(STAMP_NAMES))
+	touch -r $(PLATFORM_STAMP) $(addprefix $(STAMPS)/,$(STAMP_NAMES))
+
 include tools/synth.mk
 include tools/eqcheck.mk
 include tools/flow.mk
 include tools/checks.mk
 include tools/flat.mk
+include tools/handoff.mk
 
 .DEFAULT_GOAL := layout
 .DELETE_ON_ERROR:
@@ -71,22 +97,31 @@ pictures: $(foreach level,$(LEVELS),runs/$(level)-place.png)
 
 # EARLY SIGN-OFF
 # The sign-off configurations name their files under build/, so these checks run only on that folder.
+EARLY_CORES ?= $(FLOW_CORES)
+
 .PHONY: $(addprefix early-,$(LEVELS))
 $(addprefix early-,$(LEVELS)): early-%: $$(call PLACED,$$*)
 	@test "$$(realpath $(UXQ_BUILD))" = "$$(realpath build)" || \
 		(echo "early sign-off reads build/, but the layout is in $(UXQ_BUILD)"; exit 1)
-	signoff run signoff/$*.toml -j $(FLOW_CORES) --early $(call PLACED_DEF,$*) --out $(UXQ_BUILD)/$*/early
+	signoff run signoff/$*.toml -j $(EARLY_CORES) --early $(call PLACED_DEF,$*) --out $(UXQ_BUILD)/$*/early
 
 # CONTINUOUS INTEGRATION
 # The layout part of CI: both levels synthesized, proved equal to their RTL, placed, checked, routed
 # and finished, the routed netlists proved equal to the RTL, and the own checks of the final layouts
-# run (scan shift, reset unknowns, utilization, SLVT share, flat timing and clock). Prerequisites
-# are listed in flow order, so that a plain make runs them in it.
-.PHONY: ci-layout
-ci-layout: eqcheck-uxq_slice uxq_slice-place uxq_slice-views eqcheck-uxq uxq-place \
-	check-uxq_slice check-uxq check-release early-uxq_slice early-uxq uxq-route uxq-final \
-	route-check-uxq_slice route-check-uxq eqcheck-routed-uxq_slice eqcheck-routed-uxq \
-	final-checks flat-timing flat-clock
+# run (scan shift, reset unknowns, utilization, SLVT share, flat timing and clock). It is meant for
+# make -j, which runs the checks beside the flow. The checks of a finished level read its files by
+# name and have no prerequisite on its database, so each group of them waits for the database and
+# then runs in a make of its own, which takes the database as it stands (-o).
+.PHONY: ci-layout ci-final-uxq_slice ci-final-uxq ci-flat
+ci-layout: equivalence-uxq_slice equivalence-uxq check-uxq_slice check-uxq check-release \
+	early-uxq_slice early-uxq ci-final-uxq_slice ci-final-uxq ci-flat
+
+ci-final-uxq_slice ci-final-uxq: ci-final-%: $$(call flow_results,$$*)/6_final.odb
+	$(MAKE) --no-print-directory -o $< route-check-$* equivalence-routed-$* \
+		scan-shift-$* reset-unknowns-$* utilization-$* vt-share-$*
+
+ci-flat: $(SLICE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory flat-timing flat-clock
 
 # ROUTED CHECK
 # Router violations, unrouted nets, and routed slack below zero that signoff/pending does not list,
@@ -97,8 +132,8 @@ $(addprefix route-check-,$(LEVELS)): route-check-%: $$(call flow_results,$$*)/6_
 		--slack $(UXQ_BUILD)/$*/5_route/slack.rpt --def $(call flow_results,$*)/6_final.def --pending signoff/pending
 
 # TESTS
-# The README's test command. Each step keeps going after a failure of another, and the run ends with
-# a count of passed and failed steps.
+# The README's test command. Its steps run side by side in lanes of fixed thread counts, each keeps
+# going after a failure of another, and the run ends with a count of passed and failed steps.
 .PHONY: check
 check:
 	bash scripts/check.sh

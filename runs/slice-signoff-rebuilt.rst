@@ -6,7 +6,7 @@ synthesized netlist, because synthesis had run again after the layout was made. 
 rebuilt from committed scripts in an empty build folder (``make uxq_slice-handoff uxq-gds`` at
 commit c4601ac), which repeated the routed slack of CI exactly: slice setup +85.9 ps and hold
 +6.2 ps, top +33.6 ps and +5.6 ps, 0 router violations and 0 unrouted nets at both levels. The
-routed netlists of both levels were proved equal to the RTL (``make eqcheck-routed``, 9 s for the
+routed netlists of both levels were proved equal to the RTL (``make equivalence-routed``, 9 s for the
 slice).
 
 The whole run, ``signoff run signoff/uxq_slice.toml -j 6``, took 35 minutes on a shared machine.

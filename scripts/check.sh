@@ -5,45 +5,84 @@ cd "$(dirname "$0")/.."
 
 LOGS=build/check
 mkdir -p "$LOGS"
-passed=0
-failed=0
-failures=()
+rm -f "$LOGS"/*.status
+STEPS=(platform tests bench-uxq bench-uxq_slice coverage-uxq coverage-uxq_slice mutants-uxq layout)
 
+# Steps run side by side, so each one leaves its exit status in a file for the count at the end, and
+# prints its report whole under a lock.
 step() {
   local name=$1
   shift
   local start=$SECONDS
-  if "$@" > "$LOGS/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($((SECONDS - start)) s), last lines of $LOGS/$name.log:"
-    tail -n 25 "$LOGS/$name.log" | sed 's/^/    /'
-  fi
+  "$@" > "$LOGS/$name.log" 2>&1
+  local status=$?
+  local seconds=$((SECONDS - start))
+  echo "$status" > "$LOGS/$name.status"
+  {
+    flock 9
+    if [ "$status" -eq 0 ]; then
+      echo "PASS $name ($seconds s)"
+    else
+      echo "FAIL $name ($seconds s), last lines of $LOGS/$name.log:"
+      tail -n 25 "$LOGS/$name.log" | sed 's/^/    /'
+    fi
+  } 9>> "$LOGS/print.lock"
 }
 
 # released copy of the platform, which every later step reads
 step platform make platform
 
-# sequential reference model and the project's own checks on their good and bad inputs
-step tests python3 -m pytest -q tests
-
-# lock, design description and testbench on the RTL
-step bench-uxq signoff run signoff/uxq.toml -j 8 --only lock,design,bench --out build/check/signoff-uxq-bench
-step bench-uxq_slice signoff run signoff/uxq_slice.toml -j 8 --only lock,design,bench --out build/check/signoff-uxq_slice-bench
-
-# coverage of the RTL by the testbench, at both levels, since RTL freeze
-step coverage-uxq signoff run signoff/uxq.toml -j 8 --only coverage --out build/check/signoff-uxq-coverage
-step coverage-uxq_slice signoff run signoff/uxq_slice.toml -j 8 --only coverage --out build/check/signoff-uxq_slice-coverage
-
-# mutants of the RTL, judged by the top-level testbench
-step mutants-uxq signoff run signoff/uxq.toml -j 8 --only mutants --out build/check/signoff-uxq-mutants
+# LANES
+# Three lanes run side by side with fixed thread counts, 14 in all on this 15-core machine. The
+# sign-off steps read only the RTL and the testbench, so they need nothing from the layout.
+#   layout    4   one flow stage on 2 threads beside one check on 2 (make -j 2)
+#   mutants   6
+#   bench     4   the tests, then four sign-off steps on one thread each
 
 # synthesis, equivalence, placement and routing of both levels, floorplan, release and routed checks,
-# early sign-off, and equivalence of the routed netlists
-step layout make ci-layout
+# early sign-off, equivalence of the routed netlists, and the checks of the final layouts
+layout_lane() {
+  step layout make -j 2 --output-sync=target ci-layout FLOW_CORES=2 ROUTE_CORES=2 SYNTH_THREADS=2 \
+    EARLY_CORES=2 EQUIVALENCE_THREADS=2
+}
+
+# mutants of the RTL, judged by the top-level testbench
+mutants_lane() {
+  step mutants-uxq signoff run signoff/uxq.toml -j 6 --only mutants --out "$LOGS/signoff-uxq-mutants"
+}
+
+# reference model and own checks, then lock, design description, testbench and coverage of each level.
+# The sign-off steps start together, before either level is finished, because a sign-off run also
+# converts its level's final DEF where one exists, and could read it while the flow writes it.
+bench_lane() {
+  step tests python3 -m pytest -q tests
+  step bench-uxq signoff run signoff/uxq.toml -j 1 --only lock,design,bench --out "$LOGS/signoff-uxq-bench" &
+  step bench-uxq_slice signoff run signoff/uxq_slice.toml -j 1 --only lock,design,bench \
+    --out "$LOGS/signoff-uxq_slice-bench" &
+  step coverage-uxq signoff run signoff/uxq.toml -j 1 --only coverage --out "$LOGS/signoff-uxq-coverage" &
+  step coverage-uxq_slice signoff run signoff/uxq_slice.toml -j 1 --only coverage \
+    --out "$LOGS/signoff-uxq_slice-coverage" &
+  wait
+}
+
+layout_lane &
+mutants_lane &
+bench_lane &
+wait
+
+# COUNT
+# A step that left no status did not finish, and counts as failed.
+passed=0
+failed=0
+failures=()
+for name in "${STEPS[@]}"; do
+  if [ "$(cat "$LOGS/$name.status" 2> /dev/null)" = 0 ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+done
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

@@ -46,7 +46,7 @@ step signoff-uxq signoff_level uxq ${SIGNOFF_RECORD:+--record}
 
 # own checks
 step release make check-release
-step equivalence make eqcheck-routed
+step equivalence make equivalence-routed
 for level in uxq_slice uxq; do
   step "clock-$level" make "check-clock-$level" CLOCK_CHECK_STAGE=6_final
   step "scan-shift-$level" make "scan-shift-$level"
