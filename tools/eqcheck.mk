@@ -1,7 +1,7 @@
 # EQUIVALENCE
 # eqcheck proves the last netlist of each level equal to the RTL. It refuses paths through a link and inputs in
 # its working folder, so each job runs in the real build folder, with its inputs one folder below.
-EQCHECK_THREADS := 4
+EQUIVALENCE_THREADS := 4
 EQCHECK_JOB := tools/eqcheck.yaml
 EQCHECK_NETLIST_uxq_slice ?= $(UXQ_BUILD)/uxq_slice/synth/synth.v
 EQCHECK_NETLIST_uxq ?= $(UXQ_BUILD)/uxq/synth/synth.v
@@ -37,7 +37,7 @@ define eqcheck_level
 	cp -r $(UXQ_BUILD)/$(1)/synth/stages $(UXQ_BUILD)/$(1)/eqcheck$(2)/in/stages
 	golden_x=free; if grep -qE '^(x|undriven|full_case|parallel_case) ' $(UXQ_BUILD)/$(1)/eqcheck$(2)/in/ref.found; then golden_x=dont_care; fi; \
 	sed -e "s|@TOP@|$(1)|g" -e "s|@CLOCKS@|$(EQCHECK_CLOCKS_$(1))|" -e "s|@CONTROL_RULE@|$(EQCHECK_CONTROL_RULE_$(1))|" \
-	  -e "s|@THREADS@|$(EQCHECK_THREADS)|" -e "s|@GOLDEN_X@|$$golden_x|" \
+	  -e "s|@THREADS@|$(EQUIVALENCE_THREADS)|" -e "s|@GOLDEN_X@|$$golden_x|" \
 	  -e "s|@LIBERTY@|$(subst $(eval) ,$(eqcheck_comma) ,$(foreach lib,$(EQCHECK_LIBERTY),'$(realpath $(lib))'))|" \
 	  $(EQCHECK_JOB) > $(UXQ_BUILD)/$(1)/eqcheck$(2)/job.yaml
 	cd $$(realpath $(UXQ_BUILD))/$(1)/eqcheck$(2) && /usr/bin/time -f "%e s wall, %M kB" -o time.txt eqcheck --config job.yaml > run.log 2>&1 \
@@ -45,13 +45,14 @@ define eqcheck_level
 	grep Verdict $$(realpath $(UXQ_BUILD))/$(1)/eqcheck$(2)/run.log | tail -n 1
 endef
 
-.PHONY: eqcheck eqcheck-uxq_slice eqcheck-uxq
-eqcheck: eqcheck-uxq_slice eqcheck-uxq
+# The targets are named after the step, so that nothing outside this folder names the tool.
+.PHONY: equivalence equivalence-uxq_slice equivalence-uxq
+equivalence: equivalence-uxq_slice equivalence-uxq
 
-eqcheck-uxq_slice: $(EQCHECK_NETLIST_uxq_slice) $(UXQ_BUILD)/uxq_slice/synth/synth.v $(EQCHECK_JOB) tools/strip_ports.py
+equivalence-uxq_slice: $(EQCHECK_NETLIST_uxq_slice) $(UXQ_BUILD)/uxq_slice/synth/synth.v $(EQCHECK_JOB) tools/strip_ports.py
 	$(call eqcheck_level,uxq_slice)
 
-eqcheck-uxq: $(EQCHECK_NETLIST_uxq) $(UXQ_BUILD)/uxq/synth/synth.v $(EQCHECK_JOB) tools/strip_ports.py
+equivalence-uxq: $(EQCHECK_NETLIST_uxq) $(UXQ_BUILD)/uxq/synth/synth.v $(EQCHECK_JOB) tools/strip_ports.py
 	$(call eqcheck_level,uxq)
 
 # ROUTED NETLISTS
@@ -60,11 +61,11 @@ eqcheck-uxq: $(EQCHECK_NETLIST_uxq) $(UXQ_BUILD)/uxq/synth/synth.v $(EQCHECK_JOB
 EQCHECK_ROUTED_uxq_slice := $(UXQ_BUILD)/uxq_slice/results/asap7/uxq_slice/base/6_final.v
 EQCHECK_ROUTED_uxq := $(UXQ_BUILD)/uxq/results/asap7/uxq/base/6_final.v
 
-.PHONY: eqcheck-routed eqcheck-routed-uxq_slice eqcheck-routed-uxq
-eqcheck-routed: eqcheck-routed-uxq_slice eqcheck-routed-uxq
+.PHONY: equivalence-routed equivalence-routed-uxq_slice equivalence-routed-uxq
+equivalence-routed: equivalence-routed-uxq_slice equivalence-routed-uxq
 
-eqcheck-routed-uxq_slice: $(EQCHECK_ROUTED_uxq_slice) $(EQCHECK_JOB) tools/strip_ports.py
+equivalence-routed-uxq_slice: $(EQCHECK_ROUTED_uxq_slice) $(EQCHECK_JOB) tools/strip_ports.py
 	$(call eqcheck_level,uxq_slice,-routed)
 
-eqcheck-routed-uxq: $(EQCHECK_ROUTED_uxq) $(EQCHECK_JOB) tools/strip_ports.py
+equivalence-routed-uxq: $(EQCHECK_ROUTED_uxq) $(EQCHECK_JOB) tools/strip_ports.py
 	$(call eqcheck_level,uxq,-routed)

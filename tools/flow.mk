@@ -17,8 +17,9 @@ export UXQ_SLICE_VIEWS := $(UXQ_BUILD)/uxq_slice/views
 SLICE_VIEW_FILES := $(addprefix $(UXQ_SLICE_VIEWS)/uxq_slice,.lef _slow.lib _typical.lib _fast.lib)
 
 # The stock make flow runs each stage with laypnr as its OpenROAD. Rules here call its do- steps,
-# which skip its own dependency checks, so that only these rules decide what is out of date.
-flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# which skip its own dependency checks, so that only these rules decide what is out of date. The
+# steps of one call must run in order, also under make -j, so each call takes -j 1.
+flow_make = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(UXQ_ROOT)/flow/$(1)/config.mk WORK_HOME=$(UXQ_BUILD)/$(1) \
 	PLATFORM_DIR=$(UXQ_PLATFORM) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_CORES)
 flow_results = $(UXQ_BUILD)/$(1)/results/asap7/$(1)/base
@@ -56,40 +57,40 @@ HOOKS := $(addprefix $(UXQ_ROOT)/flow/scripts/,floorplan_data.tcl pins.tcl macro
 PLATFORM_LEFS = $(wildcard $(UXQ_PLATFORM)/lef/*.lef)
 
 # FLOORPLAN DATA
-# The generators run every time and leave their files alone when nothing changed, because the
-# netlist and cell area can be switched from the command line.
+# The generators run every time, under make -n too, and leave their files alone when nothing
+# changed, because the netlist and cell area can be switched from the command line.
 $(UXQ_BUILD)/uxq_slice/floorplan/floorplan.dict: $(UXQ_ROOT)/flow/floorplan/uxq_slice.py \
 		$(UXQ_ROOT)/flow/floorplan/geometry.py $(UXQ_SLICE_NETLIST) $(PLATFORM_STAMP) FORCE
-	$(PYTHON) $< --lef $(PLATFORM_LEFS) --netlist $(UXQ_SLICE_NETLIST) $(if $(filter 1,$(UXQ_SLICE_REGIONS)),--compare-regions) \
+	+$(PYTHON) $< --lef $(PLATFORM_LEFS) --netlist $(UXQ_SLICE_NETLIST) $(if $(filter 1,$(UXQ_SLICE_REGIONS)),--compare-regions) \
 		$(if $(UXQ_SLICE_CELL_AREA),--cell-area $(UXQ_SLICE_CELL_AREA)) --out $(@D)
 
 $(UXQ_BUILD)/uxq/floorplan/floorplan.dict: $(UXQ_ROOT)/flow/floorplan/uxq.py \
 		$(UXQ_ROOT)/flow/floorplan/geometry.py $(UXQ_NETLIST) $(UXQ_SLICE_VIEWS)/uxq_slice.lef FORCE
-	$(PYTHON) $< --lef $(PLATFORM_LEFS) $(UXQ_SLICE_VIEWS)/uxq_slice.lef --netlist $(UXQ_NETLIST) \
+	+$(PYTHON) $< --lef $(PLATFORM_LEFS) $(UXQ_SLICE_VIEWS)/uxq_slice.lef --netlist $(UXQ_NETLIST) \
 		$(if $(UXQ_CELL_AREA),--cell-area $(UXQ_CELL_AREA)) $(if $(UXQ_PIN_KEEPOUT),--pin-keepout $(UXQ_PIN_KEEPOUT)) --out $(@D)
 
 # CONSTRAINTS
 # The flow copies its SDC into the results, where a file that sources its neighbours finds none, so it
 # gets a one-line file that sources the constraints where they stand. It is rewritten only when the
-# path changes.
+# path changes, and under make -n too.
 $(UXQ_BUILD)/%/floorplan/constraints.sdc: FORCE
-	mkdir -p $(@D)
-	echo "source $(if $(filter uxq_slice,$*),$(UXQ_SLICE_SDC),$(UXQ_SDC))" > $@.new
-	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	+mkdir -p $(@D)
+	+echo "source $(if $(filter uxq_slice,$*),$(UXQ_SLICE_SDC),$(UXQ_SDC))" > $@.new
+	+cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 .PHONY: FORCE
 FORCE:
 
 # SLICE
 $(SLICE_RESULTS)/2_floorplan.odb: $(UXQ_SLICE_NETLIST) $(UXQ_BUILD)/uxq_slice/floorplan/floorplan.dict \
-		$(UXQ_BUILD)/uxq_slice/floorplan/constraints.sdc $(wildcard $(dir $(UXQ_SLICE_SDC))*.sdc) \
-		$(UXQ_ROOT)/flow/uxq_slice/config.mk $(HOOKS)
+		$(UXQ_BUILD)/uxq_slice/floorplan/constraints.sdc $(call content_stamp,uxq_slice/floorplan,$(wildcard \
+		$(dir $(UXQ_SLICE_SDC))*.sdc) $(UXQ_ROOT)/flow/uxq_slice/config.mk $(HOOKS),UXQ_SLICE_NETLIST)
 	rm -rf $(call flow_logs,uxq_slice)
 	$(call flow_make,uxq_slice) do-yosys do-1_synth do-floorplan
 
 # The placed block is reported under the flow's constraints and under the functional mode's.
-$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/2_floorplan.odb $(UXQ_ROOT)/flow/scripts/report_place.tcl \
-		$(UXQ_ROOT)/flow/scripts/check_place.tcl
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/2_floorplan.odb $(call content_stamp,uxq_slice/place,\
+		$(UXQ_ROOT)/flow/scripts/report_place.tcl $(UXQ_ROOT)/flow/scripts/check_place.tcl)
 	$(call flow_make,uxq_slice) do-place
 	$(call place_reports,uxq_slice,$(UXQ_SLICE_FUNC_SDC))
 	$(call place_check,uxq_slice)
@@ -99,7 +100,8 @@ $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/2_floorplan.odb $(UXQ_ROOT)/flow/
 # from the finished slice, with its tree and extracted wires.
 SLICE_VIEW_STAGE ?= 6_final
 
-$(SLICE_VIEW_FILES) &: $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb $(UXQ_SLICE_VIEW_SDC) $(UXQ_ROOT)/flow/scripts/views.tcl
+$(SLICE_VIEW_FILES) &: $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb $(call content_stamp,uxq_slice/views,\
+		$(UXQ_SLICE_VIEW_SDC) $(UXQ_ROOT)/flow/scripts/views.tcl,SLICE_VIEW_STAGE)
 	mkdir -p $(UXQ_SLICE_VIEWS)
 	echo "source $(UXQ_SLICE_VIEW_SDC)" > $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE)_views.sdc
 	$(foreach corner,slow typical fast,$(call flow_make,uxq_slice) run RUN_SCRIPT=$(UXQ_ROOT)/flow/scripts/views.tcl \
@@ -119,13 +121,13 @@ define clock_reports
 		RUN_LOG_NAME_STEM=$(2)_report UXQ_REPORT_STAGE=$(2)
 endef
 
-$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(UXQ_ROOT)/flow/scripts/pre_cts.tcl \
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(call content_stamp,uxq_slice/cts,$(UXQ_ROOT)/flow/scripts/pre_cts.tcl \
 		$(UXQ_ROOT)/flow/scripts/post_cts.tcl $(UXQ_ROOT)/flow/scripts/attach_sram_clocks.tcl \
-		$(UXQ_ROOT)/flow/scripts/report_clock.tcl
+		$(UXQ_ROOT)/flow/scripts/report_clock.tcl,SLICE_CTS_ARGS)
 	$(call flow_make,uxq_slice) do-cts CTS_ARGS='$(SLICE_CTS_ARGS)'
 	$(call clock_reports,uxq_slice,4_cts)
 
-$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(UXQ_ROOT)/flow/scripts/pre_grt.tcl
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(call content_stamp,uxq_slice/grt,$(UXQ_ROOT)/flow/scripts/pre_grt.tcl)
 	$(call flow_make,uxq_slice) do-5_1_grt
 	$(call clock_reports,uxq_slice,5_1_grt)
 
@@ -194,13 +196,13 @@ check-clock-uxq: $(TOP_RESULTS)/$(CLOCK_CHECK_STAGE).odb $(UXQ_ROOT)/flow/checks
 
 # TOP
 $(TOP_RESULTS)/2_floorplan.odb: $(UXQ_NETLIST) $(UXQ_BUILD)/uxq/floorplan/floorplan.dict \
-		$(UXQ_BUILD)/uxq/floorplan/constraints.sdc $(wildcard $(dir $(UXQ_SDC))*.sdc) \
-		$(UXQ_ROOT)/flow/uxq/config.mk $(HOOKS) $(SLICE_VIEW_FILES)
+		$(UXQ_BUILD)/uxq/floorplan/constraints.sdc $(call content_stamp,uxq/floorplan,$(wildcard $(dir $(UXQ_SDC))*.sdc) \
+		$(UXQ_ROOT)/flow/uxq/config.mk $(HOOKS),UXQ_NETLIST) $(SLICE_VIEW_FILES)
 	rm -rf $(call flow_logs,uxq)
 	$(call flow_make,uxq) do-yosys do-1_synth do-floorplan
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(UXQ_ROOT)/flow/scripts/report_place.tcl \
-		$(UXQ_ROOT)/flow/scripts/check_place.tcl
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(call content_stamp,uxq/place,\
+		$(UXQ_ROOT)/flow/scripts/report_place.tcl $(UXQ_ROOT)/flow/scripts/check_place.tcl)
 	$(call flow_make,uxq) do-place
 	$(call place_reports,uxq,$(UXQ_FUNC_SDC))
 	$(call place_check,uxq)
@@ -212,13 +214,13 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(UXQ_ROOT)/flow/scri
 TOP_CTS_ARGS := -buf_list {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
 	-sink_clustering_size 40 -max_slew 55 -max_skew 40 -no_gate_clones -repair_clock_nets -apply_ndr none
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(UXQ_ROOT)/flow/scripts/pre_cts_top.tcl \
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(call content_stamp,uxq/cts,$(UXQ_ROOT)/flow/scripts/pre_cts_top.tcl \
 		$(UXQ_ROOT)/flow/scripts/post_cts.tcl $(UXQ_ROOT)/flow/scripts/attach_sram_clocks.tcl \
-		$(UXQ_ROOT)/flow/scripts/report_clock.tcl
+		$(UXQ_ROOT)/flow/scripts/report_clock.tcl,TOP_CTS_ARGS)
 	$(call flow_make,uxq) do-cts CTS_ARGS='$(TOP_CTS_ARGS)'
 	$(call clock_reports,uxq,4_cts)
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(UXQ_ROOT)/flow/scripts/pre_grt_top.tcl
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call content_stamp,uxq/grt,$(UXQ_ROOT)/flow/scripts/pre_grt_top.tcl)
 	$(call flow_make,uxq) do-5_1_grt
 	$(call clock_reports,uxq,5_1_grt)
 
@@ -239,7 +241,8 @@ ECO_HOLD_SETUP_KEEP := 35
 ECO_SKEW_GOAL := 100
 ECO_OUTPUT_SKEW_GOAL := 80
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(UXQ_ROOT)/tools/eco.tcl $(UXQ_ROOT)/flow/scripts/balance_clock.tcl
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call content_stamp,uxq/route,$(UXQ_ROOT)/tools/eco.tcl $(UXQ_ROOT)/flow/scripts/balance_clock.tcl,\
+		ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_SETUP_KEEP ECO_SKEW_GOAL ECO_OUTPUT_SKEW_GOAL)
 	$(call flow_make,uxq) NUM_CORES=$(FLOW_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call flow_make,uxq) NUM_CORES=$(FLOW_CORES) run RUN_SCRIPT=$(UXQ_ROOT)/tools/eco.tcl \
 		RUN_LOG_NAME_STEM=5_4_eco UXQ_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) UXQ_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
@@ -271,15 +274,18 @@ uxq-gds: $(TOP_RESULTS)/6_final.gds
 
 # TOP VIEWS
 # The chip's views of the block, written as the slice's are, one corner a session from the
-# functional constraints without driving cells. The top has no typical corner.
+# functional constraints without driving cells. The top's flow has no typical corner, so the
+# typical session is given the kit's typical cells and the slice's typical view here.
 export UXQ_VIEW_SDC ?= $(UXQ_ROOT)/constraints/uxq/views.sdc
 TOP_VIEWS := $(UXQ_BUILD)/uxq/views
-TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS)/uxq,.lef _slow.lib _fast.lib)
+TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS)/uxq,.lef _slow.lib _typical.lib _fast.lib)
+TOP_TYPICAL_LIBS = TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(UXQ_SLICE_VIEWS)/uxq_slice_typical.lib'
 
-$(TOP_VIEW_FILES) &: $(TOP_RESULTS)/6_final.odb $(UXQ_VIEW_SDC) $(UXQ_ROOT)/flow/scripts/views.tcl
+$(TOP_VIEW_FILES) &: $(TOP_RESULTS)/6_final.odb $(call content_stamp,uxq/views,$(UXQ_VIEW_SDC) \
+		$(UXQ_ROOT)/flow/scripts/views.tcl)
 	mkdir -p $(TOP_VIEWS)
 	echo "source $(UXQ_VIEW_SDC)" > $(TOP_RESULTS)/6_final_views.sdc
-	$(foreach corner,slow fast,$(call flow_make,uxq) run RUN_SCRIPT=$(UXQ_ROOT)/flow/scripts/views.tcl \
+	$(foreach corner,slow typical fast,$(call flow_make,uxq) $(TOP_TYPICAL_LIBS) run RUN_SCRIPT=$(UXQ_ROOT)/flow/scripts/views.tcl \
 		RUN_LOG_NAME_STEM=6_final_views_$(corner) CORNERS=$(corner) UXQ_VIEW_STAGE=6_final \
 		UXQ_VIEW_FOLDER=$(TOP_VIEWS) &&) true
 

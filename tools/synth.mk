@@ -11,6 +11,8 @@ SYNTH_NETLISTS := $(UXQ_BUILD)/uxq_slice/synth/synth.v $(UXQ_BUILD)/uxq/synth/sy
 # are flattened, since kept ones placed and routed worse (runs/slice-comparators.rst).
 SYNTH_KEPT_uxq_slice :=
 
+# Synthesis depends on the list of files in the design JSON and on their content, not on the JSON
+# itself, which also holds the testbench's runs.
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 SLICE_FILES := $(call design_files,designs/uxq_slice.json)
 TOP_FILES := $(call design_files,design.json)
@@ -24,12 +26,12 @@ define synthesize
 	  $(6) > $(@D)/synth.log 2>&1 || (tail -n 20 $(@D)/synth.log; exit 1)
 endef
 
-$(UXQ_BUILD)/uxq_slice/synth/synth.v: $(SYNTH_SCRIPT) designs/uxq_slice.json $(SLICE_FILES) \
-		$(wildcard constraints/uxq_slice/*.sdc) $(PLATFORM_STAMP)
+$(UXQ_BUILD)/uxq_slice/synth/synth.v: $(call content_stamp,uxq_slice/synthesis,$(SYNTH_SCRIPT) $(SLICE_FILES) \
+		$(wildcard constraints/uxq_slice/*.sdc),SLICE_FILES SYNTH_KEPT_uxq_slice) $(PLATFORM_STAMP)
 	$(call synthesize,uxq_slice,constraints/uxq_slice/flow.sdc,,,$(SYNTH_KEPT_uxq_slice),$(SLICE_FILES))
 
-$(UXQ_BUILD)/uxq/synth/synth.v: $(SYNTH_SCRIPT) design.json $(TOP_FILES) $(wildcard constraints/uxq/*.sdc) \
-		$(SYNTH_SLICE_VIEW) $(PLATFORM_STAMP)
+$(UXQ_BUILD)/uxq/synth/synth.v: $(call content_stamp,uxq/synthesis,$(SYNTH_SCRIPT) $(TOP_FILES) \
+		$(wildcard constraints/uxq/*.sdc),TOP_FILES) $(SYNTH_SLICE_VIEW) $(PLATFORM_STAMP)
 	$(call synthesize,uxq,constraints/uxq/flow.sdc,uxq_slice,$(SYNTH_SLICE_VIEW),,$(TOP_FILES))
 
 .PHONY: synth
