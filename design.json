@@ -65,11 +65,11 @@
       "+test=review +seed=5",
       "+test=full +seed=6",
       "+test=reset +seed=8 +verilator+rand+reset+2",
-      "+test=crossing +seed=9 +verilator+rand+reset+2",
       "+test=registers +seed=10",
       "+test=rows +seed=11",
       "+test=commit +seed=12",
-      "+test=models +seed=13"
+      "+test=models +seed=13",
+      "+test=timing +seed=14"
     ]
   },
   "spec": "doc/spec.rst",

@@ -54,11 +54,10 @@
       "+test=review +seed=5",
       "+test=full +seed=6",
       "+test=reset +seed=8 +verilator+rand+reset+2",
-      "+test=crossing +seed=9 +verilator+rand+reset+2",
       "+test=registers +seed=10",
       "+test=rows +seed=11",
-      "+test=commit +seed=12",
-      "+test=models +seed=13"
+      "+test=models +seed=13",
+      "+test=lap +seed=15"
     ]
   },
   "spec": "doc/spec.rst",

@@ -197,7 +197,7 @@ Second review
        from registers that reset first, so a port never changes within a
        cycle. Transfers completed before ready fell are discarded, as the
        interface specification states.
-     - ``test=reset``, ``test=crossing``
+     - ``test=reset`` (its first part sweeps a reset over each cycle of a transfer between the clocks)
 
 Changes since the review
 ------------------------

@@ -148,7 +148,8 @@ Ports
      - out
      - 32
      - ``apb_pclk``
-     - Read data, defined in the cycle that completes a read.
+     - Read data. 0 in every cycle that does not complete an access (see
+       Accesses).
    * - ``apb_pready``
      - out
      - 1
@@ -203,7 +204,8 @@ moves data.
   cycle.
 - Once ``res_valid`` is 1, the block holds it and ``res_id``, ``res_hit``
   and ``res_desc`` unchanged until the transfer. The only exception is a
-  core reset (see Resets).
+  core reset (see Resets). While ``res_valid`` is 0 the result fields carry
+  no meaning and can change in any cycle.
 - The block does not require the parser or the receive source to hold valid
   until a transfer. It acts on transfers only.
 - Ready can fall at any edge, with or without valid. A transfer in a cycle
@@ -283,48 +285,69 @@ Any other order is free. The testbench must match results to receives by
 Requests that meet
 ------------------
 
+Each case names the testbench runs that check it.
+
 .. list-table::
    :header-rows: 1
-   :widths: 34 66
+   :widths: 28 54 18
 
    * - Case
      - Outcome
-   * - An append and a receive on the same edge
+     - Run
+   * - An append and a receive of the same key on the same edge
      - The append is later. It is not visible to that receive and is
        visible to every receive accepted on a later edge.
+     - ``test=review``, ``test=random``
    * - Two receives whose oldest match is the same entry
      - The receive accepted first takes it. The later receive gets its own
        oldest remaining match, or a miss, as in the sequential reference.
+       Within one pass the later one searches again.
+     - ``test=shared``, ``test=models``, ``test=registers``
    * - A receive that searches again, and younger receives
      - The older receive keeps its view of the queue. A younger receive
        commits ahead of it only with an entry older than the one the older
        receive lost, so it never takes an entry that the older receive
        would get in sequence. Outcomes are those of the reference, and only
        the order of results changes.
-   * - A removal and an append in the same group of four slots
+     - ``test=review``, ``test=models``, ``test=commit``
+   * - A removal and an append in the same group of four slots, also when
+       the append's write and the removal's write fall in the same cycle
      - Both take effect. The removed entry is gone and the appended one
        stays. No outcome changes.
+     - ``test=models``, ``test=review``, ``test=rows``
    * - An append into a slice during a pass
      - Not visible to the receives of that pass, which were accepted
        earlier. The head of the slice does not move past it.
+     - ``test=review``, ``test=models``
    * - A result that waits on ``res_ready``
      - No result is lost or reordered by back-pressure. Passes wait for
        room in the result FIFO, and ``rcv_ready`` falls once the intake
        fills.
+     - ``test=review``, ``test=random``
    * - ``CTRL.ENABLE`` written 0 during traffic
      - Transfers go on as decided by the ready of each cycle until
        ``arr_ready`` and ``rcv_ready`` fall, which is at most 4 ``clk``
        cycles after the ``apb_pclk`` edge that completes the write.
        Accepted appends are written, accepted receives are searched, and
        results keep leaving.
+     - ``test=registers``, ``test=random``
    * - ``CTRL.ENABLE`` written 1
      - Ready can rise from at most 4 ``clk`` cycles after the completing
        ``apb_pclk`` edge.
+     - ``test=registers``, ``test=random``
    * - A core-value read and a transfer that changes the value
-     - The value is taken at one ``clk`` edge during the access. Whether
-       the transfer of that edge is counted is free.
-   * - A reset of one domain during a register read of a core value
+     - The value is taken at one ``clk`` edge, three edges after the
+       request rises (see Accesses). A transfer within a cycle of the
+       request edge may or may not be counted.
+     - Every run that reads a counter during traffic
+   * - An APB write to STATUS, LIVE or a counter while the core updates it
+     - The write is ignored with PSLVERR 0 and no wait state. The value
+       goes on counting as if no write had come.
+     - ``test=registers``
+   * - A reset of one domain during a register read of a core value, or
+       while ENABLE crosses to the core
      - See Resets.
+     - ``test=reset``
 
 
 Flow control and rates
@@ -364,6 +387,39 @@ entries) with no appends in flight and ``res_ready`` held at 1, completes
 its result transfer at most 272 ``clk`` edges after its own transfer. The
 design takes 271 (figure ``latency_cycles`` of ``test=workload``).
 
+Start of a pass
+^^^^^^^^^^^^^^^
+
+The latency of a receive that starts a pass is exact. The rule below holds
+with ``res_ready`` at 1 and no append accepted while the previous pass and
+the new one run.
+
+- A receive that finds no pass running starts one, and the pass reads its
+  first row in each slice three cycles after the receive's transfer. A
+  receive that arrives while the previous pass is still running waits for
+  it, and its pass reaches the slices in the claim cycle of that pass.
+- The claim of a pass comes four edges before the pass's first result.
+  From the claim, each slice is busy for two cycles, or for its removal
+  writes if there are more: one cycle for each stamp word that holds a
+  winner of the pass in that slice.
+- After that, a slice whose head group is not its tail group reads its
+  head row, which keeps it busy for three more cycles. It skips the read
+  when the next pass has already reached it. The head group is the group
+  of four slots that holds the slice's oldest live entry, or the tail group
+  when the slice is empty. The tail group is the group of the slot that the
+  slice's next append takes.
+- A slice that is busy when the pass reaches it reads its first row once
+  it is free. The result leaves 268 edges after the first row read of the
+  last slice to start.
+
+A receive into a quiet engine thus takes 271 edges, and one whose pass
+meets a head read takes 272 or 273. ``test=timing`` checks the rule for every slice
+as the only one with a head read, at every offset from the claim to past
+the read, and after passes with 3 to 8 removal writes in one slice, with
+and without the head read that follows them. ``test=lap`` checks it once
+more after the pass that empties a slice whose ring has gone once round
+(see Capacity limit).
+
 Pass rate
 ^^^^^^^^^
 
@@ -402,20 +458,39 @@ next in turn, and it stays 0 although almost every slot is free. The limit
 follows from the stamp width and holds for any allocation.
 
 ``STATUS.BLOCKED[s]`` is 1 while slice s is full and holds fewer than 4,096
-live entries. Firmware recovers as follows:
+live entries. The intake stays stalled until firmware acts, because nothing
+in the block moves or drops an entry. Firmware recovers as follows:
 
 1. Read STATUS and find a BLOCKED bit set while appends wait.
-2. Post receives with ``rcv_mask`` all ones and an ID kept for recovery.
-   Each one removes the oldest live entry of the queue and returns its
-   descriptor.
-3. Repeat until ``arr_ready`` rises and BLOCKED falls. No entry younger
-   than the last live entry of the blocked slice's head group is taken.
+2. Post one receive with ``rcv_mask`` all ones and an ID kept for recovery.
+   It removes the oldest live entry of the queue and returns its
+   descriptor. Post no other receive until this result has been read.
+3. Read the evicted message's key from the header stored with its payload,
+   which the descriptor points to, and add the key and the descriptor to
+   the end of the firmware's own list of evicted entries.
+4. Repeat from step 2 until ``arr_ready`` rises and BLOCKED falls. No entry
+   younger than the last live entry of the blocked slice's head group is
+   taken.
 
-What the recovery cannot restore is open in this build. An all-ones receive
-returns only the descriptor, so the message key of each evicted entry is
-lost. The firmware must keep every unexpected header somewhere else to
-re-queue or deliver those messages, for example in the payload buffer that
-the descriptor points to. The block offers no way to read an entry's key.
+Every entry in the firmware's list is older than every entry left in the
+block, because each eviction takes the oldest live entry, and appends
+accepted later are newer still. The order of matches is therefore kept when
+firmware serves each receive of the application from its list first, with
+the oldest listed entry that matches under the receive's mask, and posts
+the receive to the block only when the list holds no match. No evicted
+message then loses its key or its place in that order.
+
+The wait in step 2 is required. A receive posted while an eviction's result
+is outstanding searches the block after the evicted entry has left it but
+before that entry is in the list. It can take a newer entry with the same
+key, and the older one then reaches the list unmatched. Receives posted
+before the eviction are safe, because they commit ahead of it in post
+order.
+
+The block returns only the descriptor of an evicted entry and offers no
+way to read an entry's key. The recovery therefore relies on the packet
+parser storing the full header with every payload (integration notes,
+Capacity limit and firmware recovery).
 
 
 Registers
@@ -533,11 +608,24 @@ nothing.
 
 A read of a core value crosses to ``clk`` by a four-phase request and
 acknowledge handshake, with the value held in the core domain while the
-request is high. All 32 bits are taken at one ``clk`` edge between the
-start of the access and its completion. With ``clk`` at 1.15 GHz the access
-phase lasts 2 to 8 ``apb_pclk`` cycles, the longer figure when the
-handshake of the previous access has not yet returned to zero. ``clk`` must
-run during such an access.
+request is high. The request rises at the first ``apb_pclk`` edge of the
+access phase at which the handshake of the previous access has returned to
+zero, and the core takes all 32 bits at the third rising ``clk`` edge after
+that request edge. At the nominal clocks the read then completes exactly
+four ``apb_pclk`` cycles after the request edge. A counter read counts every
+transfer made at least one ``clk`` cycle before the request edge and none
+made more than three ``clk`` cycles after it. With ``clk`` at 1.15 GHz the
+access phase lasts 2 to 8 ``apb_pclk`` cycles, the longer figure when the
+previous handshake has not yet returned to zero. ``clk`` must run during
+such an access.
+
+``apb_prdata`` is 0 in every ``apb_pclk`` cycle except the one that
+completes an access. In that cycle it carries the value of a read (0 with
+PSLVERR 1), and for a write the register as it stood before the write for
+ID and CTRL, and 0 for every other offset. The one exception follows an APB
+reset: the APB logic enters reset two edges after ``apb_presetn`` falls, and
+in those two cycles an access that the master dropped can still complete
+and drive its data. The testbench checks this rule in every run.
 
 ENABLE reaches the core through a two-flop synchronizer. The ready outputs
 follow it at most 4 ``clk`` cycles after the ``apb_pclk`` edge that
@@ -571,12 +659,14 @@ Core reset
   goes to slice 0), the counters and LIVE read 0, and STATUS reads
   0x0000_0001. The SRAMs are not cleared, and need not be, because no slot
   beyond a slice's tail is used for any decision.
-- Release. The ports stay 0 until every slice has left reset, which
-  includes the slice reset pipeline of two registers. ``arr_ready`` and
-  ``rcv_ready`` rise within 16 ``clk`` cycles after ``rst_n`` rises, when
-  ENABLE is 1. The path takes 8 (three for the synchronizer, two for the
-  slice pipeline, one each for the slice ready flop, the boundary register
-  at the top and the output register).
+- Release. The ports stay 0 until every slice has left reset.
+  ``arr_ready`` and ``rcv_ready`` are 0 at the first nine rising ``clk``
+  edges after ``rst_n`` rises, and when ENABLE is 1 both are 1 at the
+  tenth (one edge later when the rise meets an edge). The path has nine
+  registers: two synchronizer stages, the slice reset pipeline of two, the
+  slice's own reset register and ready flop, the top's register of the
+  slice ready, the core-up flag and the output register. The testbench
+  checks both edges after every core reset of every run.
 - Minimum length. ``rst_n`` must stay low for the longer of 32 ``clk``
   cycles and 4 ``apb_pclk`` cycles, with both clocks running. The core
   itself needs 6 cycles: three to the synchronized reset, one for the top's
@@ -592,10 +682,10 @@ Core reset
 APB reset
 ^^^^^^^^^
 
-- ``apb_pready`` is 0 from at most the fourth ``apb_pclk`` edge after
-  ``apb_presetn`` falls until the APB logic leaves reset, at most three
-  edges after ``apb_presetn`` rises. An access offered during that time
-  waits and then completes normally.
+- ``apb_pready`` and ``apb_prdata`` are 0 from the third ``apb_pclk`` edge
+  after ``apb_presetn`` falls through the second edge after it rises (one
+  edge later at either end when the change meets an edge). An access
+  offered during that time waits and then completes normally.
 - CTRL returns to 0x0000_0001, so ENABLE is 1 again and the ready outputs
   can rise 4 ``clk`` cycles later. A CTRL write that completed before the
   reset took effect is overwritten.

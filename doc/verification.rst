@@ -90,6 +90,21 @@ These hold at every rising ``clk`` edge once the core is out of reset:
   after a write of 1 or an APB reset.
 - Where no two receives can share an entry (the workload backlog, exact
   keys of distinct entries), results leave in acceptance order.
+- ``arr_ready`` and ``rcv_ready`` are 0 at the first nine rising edges
+  after ``rst_n`` rises, and both are 1 at the tenth when ENABLE has been 1
+  for 20 cycles.
+
+At every rising ``apb_pclk`` edge, ``apb_prdata`` must be 0 unless the
+cycle completes an access. A completing write shows ID or the old CTRL for
+those two offsets and 0 for any other. The two edges after ``apb_presetn``
+falls are not judged, since an access that the master dropped there can
+still complete.
+
+In ``test=timing`` and ``test=lap`` the bench also predicts the exact
+latency of receives placed around the end of a pass, from the rule of the
+interface specification (section Start of a pass). It takes the claim from
+the previous pass's first result, the removal writes of each slice from the
+reference's winners, and the head and tail groups from the reference.
 
 Liveness is checked by bounds on every wait: queued appends must be taken
 and every result must leave within a limit that suits the test, and a
@@ -116,7 +131,9 @@ when it completes:
      - 1 to 7 wait states, PSLVERR 0, reserved STATUS bits 0, LIVE at most
        16,384
    * - APPENDS, RECEIVES, HITS, MISSES
-     - Between the bench's counts at the start and at the end of the access
+     - Between the bench's counts at the start and at the end of the
+       access, and between its counts one ``clk`` cycle before and three
+       after the request edge, four ``apb_pclk`` cycles before completion
    * - RESEARCHES
      - Never below the previous read within one core reset
    * - STATUS.IDLE
@@ -125,7 +142,7 @@ when it completes:
    * - Offset above 0x020, or ``apb_paddr[1:0]`` not 0
      - No wait state, PSLVERR 1, PRDATA 0, and no effect on CTRL
    * - Any cycle that does not complete an access
-     - PSLVERR 0
+     - PSLVERR 0, PRDATA 0
 
 LIVE, FULL and BLOCKED can lag the ports. At a quiet point the bench reads
 STATUS and LIVE until they equal the reference, and fails if they do not by
@@ -143,22 +160,24 @@ gives 46 to 47 ``clk`` cycles at the nominal clocks), and ``apb_presetn``
 for 4 ``apb_pclk`` cycles.
 
 - From the fourth rising ``clk`` edge after ``rst_n`` falls until the third
-  after it rises, ``arr_ready``, ``rcv_ready`` and ``res_valid`` must be 0.
-  The transfers of the three edges before are taken, then the reference,
-  the expected results and the counts are cleared.
-- ``arr_ready`` and ``rcv_ready`` must both be seen at 1 within 16 cycles of
-  the release. The sources keep offering through the reset, so the first
-  transfer takes place in the first cycle that ready allows.
-- From the fourth ``apb_pclk`` edge after ``apb_presetn`` falls until the
-  second after it rises, ``apb_pready`` must be 0. The master drops its
-  access in reset, and an access queued in reset starts in the first
-  ``apb_pclk`` cycle after it. CTRL reads 1 afterwards.
+  after it rises, ``arr_ready``, ``rcv_ready`` and ``res_valid`` must be 0,
+  and the two ready outputs stay 0 up to the ninth edge. The transfers of
+  the three edges before are taken, then the reference, the expected
+  results and the counts are cleared.
+- ``arr_ready`` and ``rcv_ready`` must both be 1 at the tenth edge after
+  the release when ENABLE is 1. The sources keep offering through the
+  reset, so the first transfer takes place in the first cycle that ready
+  allows.
+- From the third ``apb_pclk`` edge after ``apb_presetn`` falls until the
+  second after it rises, ``apb_pready`` and ``apb_prdata`` must be 0. The
+  master drops its access in reset, and an access queued in reset starts
+  in the first ``apb_pclk`` cycle after it. CTRL reads 1 afterwards.
 - A core-value read that overlaps a core reset, or starts within 4
   ``apb_pclk`` cycles of its release, may end with PSLVERR 1 and PRDATA 0 or
   with a value. A read that starts well inside a core reset must end with
   PSLVERR 1.
 
-Three runs start from random register and memory contents
+Two runs start from random register and memory contents
 (``+verilator+rand+reset+2``), with both resets asserted from time 0 at
 their minimum length. No output is judged before the reset has acted.
 
@@ -166,12 +185,16 @@ their minimum length. No output is judged before the reset has acted.
 Runs
 ----
 
-The sign-off list has twelve runs. Cycles are counted on ``clk``, and the
-times are Verilator's processor time for each run on the RTL in the bench
-check of the slice configuration, 42.6 s in all on a busy machine. They vary
-by about a third with the load of the machine, and the first nine took
-25.2 s in all on a quiet one, against 30.1 s here. The list is thus near the
-40 s that sign-off asks of all runs together.
+The top's list (``design.json``) has twelve runs, and the slice's list
+(``designs/uxq_slice.json``) has eleven. The slice list leaves out
+``test=timing`` and ``test=commit``, whose cases lie in the top's logic or
+are repeated in ``test=lap``, and adds ``test=lap``, whose lap of a slice
+is too long for the top's list. Cycles are counted on ``clk``, and the
+times are Verilator's wall time for each run on the RTL, four runs at a
+time on a shared machine. They vary by about a third with the load. In
+sign-off's bench check (``--only bench``) the top's list took 32.8 s in all
+and the slice's 37.1 s, under the 40 s that sign-off asks of all runs
+together.
 
 .. list-table::
    :header-rows: 1
@@ -191,7 +214,7 @@ by about a third with the load of the machine, and the first nine took
        RESEARCHES must not rise.
      - 3, 12
      - 41,000
-     - 3.1
+     - 1.7
    * - ``+test=shared +seed=2``
      - A pilot receive, then 2P identical wildcard receives that share their
        oldest match. Figure ``shared_rate_mps``. RESEARCHES must rise by the
@@ -199,20 +222,20 @@ by about a third with the load of the machine, and the first nine took
        waiting receives as fit and commits one.
      - 8
      - 7,000
-     - 0.8
+     - 0.4
    * - ``+test=random +seed=3``
      - Twenty rounds of mixed traffic over a small key space with exact,
        tag, source, context, low-bit and all-ones masks. Random gaps,
        withdrawn offers and stalls on every port, ENABLE off in mid-traffic,
        counter reads during traffic, register checks at quiet points.
      - 9
-     - 34,000
-     - 3.6
+     - 32,000
+     - 1.9
    * - ``+test=random +seed=4 +verilator+rand+reset+2``
      - The same from a random start state.
      - 9
-     - 34,000
-     - 4.0
+     - 35,000
+     - 2.2
    * - ``+test=review +seed=5``
      - Append and matching receive on the same edge, and a receive accepted
        before its append. Removal of the newest entry of every slice while
@@ -223,8 +246,8 @@ by about a third with the load of the machine, and the first nine took
        ``res_ready`` held at 0 for six passes with STATUS.IDLE read 0, then
        90% stalls.
      - 1, 2, 4, 5
-     - 41,000
-     - 4.8
+     - 42,000
+     - 3.1
    * - ``+test=full +seed=6``
      - Back-to-back fill to 16,384 entries with one more append waiting.
        One removal in the head group of every slice, which blocks the
@@ -237,9 +260,13 @@ by about a third with the load of the machine, and the first nine took
        wrap in every slice. Then the stamp-order cases below.
      - 1, 6, 7; case 1, case 3
      - 111,000
-     - 6.8
+     - 7.6
    * - ``+test=reset +seed=8 +verilator+rand+reset+2``
-     - Both resets from time 0. Four rounds of ``rst_n`` alone,
+     - Both resets from time 0. First the crossing sweep: a read of
+       APPENDS, with ``rst_n`` asserted in each ``clk`` cycle of the read
+       and ``apb_presetn`` or both in each half ``apb_pclk`` cycle. After
+       each reset the next core-value read must return the exact count.
+       Then four rounds of ``rst_n`` alone,
        ``apb_presetn`` alone and both, each asserted in a cycle with a
        transfer on the three data ports and a completing APB access. A core
        reset with results waiting on ``res_ready``, a core-value read at the
@@ -250,27 +277,20 @@ by about a third with the load of the machine, and the first nine took
        STATUS must read FULL in every slice and BLOCKED in none, and LIVE
        16,384.
      - 10; case 4
-     - 38,000
-     - 3.1
-   * - ``+test=crossing +seed=9 +verilator+rand+reset+2``
-     - A read of APPENDS, with ``rst_n`` asserted in each ``clk`` cycle of
-       the read and ``apb_presetn`` or both in each half ``apb_pclk``
-       cycle. After each reset the next core-value read must return the
-       exact count.
-     - case 4
-     - 32,000
-     - 1.5
+     - 73,000
+     - 3.7
    * - ``+test=registers +seed=10``
      - Reset values, writes to every read-only register, CTRL bits, the
        unmapped and unaligned offsets (every single address bit above 5,
        aliases of CTRL), back-to-back core-value reads, counters read during
-       and after traffic, ENABLE written 0 and 1 in mid-traffic with results
+       and after traffic with writes to the core values between the reads,
+       ENABLE written 0 and 1 in mid-traffic with results
        still leaving, and one search again counted in RESEARCHES. Last,
        ``test_mode`` at 1 with both resets high: ID, CTRL, a core-value read
        and an append with its receive behave as in functional operation.
      - none
      - 20,000
-     - 2.4
+     - 1.1
    * - ``+test=rows +seed=11``
      - Back-to-back fill to 16,384 entries, in which chosen pairs of entries
        share a key. An all-ones receive takes A0 and leaves A4 in its group.
@@ -282,21 +302,45 @@ by about a third with the load of the machine, and the first nine took
        leave in acceptance order.
      - 1, 2; case 3
      - 64,000
-     - 6.7
-   * - ``+test=commit +seed=12``
+     - 4.3
+   * - ``+test=commit +seed=12`` (top list)
      - Fill to 16,384 entries, then 42 passes in which lanes d - 1 and d share
        an entry, for d from 1 to P - 2, and each later lane takes an entry
        whose stamp first differs from it in a chosen bit. RESEARCHES is read
        after every pass.
      - 4
      - 40,000
-     - 3.1
+     - 2.3
    * - ``+test=models +seed=13``
      - The counterexamples of the protocol models at full size, listed
        below, and the head moving onto a single entry left in its group.
      - 1, 3, 4, 9
      - 40,000
-     - 2.7
+     - 2.8
+   * - ``+test=timing +seed=14`` (top list)
+     - Exact latency around the end of a pass (interface specification,
+       section Start of a pass). Each slice in turn is the only one whose
+       head group differs from its tail group, and six receives that miss
+       follow each other so that each new pass reaches the slices from the
+       previous claim to three cycles past the head read. Then passes with
+       3 to 8 removal writes in one slice, each followed by a receive timed
+       to reach the slices one to three cycles after the writes, twice with
+       the slice emptied so that it reads no head row.
+     - none
+     - 30,000
+     - 2.0
+   * - ``+test=lap +seed=15`` (slice list)
+     - The head-read part of ``test=timing``, then a lap of slice 0: an old
+       entry in group 1 of a row stays while 16,397 appends come, and every
+       other entry of the slice but six singles in groups of their own
+       leaves behind it (4,104 removals in 513 passes). STATUS must show
+       slice 0 FULL and BLOCKED with eight live entries, the newest in group
+       0 of the head row one lap on. One pass takes all eight, the newest in
+       lane 0, and a receive two edges after its first result must leave
+       271 edges after its transfer.
+     - capacity limit
+     - 156,000
+     - 10.3
 
 Stamp order
 ^^^^^^^^^^^
@@ -545,20 +589,55 @@ winner needs one removal write.
 Results and gaps
 ----------------
 
-Every run of the list passes on the RTL in Verilator. The workload,
-registers, reset and crossing runs also passed in the four-state simulator,
-from unknown register contents, before the stamp-order cases, the test-mode
-accesses and the fill after a reset were added, and have not been repeated
-there since. We first debugged the bench against a behavioural stand-in of
-``uxq``, and it failed as expected when the stand-in kept removed entries
-valid, ignored ENABLE, answered an unmapped offset without PSLVERR, or
-miscounted HITS.
+Every run of both lists passes on the RTL in Verilator, in sign-off's bench
+check of each configuration and with no mutant on in its mutant check. The
+workload, registers, reset and crossing runs (the crossing sweep now opens
+``test=reset``) also passed in the four-state simulator, from unknown
+register contents, before the stamp-order cases, the test-mode accesses,
+the fill after a reset and the checks below were added, and have not been
+repeated there since. ``test=timing`` and ``test=lap`` have not run there.
+We first debugged the bench against a behavioural stand-in of ``uxq``, and
+it failed as expected when the stand-in kept removed entries valid, ignored
+ENABLE, answered an unmapped offset without PSLVERR, or miscounted HITS.
+
+Each of the newer checks was seen to fail on a wrong design:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Check
+     - Wrong design
+     - Failure
+   * - Counter read against the request edge
+     - Top mutant 2: ``uxq_cdc`` takes the value again in every cycle of
+       the request
+     - ``test=registers``: APPENDS read 153 where 136 to 138 were allowed.
+       The mutant check caught it in ``test=random``, seed 3
+   * - Exact latency at the start of a pass
+     - Top mutant 24: slice 2 never reads its head row. Slice mutant 0:
+       lane 0's claim in wrapped group 0 is not seen by the head update
+     - ``test=timing``: 271 edges where 273 were due, for slice 2 as the
+       only one with a head read. ``test=lap``: 273 where 271 were due
+   * - Ready outputs after the core reset
+     - Top mutant 92 (control): the core-up flag resets to 1. Spare 144 of
+       the top's mutant netlist: the core reset synchronizer's second
+       stage is held low
+     - ``test=registers``: ready at 1 on edge 4 after the release, and
+       still 0 on edge 10
+   * - ``apb_prdata`` outside a completing access
+     - No mutant of the top's netlist (all 150 candidates, ``test=registers``
+       each) reaches it. A copy of ``uxq_apb`` outside the repository, with
+       PRDATA left at the last core value instead of 0
+     - ``test=registers``: PRDATA 0x00000001 in the idle cycle after a core
+       read
 
 Coverage
 ^^^^^^^^
 
-Sign-off's coverage check over the twelve runs (``--only coverage`` on
-each configuration) gives:
+Sign-off's coverage check over the present lists (``signoff run CONFIG -j 4
+--only coverage`` on each configuration) gives the same figures as over the
+earlier lists:
 
 .. list-table::
    :header-rows: 1
@@ -587,13 +666,12 @@ Mutants
 ^^^^^^^
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic, at
-each level (``signoff run signoff/uxq.toml --only mutants`` and the same
-with ``signoff/uxq_slice.toml``). At the slice level the mutants lie in
-``uxq_slice`` and its submodules, tested where the slices stand in the
-top's bench. The figures below are those of these two checks with the
-twelve runs, on the RTL as committed. The slice check ran before the last
-change to the choice of stamps in ``test=commit``, which catches no slice
-mutant.
+each level (``signoff run signoff/uxq.toml -j 4 --only mutants`` and the
+same with ``signoff/uxq_slice.toml``). At the slice level the mutants lie in
+``uxq_slice`` and its submodules, in all four slices at once, tested where
+the slices stand in the top's bench. The last row gives the two checks run
+with the present lists on the RTL as committed: the top's twelve runs with
+``test=timing``, and the slice's eleven with ``test=lap``.
 
 .. list-table::
    :header-rows: 1
@@ -614,10 +692,15 @@ mutant.
      - 16 of 20
      - 20 of 30
      - 13 of 20
-   * - Twelve runs
+   * - Twelve runs, before the start-of-pass and register checks
      - 24 of 30 (80%)
      - 16 of 20 (80%)
      - 25 of 30 (83.3%)
+     - 16 of 20 (80%)
+   * - Present lists
+     - 26 of 30 (86.7%)
+     - 19 of 20 (95%)
+     - 27 of 30 (90%)
      - 16 of 20 (80%)
    * - Required
      - 26 (85%)
@@ -625,34 +708,46 @@ mutant.
      - 26 (85%)
      - 14 (70%)
 
-Every mutant that the new runs catch was first seen to survive the nine
-runs, so each of these checks has failed once on a design that was wrong.
-The column pairs catch the two row-select mutants, the head rows the
-wrapped-row mask, the survivor cases the head record, the queued
-tail-group removal a refill drop that fires without an append, the appends at the
-claim cycle the claim-cycle write, the ring wrap the running compare, and
-the commit passes the commit compare.
+In the last slice check the proof showed the key register's clock gate
+mutant (column 4) equivalent, and a mutant of the running slot of lane 4
+took its place and was caught. In the check before, that proof did not
+finish and the mutant counted as a survivor, which would leave 26 of 30.
 
-Neither draw over all modules can reach 85% with a port test. Most
-survivors cannot change any output, for one of these reasons:
+Every mutant that a new run or check catches was first seen to survive
+without it, so each of these checks has failed once on a design that was
+wrong. The column pairs catch the two row-select mutants, the head rows the
+wrapped-row mask, the survivor cases the head record, the queued
+tail-group removal a refill drop that fires without an append, the appends
+at the claim cycle the claim-cycle write, the ring wrap the running
+compare, and the commit passes the commit compare. The counter read against
+the request edge catches the capture that is no longer held by the
+acknowledge (top mutant 2, first in ``test=random``). ``test=timing``
+catches the three mutants that stop the head reads of one slice (top
+mutant 24 and controls 98 and 101), and ``test=lap`` the wrapped-group
+clear (slice mutant 0). The crossing sweep, now at the start of
+``test=reset``, catches the lost reset of the per-slice live step (top
+control 93).
+
+Most remaining survivors cannot change any output, for one of these
+reasons:
 
 - Stamp bits 13:2 of an entry are its slot. Two columns of one row share
   the row bits, so an age-matrix compare that fails only in a row bit, or
   in a column bit that lies below the first one in which the two columns
   differ, never decides. The running compare sees two different rows, so a
   fault in its column bits never decides either.
-- Live entries have distinct stamps, so a compare that fails only for
-  equal stamps never decides.
-- Within a group of four, the columns are always in age order, because the
-  head moves in whole groups.
+- Two columns of one row always differ in stamp bits 5:2, so a compare
+  term that acts only when bits 13:2 are equal never decides there.
+- Within a group of four, the columns are always in age order, because an
+  append into the first column of a group writes the whole stamp word.
 - Every stamp of slice s has bits 1:0 equal to s.
 - A slice takes at most one append in four cycles.
 - After every claim the head stands on the first occupied group or on the
-  group of the tail at pass start, so an idle head read never moves it (the
+  group of the tail at pass start, so a head read never moves it (the
   protocol models found the same, Protocol models, section Rules for the
-  specification).
-- A head left on a group that the claims emptied is moved on by the next
-  idle read or claim, long before the slice could fill up to it.
+  specification). A mutant that adds or drops head reads changes only the
+  cycle in which the next pass can start, which the start-of-pass rule
+  fixes.
 
 .. list-table::
    :header-rows: 1
@@ -663,19 +758,13 @@ survivors cannot change any output, for one of these reasons:
    * - Slice: ``uxq_age_matrix``, equality of stamp bits 13:12 of columns 6
        and 11
      - Row bits, equal for two columns of one row
-   * - Slice: ``uxq_age_matrix``, equal stamps taken as newer
-     - Live stamps are distinct
+   * - Slice: ``uxq_age_matrix``, equality of stamp bit 14 of columns 0 and
+       4 taken as 0
+     - It acts only when bits 13:2 are equal, and the two columns differ
+       in bit 4
    * - Slice: ``uxq_row_select``, column 11 no longer removes column 10 in
        lane 1
      - Columns 10 and 11 lie in one group, so column 11 is never the older
-   * - Slice: ``uxq_clock_gate``, key register of column 4 clocked in every
-       cycle
-     - The compare uses the register only in the cycle after a row read,
-       when it holds that row's key either way
-   * - Slice: ``uxq_slice_port``, clear of a wrapped group by one lane
-       ignored
-     - The head stops on the emptied group until the next idle read or
-       claim moves it on, and the slice is far from full meanwhile
    * - Slice: ``uxq_running``, column bit 3 of lane 1, the equal-stamp term
        of lane 4 and the merge of bits 2 and 3 in lane 0 (control)
      - The running compare never sees two entries of one row
@@ -685,29 +774,24 @@ survivors cannot change any output, for one of these reasons:
        first cycle, 31 cycles before the minimum reset ends
    * - Top: ``uxq_intake``, bit 7 of the upper half of RECEIVES
      - Needs 65,536 receives, about 2.2 million cycles at eight a pass
-   * - Top: ``uxq_cdc``, capture no longer held by the acknowledge
-     - The value is taken again in every ``clk`` cycle while the request is
-       high, and a read still returns the value of one edge within the
-       access, which is all the interface specifies. The crossings check
-       covers the handshake
    * - Top: ``uxq_slice_port``, queued removal write of lane 0 in slice 0
        dropped when an append takes the port
-     - A slice takes at most one append in four cycles
+     - Lane 0 is queued only when an append takes the claim cycle, and it
+       is written in the next cycle unless another append comes, which a
+       slice never takes in two cycles running
    * - Top: ``uxq_select``, bit 1 of slice 1's stamp forced to 0
      - Every stamp of slice 1 has bit 1 at 0
    * - Top: ``uxq_age_matrix``, stamp bit 2 of columns 2 and 15 in slice 0
      - The two columns first differ in stamp bit 5
-   * - Top: ``uxq_slice_scan`` and ``uxq_slice_port``, idle head reads
-       never start in one slice (three mutants, two in control logic)
-     - The head never needs an idle read
-   * - Top: ``uxq_intake``, reset of the per-slice live step lost (control)
-     - The step is rebuilt from strobes that the reset clears in its first
-       cycle
    * - Top: ``uxq_running``, stamp bit 13 of slice 0, lane 7, forced
        towards "older" (control)
      - Shows only when the running winner and a later hit both lie in rows
        128 to 255 and the later one was appended a lap on. The head must
        first pass row 128, which takes 8,192 removals in each slice
+
+The top cannot reach 27 of 30 in its draw: of its four survivors,
+RECEIVES needs 65,536 receives and the other three cannot change a port.
+The top therefore stands at the bar with no margin.
 
 Not covered:
 
@@ -723,10 +807,16 @@ Not covered:
   checks through full passes.
 - Result order beyond the acceptance order of receives that cannot share
   an entry.
-- The blocked state reached by appends that come and go, and the stamp
-  wrap, outside the long run. Stamp compares across the wrap are covered
-  only as far as the half of the range (bit 14), which the full-queue run
-  crosses.
+- The stamp wrap outside the long run. Stamp compares across the wrap
+  are covered only as far as the half of the range (bit 14), which the
+  full-queue run crosses. The blocked state reached by appends that come
+  and go is reached in ``test=lap``, which runs only in the slice list.
+- The exact start of a pass only in the directed cases of ``test=timing``
+  and ``test=lap``, with ``res_ready`` at 1 and no append near the pass.
+  Elsewhere only the bounds of 272 cycles are checked. The slice list
+  leaves out the removal-write cases of ``test=timing``.
+- The value of the result fields while ``res_valid`` is 0, which the
+  interface leaves free.
 - The drop of a pending removal write when an append starts its group
   again. The refill case builds the sequence of the pipeline model, but it
   also passes with the drop taken out of the RTL, because X reaches the
@@ -755,7 +845,8 @@ bench``). By hand, from the repository root:
    obj_dir/bench +test=wrap +seed=7 +period_ns=0.8695
 
 The compiler options matter: with Verilator's default optimization of the
-generated code the runs take three times as long.
+generated code the runs take three times as long. ``+test=crossing`` runs
+the crossing sweep of ``test=reset`` alone.
 
 The last line is BENCH PASS or BENCH FAIL, and each error is printed with
 its time, cycle and the values seen.

@@ -12,6 +12,7 @@ module uxq_tb;
   localparam logic [63:0] ANY = '1;
   localparam logic [63:0] ANY_TAG = 64'h0000_0000_00FF_FFFF;
   localparam int QUIET_CYCLES = 8192;     // settling time of LIVE, FULL and BLOCKED
+  localparam int READY_EDGES = 9;         // rising clk edges after the core reset with the ready outputs at 0
 
   // REGISTER OFFSETS
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -258,6 +259,9 @@ module uxq_tb;
   logic [38:0] expected_desc [int];
   longint expected_order [int];
   longint receive_number = 0;
+  longint accept_edge [int];
+  longint result_edge [int];
+  longint winner_of [int];
   longint last_result_order = -1;
   bit order_check = 1'b0;
 
@@ -276,6 +280,14 @@ module uxq_tb;
   longint total_results = 0;
   longint total_hits = 0;
   longint masked_hits = 0;
+
+  // COUNTS AT RECENT EDGES
+  // Core-value reads are judged against the counts around the clk edge at
+  // which the core took the value.
+  localparam int HISTORY = 512;
+  real history_time [HISTORY];
+  longint history_count [HISTORY][4];
+  int history_next = 0;
 
   // RESULT TIMESTAMPS FOR FIGURES
   bit recording = 1'b0;
@@ -314,6 +326,7 @@ module uxq_tb;
     bit res_fire;
     bit quiet;
     bit normal;
+    bit starting;
     bit hit;
     logic [38:0] hit_desc;
     longint winner;
@@ -340,6 +353,7 @@ module uxq_tb;
     end
     quiet = core_low_edges >= 4 || (core_high_edges >= 1 && core_high_edges <= 3);
     normal = core_started && core_low_edges == 0 && core_high_edges > 3;
+    starting = core_started && core_low_edges == 0 && core_high_edges >= 1 && core_high_edges <= READY_EDGES;
 
     arr_fire = arr_valid === 1'b1 && arr_ready === 1'b1;
     rcv_fire = rcv_valid === 1'b1 && rcv_ready === 1'b1;
@@ -358,6 +372,15 @@ module uxq_tb;
       rcv_fire = 1'b0;
       res_fire = 1'b0;
     end
+
+    // ready outputs after the core reset
+    if (starting && (arr_ready !== 1'b0 || rcv_ready !== 1'b0))
+      fail($sformatf("edge %0d after the core reset: arr_ready=%b rcv_ready=%b before the slices are up",
+                     core_high_edges, arr_ready, rcv_ready));
+    if (core_started && core_low_edges == 0 && core_high_edges == READY_EDGES + 1 && enabled_long()
+        && (arr_ready !== 1'b1 || rcv_ready !== 1'b1))
+      fail($sformatf("edge %0d after the core reset: arr_ready=%b rcv_ready=%b with ENABLE at 1",
+                     core_high_edges, arr_ready, rcv_ready));
 
     // output protocol
     // The scan outputs carry the last flop of each chain in a stitched netlist, so their value in
@@ -412,6 +435,7 @@ module uxq_tb;
           last_result_order = expected_order[id];
         if (expected_hit[id])
           total_hits++;
+        result_edge[id] = cycle;
         if (recording) begin
           recorded_cycle.push_back(cycle);
           recorded_time.push_back($realtime);
@@ -436,6 +460,8 @@ module uxq_tb;
       expected_hit[id] = hit;
       expected_desc[id] = hit_desc;
       expected_order[id] = receive_number++;
+      accept_edge[id] = cycle;
+      winner_of[id] = winner;
       if (hit && rcv_mask != EXACT)
         masked_hits++;
       if (arr_fire && ((arr_key ^ rcv_key) & ~rcv_mask) == 64'd0)
@@ -454,6 +480,13 @@ module uxq_tb;
     // The third edge after rst_n falls is the last that can transfer.
     if (core_low_edges == 3 && core_started)
       clear_core_state();
+
+    history_time[history_next] = $realtime;
+    history_count[history_next][0] = count_appends;
+    history_count[history_next][1] = count_receives;
+    history_count[history_next][2] = count_hits;
+    history_count[history_next][3] = count_misses;
+    history_next = (history_next + 1) % HISTORY;
 
     // arrival source
     if (arr_fire) begin
@@ -503,6 +536,23 @@ module uxq_tb;
       default: next_res_ready = 1'b0;
     endcase
   end
+
+  // ENABLE has been 1 long enough to reach the core.
+  function automatic bit enabled_long();
+    return enable_register && (enable_low_start > 1.0e17 || $realtime > enable_low_end + 20.0 * clk_period);
+  endfunction
+
+  // Count k (appends, receives, hits, misses) as of the last clk edge at or
+  // before time moment.
+  function automatic longint count_at(real moment, int k);
+    int index;
+    for (int back = 1; back <= HISTORY; back++) begin
+      index = (history_next - back + HISTORY) % HISTORY;
+      if (history_time[index] <= moment)
+        return history_count[index][k];
+    end
+    return -1;
+  endfunction
 
   function automatic void drop_append();
     next_arr_valid = 1'b0;
@@ -581,9 +631,9 @@ module uxq_tb;
       if (apb_high_edges < 1000000)
         apb_high_edges++;
     end
-    quiet = apb_low_edges >= 4 || (apb_high_edges >= 1 && apb_high_edges <= 2);
+    quiet = apb_low_edges >= 3 || (apb_high_edges >= 1 && apb_high_edges <= 2);
 
-    if (quiet && (apb_started || apb_low_edges >= 4) && apb_pready !== 1'b0)
+    if (quiet && (apb_started || apb_low_edges >= 3) && apb_pready !== 1'b0)
       fail($sformatf("APB in reset but apb_pready=%b", apb_pready));
     completing = apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1;
     if (apb_started && apb_low_edges == 0 && apb_high_edges > 2) begin
@@ -591,6 +641,26 @@ module uxq_tb;
         fail("unknown APB response");
       if (!completing && apb_pslverr !== 1'b0)
         fail($sformatf("apb_pslverr=%b outside the cycle that completes an access", apb_pslverr));
+    end
+
+    // read data outside reads
+    // PRDATA is 0 in every cycle but the one that completes an access. There it
+    // carries the read value, or for a write to ID or CTRL the register as it
+    // stood before the write.
+    // The APB logic enters reset two edges after apb_presetn falls. Until then
+    // an access that the master dropped at the reset can still complete, and
+    // CTRL keeps the value of a write, so these two edges are not judged.
+    if ((apb_started || apb_low_edges >= 3) && !(completing && apb_pwrite === 1'b0)
+        && !(apb_low_edges >= 1 && apb_low_edges <= 2)) begin
+      logic [31:0] shown;
+      shown = '0;
+      if (completing && apb_paddr === ADDR_ID)
+        shown = ID_VALUE;
+      else if (completing && apb_paddr === ADDR_CTRL)
+        shown = {31'd0, enable_register};
+      if (apb_prdata !== shown)
+        fail($sformatf("apb_prdata=%h with psel=%b penable=%b pwrite=%b pready=%b at %h, %h expected", apb_prdata,
+                       apb_psel, apb_penable, apb_pwrite, apb_pready, apb_paddr, shown));
     end
 
     // master
@@ -775,6 +845,19 @@ module uxq_tb;
         end
         if (value < (low & 64'hFFFF_FFFF) || value > (high & 64'hFFFF_FFFF))
           fail($sformatf("counter at %h read %0d, bench counted %0d to %0d during the access", addr, value, low, high));
+
+        // The core takes the value at the third clk edge after the pclk edge that
+        // raises the request, four pclk cycles before this one, and counts the
+        // transfers up to the first of those edges.
+        if (apb_start_clears == core_clears && !overlap && !fresh) begin
+          real raised;
+          raised = $realtime - 4.0 * apb_period;
+          low = count_at(raised - clk_period, k);
+          high = count_at(raised + 3.0 * clk_period, k);
+          if (low >= 0 && (value < (low & 64'hFFFF_FFFF) || value > (high & 64'hFFFF_FFFF)))
+            fail($sformatf("counter at %h read %0d, bench counted %0d to %0d around the request four pclk cycles earlier",
+                           addr, value, low, high));
+        end
       end
     endcase
   endfunction
@@ -1018,6 +1101,8 @@ module uxq_tb;
       "rows": run_rows();
       "commit": run_commit();
       "models": run_models();
+      "timing": run_timing();
+      "lap": run_lap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -1030,6 +1115,7 @@ module uxq_tb;
   bit crossing_error;
   bit crossing_aborted;
   bit poller_on = 1'b0;
+  bit poller_writes = 1'b0;               // the poller also writes core values
   bit traffic_on = 1'b0;
 
   function automatic logic [63:0] unique_key(int domain);
@@ -1110,6 +1196,8 @@ module uxq_tb;
   task automatic counter_poller(int gap);
     logic [31:0] data;
     while (poller_on) begin
+      if (poller_writes)
+        apb_write(ADDR_STATUS + 12'(4 * pick(7)), 32'(next_random()));
       apb_read(ADDR_APPENDS + 12'(4 * pick(4)), data);
       wait_cycles(gap);
     end
@@ -2040,7 +2128,10 @@ module uxq_tb;
     bit aborted;
     string kinds [3] = '{"rst_n", "apb_presetn", "both resets"};
 
-    watchdog_cycles = 200000;
+    watchdog_cycles = 300000;
+
+    // resets in every cycle of a core-value read
+    crossing_sweep();
     quiet_traffic();
 
     // each reset alone and both, in a cycle with a transfer on every port
@@ -2162,6 +2253,11 @@ module uxq_tb;
   endtask
 
   task automatic run_crossing();
+    watchdog_cycles = 250000;
+    crossing_sweep();
+  endtask
+
+  task automatic crossing_sweep();
     int span;
     int step;
     int outcome [3];
@@ -2169,7 +2265,6 @@ module uxq_tb;
     real length;
     string kinds [3] = '{"rst_n", "apb_presetn", "both resets"};
 
-    watchdog_cycles = 250000;
     quiet_traffic();
     for (int i = 0; i < 6; i++)
       post_append(unique_key(63), make_desc(unique_tag));
@@ -2295,8 +2390,10 @@ module uxq_tb;
       join_none
     wait_cycles(100 * 12);
 
-    // counters during and after traffic
+    // counters during and after traffic, with writes to the core values
+    // between the reads
     poller_on = 1'b1;
+    poller_writes = 1'b1;
     fork
       counter_poller(3);
     join_none
@@ -2307,6 +2404,7 @@ module uxq_tb;
     end
     drain("counters in traffic");
     poller_on = 1'b0;
+    poller_writes = 1'b0;
     check_registers("counters after traffic");
 
     // ENABLE written 0 and 1 in mid-traffic
@@ -3083,6 +3181,271 @@ module uxq_tb;
     // sought again. Over three passes the newest entries take lanes 2 to 7.
     for (int round = 0; round < 3; round++)
       tail_group_removal(round);
+  endtask
+
+  // PASS START
+  // A pass reads its first row three edges after the receive that starts it,
+  // or in the claim cycle of the previous pass for a receive that waited for
+  // it. After that claim, four edges before the previous pass's first result,
+  // slice s is free from the claim plus the longer of two cycles and its
+  // removal writes, one per stamp word with a winner. A slice whose head group
+  // is not its tail group then reads its head row for three cycles, unless the
+  // new pass is already waiting. The result leaves 268 edges after the first
+  // row read of the last slice to start.
+  function automatic longint expected_latency(bit [15:0] id, bit [15:0] previous [$]);
+    longint first;
+    longint claim;
+    longint start;
+    longint latest;
+    longint free;
+    longint row_read;
+    longint accepted;
+    bit words [int][longint];
+    bit reading;
+    if (previous.size() == 0)
+      return 271;
+    first = -1;
+    foreach (previous[i])
+      if (first < 0 || result_edge[int'(previous[i])] < first)
+        first = result_edge[int'(previous[i])];
+    foreach (previous[i])
+      if (winner_of[int'(previous[i])] >= 0)
+        words[int'(winner_of[int'(previous[i])] % SLICES)][winner_of[int'(previous[i])] / SLICES / GROUP_COLUMNS] = 1'b1;
+    claim = first - 4;
+    accepted = accept_edge[int'(id)];
+    start = accepted + 3 > claim ? accepted + 3 : claim;
+    latest = start;
+    for (int s = 0; s < SLICES; s++) begin
+      free = claim + (words.exists(s) && words[s].size() > 2 ? words[s].size() : 2);
+      reading = reference.head(s) / GROUP_COLUMNS != reference.tail(s) / GROUP_COLUMNS;
+      if (start <= free)
+        row_read = free;
+      else if (reading && start < free + 3)
+        row_read = free + 3;
+      else
+        row_read = start;
+      if (row_read > latest)
+        latest = row_read;
+    end
+    return latest + 268 - accepted;
+  endfunction
+
+  task automatic expect_latency(bit [15:0] id, bit [15:0] previous [$], string what);
+    longint expected;
+    wait_result_of(id, 3000, what);
+    foreach (previous[i])
+      wait_result_of(previous[i], 3000, what);
+    expected = expected_latency(id, previous);
+    if (result_latency(id) != expected)
+      fail($sformatf("%s: receive %0d left %0d edges after its transfer, %0d expected", what, id, result_latency(id),
+                     expected));
+  endtask
+
+  function automatic longint result_latency(bit [15:0] id);
+    return result_edge[int'(id)] - accept_edge[int'(id)];
+  endfunction
+
+  // Posts a receive so that its transfer falls on edge target, which must
+  // lie at least two edges ahead.
+  task automatic receive_at(longint target, logic [63:0] key, output bit [15:0] id, input string what);
+    while (cycle < target - 2)
+      @(negedge clk);
+    if (cycle != target - 2)
+      fail($sformatf("%s: edge %0d passed before the receive was posted", what, target - 2));
+    id = post_tracked_receive(key, EXACT);
+    while (!accept_edge.exists(int'(id)) || accept_edge[int'(id)] < target - 1) begin
+      if (cycle > target + 2)
+        break;
+      @(negedge clk);
+    end
+    if (accept_edge[int'(id)] != target)
+      fail($sformatf("%s: receive taken at edge %0d, not %0d", what, accept_edge[int'(id)], target));
+  endtask
+
+  // Empties the queue and brings every tail to the first slot of a group.
+  task automatic square_tails(string what);
+    purge(what);
+    while (reference.appends % (SLICES * GROUP_COLUMNS) != 0)
+      fillers(1, what);
+    purge(what);
+    wait_cycles(20);
+  endtask
+
+  // Slice reading is the only one whose head group differs from its tail
+  // group. Each receive misses and follows the previous one at an offset
+  // from its transfer, which places the new pass's first row read in every
+  // cycle from the previous claim to past the head read.
+  task automatic timing_head_read(int reading);
+    logic [63:0] keys [$];
+    bit [15:0] previous [$];
+    bit [15:0] chain [$];
+    bit [15:0] id;
+    longint accepted;
+    square_tails("head read set-up");
+    for (int i = 0; i < SLICES * GROUP_COLUMNS; i++) begin
+      keys.push_back(unique_key(66));
+      post_append(keys[i], make_desc(unique_tag));
+    end
+    wait_appends(1000, "head read set-up");
+    foreach (keys[i])
+      if (i % SLICES != reading)
+        post_receive(keys[i], EXACT);
+    wait_results(4000, "head read set-up");
+    wait_cycles(20);
+
+    // The first receive finds every slice settled. Each later one is placed
+    // from the previous claim, known from the previous receive's latency.
+    chain.push_back(post_tracked_receive(unique_key(66), EXACT));
+    for (int offset = 264; offset <= 269; offset++) begin
+      while (!accept_edge.exists(int'(chain[chain.size() - 1])))
+        @(negedge clk);
+      accepted = accept_edge[int'(chain[chain.size() - 1])];
+      if (chain.size() > 1) begin
+        previous = '{chain[chain.size() - 2]};
+        wait_result_of(previous[0], 3000, "head read");
+        accepted += expected_latency(chain[chain.size() - 1], previous) - 271;
+      end
+      receive_at(accepted + offset, unique_key(66), id, $sformatf("head read of slice %0d", reading));
+      chain.push_back(id);
+    end
+    previous.delete();
+    expect_latency(chain[0], previous, $sformatf("head read of slice %0d, quiet", reading));
+    for (int i = 1; i < chain.size(); i++) begin
+      previous = '{chain[i - 1]};
+      expect_latency(chain[i], previous, $sformatf("head read of slice %0d, offset %0d", reading, 263 + i));
+    end
+    foreach (keys[i])
+      if (i % SLICES == reading)
+        post_receive(keys[i], EXACT);
+    wait_results(4000, "head read");
+  endtask
+
+  // A pass whose winners lie in count stamp words of slice target, then a
+  // receive that arrives around the end of the removal writes. When emptied
+  // is set, the pass takes the last entry of the slice, which then reads no
+  // head row.
+  task automatic timing_writes(int target, int count, int delay, bit emptied = 1'b0);
+    logic [63:0] keys [$];
+    bit picks [longint];
+    longint first;
+    bit [15:0] pass [$];
+    bit [15:0] pilot;
+    bit [15:0] id;
+    while (reference.appends % (SLICES * GROUP_COLUMNS) != 0)
+      fillers(1, "removal writes set-up");
+    for (int i = 0; i < SLICES * GROUP_COLUMNS * count; i++) begin
+      keys.push_back(unique_key(67));
+      post_append(keys[i], make_desc(unique_tag));
+    end
+    wait_appends(2000, "removal writes set-up");
+    first = reference.appends - keys.size();
+    for (int g = 0; g < count; g++)
+      picks[first + SLICES * GROUP_COLUMNS * g + SLICES * (g % GROUP_COLUMNS) + target] = 1'b1;
+    if (emptied) begin
+      for (longint n = target; n < reference.appends; n += SLICES)
+        if (reference.is_live(n) && !picks.exists(n))
+          post_receive(reference.key[n % RING], EXACT);
+      wait_results(8000, "removal writes set-up");
+    end
+    post_pilot(pilot);
+    foreach (picks[n])
+      pass.push_back(post_tracked_receive(reference.key[n % RING], EXACT));
+    wait_result_of(pilot, 2000, "removal writes pilot");
+    receive_at(result_edge[int'(pilot)] + 260 + count + delay, unique_key(67), id, "removal writes");
+    expect_latency(id, pass, $sformatf("%0d removal writes in slice %0d, delay %0d", count, target, delay));
+  endtask
+
+  task automatic run_timing();
+    watchdog_cycles = 60000;
+    quiet_traffic();
+    for (int s = 0; s < SLICES; s++)
+      timing_head_read(s);
+    timing_writes(3, 6, 0, 1'b1);
+    timing_writes(0, P, 1, 1'b1);
+    for (int i = 0; i < 9; i++)
+      timing_writes(i % SLICES, 3 + (5 * i) % 6, i % 3);
+    timing_writes(1, P, 0);
+    timing_writes(2, P, 1);
+  endtask
+
+  // LAP OF SLICE 0
+  // Slice 0 keeps an old entry in group 1 of a row while the ring goes once
+  // round, and every other entry of the slice but seven leaves behind it. Its
+  // tail then stands in group 1 of the same row one lap on, so group 0 of that
+  // row holds the newest entry and is the one wrapped group of the head row.
+  // One pass takes the old entry, the six singles in groups of their own and
+  // the newest entry, which empties the slice. With eight removal writes the
+  // slice is free eight cycles after the claim, and since its head then
+  // equals its tail it reads no head row. A receive two edges after the
+  // pass's first result must see no delay.
+  function automatic logic [63:0] lap_key(longint n);
+    return make_key(68, int'(n / SLICES), int'(n));
+  endfunction
+
+  task automatic run_lap();
+    longint base;
+    longint kept [$];
+    longint removed [$];
+    longint position;
+    longint entry;
+    bit [15:0] pass [$];
+    bit [15:0] pilot;
+    bit [15:0] id;
+    bit done;
+
+    watchdog_cycles = 250000;
+    quiet_traffic();
+    for (int s = 0; s < SLICES; s++)
+      timing_head_read(s);
+
+    // tails at the first slot of a row
+    square_tails("lap set-up");
+    while (reference.appends % (SLICES * COLUMNS) != 0)
+      fillers(1, "lap set-up");
+    purge("lap set-up");
+    base = reference.appends;
+    // the newest entry first, so that lane 0 clears the wrapped group
+    kept.push_back(SLICE_SLOTS);
+    kept.push_back(4);
+    for (int j = 1; j <= 6; j++)
+      kept.push_back(COLUMNS * (37 * j) + GROUP_COLUMNS * (j % GROUP_COLUMNS) + (j + 1) % GROUP_COLUMNS);
+
+    // first groups of slices 1 to 3, then slice 0 in slot order
+    for (int s = 1; s < SLICES; s++)
+      for (int k = 0; k < GROUP_COLUMNS; k++)
+        removed.push_back(base + SLICES * k + s);
+    for (position = 0; position < SLICE_SLOTS + GROUP_COLUMNS; position++)
+      if (!(position inside {kept}))
+        removed.push_back(base + SLICES * position);
+
+    append_gap = 2;
+    for (longint n = base; n <= base + SLICES * (SLICE_SLOTS + GROUP_COLUMNS - 1); n++)
+      post_append(lap_key(n), make_desc(n));
+    foreach (removed[i]) begin
+      while (reference.appends <= removed[i])
+        @(negedge clk);
+      post_receive(lap_key(removed[i]), EXACT);
+    end
+    wait_appends(1000, "lap appends");
+    wait_results(200000, "lap removals");
+    if (!reference.full(0) || !reference.blocked(0) || reference.slice_live[0] != kept.size())
+      fail($sformatf("lap: slice 0 holds %0d entries, full %b blocked %b", reference.slice_live[0], reference.full(0),
+                     reference.blocked(0)));
+    settle_registers("lap, slice 0 blocked");
+
+    // the pass that empties slice 0
+    post_pilot(pilot);
+    foreach (kept[i])
+      pass.push_back(post_tracked_receive(lap_key(base + SLICES * kept[i]), EXACT));
+    done = 1'b0;
+    while (!done) begin
+      @(negedge clk);
+      foreach (pass[i])
+        done |= result_edge.exists(int'(pass[i])) && result_edge[int'(pass[i])] == cycle;
+    end
+    receive_at(cycle + 2, unique_key(68), id, "lap");
+    expect_latency(id, pass, "receive after the pass that empties the lapped slice");
+    wait_results(3000, "lap");
   endtask
 
   // E0 and its receive, then E1 with the same key in slice 0 at the offset.
