@@ -3,8 +3,8 @@ Integration notes
 
 Rovigo-UXQ is delivered as one hardened top (``uxq``) that contains four
 copies of the hardened slice partition (``uxq_slice``). The chip sees the
-top only. These notes cover what chip integration must do around it. The
-port behaviour, registers and reset rules are in the interface
+top only, and all that the chip must supply and meet stands at the top's
+pins. The port behaviour, registers and reset rules are in the interface
 specification, and the design, floorplan and budgets in the design
 specification.
 
@@ -37,19 +37,102 @@ receive-command engine and the result consumer.
      - southwest corner
      - The clock enters here and nowhere else
 
-The top routes signals up to M7. M8 and M9 carry power, and the chip's
-grid connects to the block's M9 straps.
+The top routes signals up to M7. M8 and M9 carry power.
+
+
+Power
+-----
+
+The block has one supply, ``VDD``, and one ground, ``VSS``. Its supply pins
+for the chip are the M9 straps of its grid, which run from south to north
+over the whole block, 2.0 um wide and 25 um apart on each net: 30 straps of
+``VDD`` and 31 of ``VSS``. The chip's bumps or its own grid must join every
+strap.
+
+Sign-off stands for the chip's bumps with feed points 50 um apart along
+every M9 strap, each over a crossing with an M8 strap of the same net, 240
+on ``VDD`` and 248 on ``VSS``. ``make feed-points`` writes them from the
+top's final DEF into ``signoff/uxq.feed_points.toml``, and must be run
+again whenever the grid or the outline changes. The chip must hold each
+rail at its nominal voltage at these points. Where its bumps land
+elsewhere, the points must be written from the chip's bump map and the
+top's drop measured again.
+
+Static IR drop is limited to 3% per rail. The drops of the two levels add,
+so we share the limit out as 1.0% inside a slice and 2.0% at the top, each
+measured from ideal sources at the level's own supply pins or feed points.
+Any drop ahead of the feed points belongs to the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 22 40
+
+   * - Level
+     - ``VDD``
+     - ``VSS``
+     - Power at TT
+     - Run
+   * - ``uxq_slice``
+     - 0.765%
+     - 0.626%
+     - 110.1 mW
+     - Whole sign-off of the frozen slice (run record "Sign-off of the
+       frozen layouts")
+   * - ``uxq``
+     - 1.867%
+     - 1.704%
+     - 494.9 mW, slices included
+     - ``signoff run --only grid,power,ir`` on the frozen top (run record
+       "Top power grid and static IR drop")
+
+Power comes from the testbench's workload, and the SRAMs' share rests on
+Liberty and the specification's estimates, so both drops are estimates.
 
 
 Clock
 -----
 
-The core clock must reach the ``clk`` pin at the southwest corner. Inside
-the block the tree runs along the south strip on M7 and up into each slice.
-The insertion delay from the pin to any flop is at most 650 ps, planned at
-600 ps, and the receive-command engine and the DMA are balanced to the
-same 650 ps. The block's Liberty view gives its clock latency, and the
-chip's tree should be built against that figure, not against zero.
+The core clock must reach the ``clk`` pin at the southwest corner, and it
+enters the block nowhere else. Inside the block the tree runs along the
+south strip on M7 and up to a clock pin on the south edge of each slice.
+The insertion delay from the pin to any flop is capped at 650 ps, and the
+receive-command engine and the DMA are balanced to the same 650 ps. Skew is
+held to 120 ps across the block and to 60 ps within a slice. The block's
+Liberty views give its clock latency, and the chip's tree should be built
+against that figure, not against zero.
+
+``make flat-clock`` measured the figures below on the layouts rebuilt
+from commit 665d8f5 (run record "Clock balance and port hold at the top"),
+over every register and SRAM clock pin of the block, as the spread of the
+arrivals without derates.
+
+.. list-table:: Clock of the rebuilt layouts
+   :header-rows: 1
+   :widths: 16 24 20 20
+
+   * - Corner
+     - Insertion delay
+     - Skew, block
+     - Skew, each slice
+   * - SS
+     - 511.0 to 609.1 ps
+     - 98.0 ps
+     - 28.6 ps
+   * - TT
+     - 398.5 to 487.9 ps
+     - 89.4 ps
+     - 26.4 ps
+   * - FF
+     - 332.1 to 419.2 ps
+     - 87.2 ps
+     - 28.3 ps
+
+- The latest clock pin at every corner is the clock of the key SRAM
+  ``u_key0`` in slice 3, the slice farthest from the clock corner.
+- The plan's split inside the block is missed at SS, though the caps are
+  met. The slice's own tree takes 231.5 ps against 220 ps, and the slices'
+  clock pins are reached at up to 387.0 ps against 380 ps (pending list,
+  from ``make check-clock-uxq_slice`` and ``make check-clock-uxq``).
 
 ``apb_pclk`` (100 MHz) is asynchronous to ``clk`` and needs no balancing.
 Every crossing between the two domains is inside the block, behind a
@@ -58,12 +141,11 @@ two-flop synchronizer or the request and acknowledge handshake.
 Port budgets
 ^^^^^^^^^^^^
 
-The budgets are given as input and output delays from the mean clock
-arrival at the block's registers. In the SDC they are written with
-``at_mean_arrival``, so that the delay of the block's own tree does not
-count against them. This holds on the chip only if the partner blocks'
-registers are clocked at about the same insertion delay, which is why they
-are balanced to 650 ps.
+The budgets are input and output delays outside the block, counted from
+the mean clock arrival at the block's own registers, so that the delay of
+the block's tree does not count against them. This holds on the chip only
+if the partner blocks' registers are clocked at about the same insertion
+delay, which is why they are balanced to 650 ps.
 
 .. list-table::
    :header-rows: 1
@@ -84,8 +166,14 @@ are balanced to 650 ps.
    * - APB (``apb_*``)
      - 4 ns
      - ``func``
-   * - Test ports
-     - 4 ns
+   * - Scan chains 0 to 7
+     - 347.8 ps (40% of the ``clk`` period)
+     - ``func``
+   * - Scan chain 8
+     - 4 ns (40% of the ``apb_pclk`` period)
+     - ``func``
+   * - Every data, APB and scan port
+     - 4 ns (40% of the 10 ns shift period)
      - ``shift``
 
 Each figure holds in both directions, on the interface's inputs and on its
@@ -94,15 +182,75 @@ input ``res_ready``). The block assumes that a ``BUFx4_ASAP7_75t_L`` drives
 each input and that each output sees 5 fF. A partner that is farther away
 or more heavily loaded must add a register stage on its own side.
 
+The port budgets count from the mean arrival over the top's own
+registers, which the table gives for ``clk`` as ``make flat-clock``
+measured it on the rebuilt layouts, with the mean over every register of
+the block, the slices' included, beside it. The ``apb_pclk`` figures come
+from the whole sign-off run of the frozen top. The means move with the
+clock tree.
+
+.. list-table:: Mean clock arrival
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``, top's own registers
+     - 547.4 ps
+     - 428.5 ps
+     - 361.2 ps
+   * - ``clk``, every register
+     - 555.3 ps
+     - 437.2 ps
+     - 370.2 ps
+   * - ``apb_pclk``
+     - 171.7 ps
+     - 138.5 ps
+     - 118.9 ps
+
+For a partner block whose registers are clocked at this mean arrival, the
+budgets work out as follows:
+
+- Data into the block must settle no later than the budget after the clock
+  edge, and must not change before the edge.
+- Data out of the block leaves the budget for the partner's path to its
+  register, setup included, and the partner's register may need no hold
+  time after the edge.
+
+In the hand-off SDC each budget names a reference pin, the register clock
+pin nearest the mean at all three corners, and a comment beside it gives
+the mean that the hand-off run found at each corner. A timer that reads
+the block's netlist and SPEF counts from that pin. The block's Liberty
+views do not show the pin, and a chip that times the block by them needs
+no budget, because the views hold the block's own part of every port path.
+
 
 Resets
 ------
 
-``rst_n`` and ``apb_presetn`` are asynchronous and active low. Each is
-synchronized inside the block, and both clocks must run while a reset is
-held. The minimum lengths are given in the interface specification. At the
-nominal clocks ``rst_n`` must be held for 40 ns (46 ``clk`` cycles), set by
-four ``apb_pclk`` cycles, and ``apb_presetn`` for 40 ns.
+``rst_n`` and ``apb_presetn`` are asynchronous and active low. Each enters
+a two-flop synchronizer in its own clock domain, and both clocks must run
+while a reset is held. The chip must hold each reset low for at least the
+length below, which the interface specification derives (Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 42 26
+
+   * - Reset
+     - Domain
+     - Minimum length
+     - At the nominal clocks
+   * - ``rst_n``
+     - ``clk``
+     - The longer of 32 ``clk`` cycles and 4 ``apb_pclk`` cycles
+     - 40 ns (46 ``clk`` cycles)
+   * - ``apb_presetn``
+     - ``apb_pclk``
+     - 4 ``apb_pclk`` cycles
+     - 40 ns
 
 We recommend this sequence at power-up:
 
@@ -128,7 +276,9 @@ AMBA APB with wait states and PSLVERR, and without byte strobes or
 protection signals. ID and CTRL answer without wait states. A read of a
 core value takes a few ``apb_pclk`` cycles, and ``clk`` must run for it to
 complete. Unmapped or unaligned offsets, and core-value reads while the
-core is in reset, end with PSLVERR.
+core is in reset, end with PSLVERR. The firmware must also watch for the
+capacity limit and recover from it (Capacity limit and firmware recovery,
+below).
 
 
 Scan
@@ -151,10 +301,38 @@ Scan
    * - ``scan_in[8]``, ``scan_out[8]``
      - Chain 8, on ``apb_pclk``.
 
-In the ``shift`` mode both clocks run at 10 ns, and the scan ports have
-4 ns outside the block in each direction. No chain mixes clocks. The chains
-are stitched by location after placement, and their lengths are reported
-with the hand-off.
+In the ``shift`` mode both clocks run at 10 ns, and every data, APB and
+scan port has 4 ns outside the block in each direction. ``scan_en`` and
+``test_mode`` change only at the 10 ns shift clock, with the same 4 ns
+outside the block. The mode constraints hold them by case analysis, and
+the layout times a change of either against one shift period. No chain
+mixes clocks, and no chain ends on a synchronizer's first stage. The
+chains are stitched by location after placement, at both levels.
+
+.. list-table:: Scan chains of the rebuilt layouts
+   :header-rows: 1
+   :widths: 14 16 14 56
+
+   * - Chain
+     - Clock
+     - Flops
+     - Order
+   * - 0 to 6
+     - ``clk``
+     - 3,646
+     - 716 in each slice from slice 0 to slice 3, then 782 in the top
+   * - 7
+     - ``clk``
+     - 3,616
+     - 710 in each slice, then 776 in the top
+   * - 8
+     - ``apb_pclk``
+     - 46
+     - The top only
+
+The netlist trace of the scan shift check (``make scan-shift-uxq``)
+counted these on the final netlists, 29,184 scan flops in all. Every chain
+is non-inverting.
 
 
 Capacity limit and firmware recovery
@@ -164,26 +342,47 @@ The queue can block its intake with almost every slot free. This happens
 when one old entry stays while about 16,380 later appends come and go. The
 15-bit arrival stamp can order only 16,384 appends, so a slice cannot
 reclaim slots past its oldest live entry, and the intake stops when that
-slice is next in turn. The interface specification gives the exact
-condition.
+slice is next in turn. Nothing in the block moves or drops an entry, so
+the intake stays stalled until the firmware acts. The interface
+specification gives the exact condition.
 
-The firmware should watch for this state and recover:
+The packet parser must store the full header of each message, which holds
+its 64-bit match key (context, source rank and tag), beside the payload
+that the descriptor points to. The result of an all-ones receive carries only the
+descriptor, and the block has no other way to return an entry's key, so
+the firmware reads the key of an evicted message from that stored header.
+
+The firmware watches for the blocked state and recovers:
 
 1. When ``arr_ready`` stays low with appends waiting, read STATUS. A set
    bit in BLOCKED[3:0] (bits 11:8) marks a slice that is full but holds
    free slots.
-2. Post receives with ``rcv_mask`` all ones and a receive ID reserved for
-   recovery. Each removes the oldest live entry of the whole queue and
-   returns its descriptor.
-3. Repeat until BLOCKED clears and ``arr_ready`` rises.
-4. Deliver or re-queue every evicted message from its descriptor.
+2. Post one receive with ``rcv_mask`` all ones and a receive ID reserved
+   for recovery. It removes the oldest live entry of the whole queue and
+   returns its descriptor. Post no other receive until this result has
+   been read.
+3. Read the key from the header stored at the descriptor, and add the key
+   and the descriptor to the end of the firmware's own list of evicted
+   entries.
+4. Repeat from step 2 until BLOCKED clears and ``arr_ready`` rises.
 
-Step 4 is the open limitation of this build. The result of an all-ones
-receive carries only the descriptor, so the block cannot return the
-evicted entry's key (context, source and tag). The firmware must keep every
-unexpected header somewhere it can read it back, for example in the
-payload buffer that the descriptor points to. A firmware that does not do
-this loses the match information of the evicted messages.
+Each eviction takes the oldest live entry, so every entry in the list is
+older than every entry left in the block. The firmware keeps the order of
+matches by searching its list before it posts any receive to the block. A
+receive that matches a listed entry under its mask takes the oldest such
+entry from the list and is not posted. Only a receive with no listed match
+goes to the block. With the stored header and these rules the recovery is
+complete in this build, and no evicted message loses its key or its place
+in the order of matches.
+
+The rule in step 2 closes a race. A receive posted while an eviction's
+result is outstanding searches the block after the evicted entry has left
+it but before the entry is in the list, so it can take a newer entry with
+the same key while the older match is on its way out.
+
+The reference model's tests run the whole procedure at full size
+(``test_firmware_recovery_keeps_match_order``) and the race with the rule
+broken (``test_eviction_race_breaks_match_order``).
 
 
 Flat timing
@@ -205,9 +404,10 @@ list names its check, for example ``uxq-flat-setup-func``,
 ``uxq-flat-hold-shift-FF``, ``uxq-flat-insertion-SS``, ``uxq-flat-skew-TT``
 or ``uxq-flat-slice-skew-FF``.
 
-The figures below come from both targets on the frozen layouts of commit
-467857e (slice routed at 63% utilization, top after its ECO). Paths through
-the SRAMs rest on their typical-only models and are estimates.
+The figures below come from ``make flat-timing`` on the layouts rebuilt
+from commit 665d8f5, and the clock figures of the same layouts are under
+Clock. Paths through the SRAMs rest on their typical-only models and are
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -218,77 +418,136 @@ the SRAMs rest on their typical-only models and are estimates.
      - Hold at SS
      - Hold at FF
    * - ``func``
-     - +4.8 ps
-     - +4.0 ps
-     - -15.2 ps (listed)
+     - +41.8 ps
+     - +20.7 ps
+     - +10.7 ps
    * - ``shift``
-     - +1,466.1 ps
-     - +4.0 ps
-     - -15.2 ps (listed)
+     - +1,434.8 ps
+     - +20.7 ps
+     - +10.7 ps
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 24 20 20
-
-   * - Corner
-     - Insertion delay
-     - Skew, block
-     - Skew, each slice
-   * - SS
-     - 518.4 to 642.7 ps
-     - 124.3 ps (listed)
-     - 36.6 ps
-   * - TT
-     - 405.9 to 514.0 ps
-     - 108.1 ps
-     - 27.2 ps
-   * - FF
-     - 340.2 to 440.4 ps
-     - 100.3 ps
-     - 23.4 ps
-
-- The latest clock pin at every corner is a register of slice 3, the slice
-  farthest from the clock corner. At SS the earliest is the clock of the
-  descriptor SRAM ``u_desc5``, so the spread across the block is 4.3 ps over
-  its cap there.
 - Hold between two registers of a slice reads the same flat as with the
   slice timed alone, because the top's part of the clock path is common to
   both ends of such a path.
-- The worst setup paths come from ``res_ready`` (+4.8 ps) and from the
-  running slot of slice 3 into the top's capture registers (+8.3 ps).
-- The ``res_desc`` outputs miss hold at FF by up to 15.2 ps when their
-  budget counts from the mean clock arrival over all registers of the
-  block, the slices' included. Sign-off times the top with the slices as
-  views, counts from the top's own registers and reads these ports met.
-  Both figures stand in the pending list until the chip's clock plan
-  settles which mean the partner blocks are balanced to.
+- The worst setup path comes from ``res_ready`` into the result FIFO's
+  read pointer (+41.8 ps), and the worst across a slice boundary from slice
+  3 into the descriptor capture registers (+46.7 ps).
+- The ``res_desc`` outputs keep +13.8 ps of hold at FF against the mean
+  over every register of the block. Their launching registers are held
+  within 80 ps of the latest register by the top's clock balance.
 
 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout.
+``make handoff`` writes the views of both levels into
+``build/handoff/uxq_slice`` and ``build/handoff/uxq``, and ``make
+handoff-uxq_slice`` or ``make handoff-uxq`` writes one level. Every view
+comes from the level's final database, which at the top is after the ECO.
+The chip needs the top's views. The slice's views serve flat timing of the
+block, with its netlist and SPEF read once for each of ``u_slice0`` to
+``u_slice3``. Nothing under ``build/`` is committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 12 30 40 18
 
    * - View
-     - Content
+     - File
+     - Source
+     - Corner, mode
+   * - Database
+     - ``LEVEL.odb``
+     - The final database (``6_final.odb``), copied
+     -
+   * - DEF
+     - ``LEVEL.def``
+     - The final DEF, copied
+     -
    * - GDS
-     - Top with the four slices and the SRAM macros merged
+     - ``LEVEL.gds``
+     - The final GDS, copied. The top's holds the four slices merged.
+     -
    * - LEF
-     - Abstract of the top for the chip's floorplan and router
+     - ``LEVEL.lef``
+     - Abstract written in the fast session of the views rule
+       (``flow/scripts/views.tcl``)
+     -
    * - Liberty
-     - Timing of the top at the slow and the fast corner, one view per
-       corner, with the clock latency of its registers
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - Timing model from the views rule, one corner a session
+     - SS, TT, FF, ``func``
    * - Netlist
-     - Routed Verilog netlist of the top and of the slice
+     - ``LEVEL.v``
+     - The final Verilog netlist without physical-only cells, copied
+     -
    * - SPEF
-     - Extracted parasitics of the top and of the slice
+     - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - Extraction of the final database, one corner a session
+       (``flow/handoff/spef.tcl``)
+     - SS, TT, FF
    * - SDC
-     - Constraints of each mode (``func``, ``shift``)
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - ``constraints/LEVEL/func.sdc`` and ``shift.sdc`` written out whole
+       (``flow/handoff/sdc.tcl``)
+     - ``func``, ``shift``
 
-The set-up scripts that build the technology copy without the 256x128
-views come with the views, so that the chip can reproduce the memory
-release from the installed kit.
+.. list-table:: Corners
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Corner
+     - Cells
+     - Supply
+     - Temperature
+   * - slow
+     - SS
+     - 0.63 V
+     - 100 C
+   * - typical
+     - TT
+     - 0.70 V
+     - 25 C
+   * - fast
+     - FF
+     - 0.77 V
+     - 0 C
+
+- The database is written by the flow's layout tool (Tools, Placement) in
+  a schema newer than OpenROAD reads. The DEF holds the same layout for
+  other tools.
+- The SRAMs have no layout in the kit, so they stay empty cells of their
+  own names in both GDS files.
+- The Liberty views are written from the functional constraints without
+  driving cells (``constraints/LEVEL/views.sdc``), because the timing model
+  would count a driving cell's delay into every arc. Each corner has a
+  session of its own, because with several corners loaded the fast view
+  takes the slow clock-to-output. The shift mode has no view. Paths through
+  the SRAMs rest on their typical-only models and are estimates.
+- The kit ships one set of extraction rules, with a single model, and
+  sign-off uses it at every corner as well. The three SPEF files of a level
+  are therefore extracted alike, and in the hand-off run on the frozen
+  layouts of commit 467857e they were the same byte for byte. Nothing in
+  the parasitics tells the corners apart, only the cells' Liberty does. The
+  rules file of each corner is one line in ``tools/handoff.mk``.
+- Each SDC is the mode's file with every file that it sources written in
+  place, so that it reads on its own. The port budgets' helper is replaced
+  by the reference pins and mean arrivals that it gave in OpenROAD, which
+  sign-off also uses, on the hand-off DEF and SPEF with the three corners
+  loaded (Port budgets, above). Sign-off reads one corner a session and may
+  pick another register at each corner, but the pins that the hand-off run
+  chose at the top in ``func`` were within 0.6 ps of the mean at every
+  corner. A second session reads the written file alone, and the rule
+  fails unless the timer writes out the same constraints from it as from
+  the source files.
+
+Each level's folder also holds ``commit.txt``, with a line for each view
+that gives the commit at which it was written, followed by ``modified``
+where the work tree differed from that commit. ``make handoff-list`` lists
+every view with its size in bytes and its commit. It fails on a level
+without views or record, and on a view without its line or a line without
+its view.
+
+The set-up script that copies the kit without the 256x128 views (``make
+platform``) stays in the repository, so that the chip can reproduce the
+memory release from the installed kit.

@@ -148,6 +148,70 @@ A trial with a skew goal of 85 ps would bring that figure to about 105 ps and me
 (84.8 ps of skew, +12.2 ps of port hold at FF), but left the flow's hold at +9.5 ps, which the gap
 above would spend at sign-off, so the goal stays at 100 ps and that row stays open.
 
+Slice tree
+----------
+
+The insertion delay had 7.3 ps in hand, and the latest register sat in slice 3 behind the
+receive clock gate. In the slice the tree builder put every clock gate and SRAM clock buffer under
+a leaf buffer, so their own stage came on top of the leaf level::
+
+    receive_mask[494]$_DFF_P_/CLK   244.5  <- clkbuf_leaf_19 <- clkbuf_2_4__f <- clkbuf_0
+                                           <- u_receive_gate (103.7) <- clkbuf_leaf_1 (68.9) <- clkbuf_0_clk_trunk
+
+``pre_cts.tcl`` now hangs the 39 gates and SRAM clock buffers on a net of their own, driven by a
+second BUFx24 beside the port buffer. The tree builder builds a short tree on that net and
+balances the registers to it. On the same placement (routed slice, SS, nominal, flow extraction):
+
+=====================  ==============  ==============
+slice                  before          gate root
+=====================  ==============  ==============
+earliest sink          207.9           202.9
+median                 219.6           212.8
+latest sink            244.5           231.5
+setup / hold           +115.1 / +11.2  +111.0 / +9.9
+=====================  ==============  ==============
+
+The latest pin is now the clock of ``u_key0``, whose SRAM buffer sits on a leaf net of the gate
+tree that runs 80 um, with 103 ps of slew at its input.
+
+Rebuilt layouts
+---------------
+
+Both levels were then built again from an empty build folder in a clean clone of commit 665d8f5
+(``make uxq-handoff``, 5 min 43 s), with the slice's gate root and the top's clock balance. The top's
+tree now lands near the slices' registers by itself, and the balance found only 4 leaf nets to
+delay::
+
+    clock balance: latest 609.2 ps, floor 509.2 ps, output registers 59 with floor 529.2 ps, leaf nets below 4
+    clock balance: buffers 4, nets routed again 8
+    worst slack min 14.07
+    worst slack max 46.31
+
+Flat figures on the rebuilt layouts, nominal, in ps (``make flat-clock flat-timing``):
+
+==========================================  ================  ================  ========
+measure                                     frozen top        rebuilt           limit
+==========================================  ================  ================  ========
+block skew SS / TT / FF                     124.3 / 108.1 /   98.0 / 89.4 /     120
+                                            100.3             87.2
+insertion at any register SS / TT / FF      642.7 / 514.0 /   609.1 / 487.9 /   650
+                                            440.4             419.2
+slice skew SS / TT / FF                     36.6 / 27.2 /     28.6 / 26.4 /     60
+                                            23.4              28.3
+setup, functional mode, SS                  +4.8              +41.8             0
+hold, functional and shift mode, FF         -15.2             +10.7             0
+output hold of res_desc, FF                 -15.2             +13.8             0
+mean arrival, all / top's own, SS                             555.3 / 547.4
+==========================================  ================  ================  ========
+
+Every cap now has at least 10 ps in hand at every corner. The per-level checks, which time the top
+through the slices' models, read skew 116.4 ps and insertion 609.1 ps at SS at the top (met), but
+the plan's split inside the block is still missed: the slice's own tree takes 231.5 ps against
+220 ps, and the latest slice pin is reached at 387.0 ps against 380 ps. Both stand in the pending
+list. The routed checks, the equivalence of both routed netlists, the scan shift and four-state
+reset checks, utilization (63.14%) and the SLVT share (slice 0.58%, top 23.92%) passed on these
+layouts.
+
 Paths through the descriptor macros
 -----------------------------------
 

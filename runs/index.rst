@@ -203,6 +203,27 @@ by cells, taps and macros. Each row names the record that holds its paths and re
      - 57%
      - clock-balance
 
+   * - uxq_slice
+     - gate root in the slice tree, rebuilt from an empty folder
+     - routed
+     - +111.0
+     - 0
+     - +9.9
+     -
+     - 0
+     - 63%
+     - clock-balance
+   * - uxq
+     - top on the rebuilt slice, clock balance in the ECO
+     - routed
+     - +46.3
+     - 0
+     - +14.1
+     -
+     - 0
+     - 57%
+     - clock-balance
+
 Every routed figure comes from the RTL of commit ef5b0da, which is the frozen RTL. The CI layout
 target rebuilt both levels from clean clones and repeated the routed slack of the layouts in the
 records. The two sign-off rows at the end are the frozen layouts (``final-signoff``), and the top's
