@@ -57,6 +57,10 @@ done
 step flat-timing make flat-timing
 step flat-clock make flat-clock
 
+# hand-off views, listed with their size and commit in the last lines
+step handoff make handoff
+
+make --no-print-directory handoff-list || { failed=$((failed + 1)); failures+=("handoff-list"); }
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
   echo "failed steps: ${failures[*]}"
