@@ -725,6 +725,20 @@ its height), so the M7 trunk is built and timed at the first placement.
 Skew and insertion delay are measured flat on extracted parasitics by a
 script of our own.
 
+As built, the trunk's nets run on M6 and M7 with double width and
+spacing, M7 being vertical only. Inside each slice the clock gates and
+SRAM clock buffers hang on a net of their own from a second buffer beside
+the clock pin, one level below the root, and the registers are balanced to
+them. At the top, the tree builder balances on estimated wires, so the
+routed top gets a clock balance as the first step of its ECO: every leaf
+net whose sinks arrive more than 100 ps before the block's latest register
+(80 ps for registers that launch outputs) gets buffers after its driver.
+Measured flat at SS on the rebuilt layouts, insertion is 609.1 ps, skew
+98.0 ps across the block and 28.6 ps in a slice. The slice's own tree takes
+231.5 ps and the latest slice pin is reached at 387.0 ps, so the split
+above is missed by 11.5 and 7.0 ps while the caps hold (run record "Clock
+balance and port hold at the top").
+
 Port budgets count from the mean clock arrival at this block's registers
 (``at_mean_arrival`` in the SDC). The mean arrival stands for partner blocks
 balanced to the same insertion delay, so insertion delay does not eat the
