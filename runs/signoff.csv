@@ -1,0 +1,17 @@
+name,figure,value
+uxq_slice,bench_latency_cycles,271
+uxq_slice,bench_pass_cycles,272
+uxq_slice,bench_receive_rate_mps,33.826
+uxq_slice,bench_shared_rate_mps,4.324
+uxq_slice,cell_area_um2,6540.94
+uxq_slice,core_area_um2,32811
+uxq_slice,die_area_um2,33241.9
+uxq_slice,excepted_endpoints,0
+uxq_slice,exceptions,4
+uxq_slice,hold_slack_ns,0.009871
+uxq_slice,period_ns,0.8695
+uxq_slice,power_mw,110.352
+uxq_slice,setup_slack_ns,0.119215
+uxq_slice,synth_cells,33054
+uxq_slice,timed_endpoints,26358
+uxq_slice,wire_length_um,564726
