@@ -223,6 +223,16 @@ by cells, taps and macros. Each row names the record that holds its paths and re
      - 0
      - 57%
      - clock-balance
+   * - uxq_slice
+     - whole sign-off of the rebuilt slice, recorded
+     - sign-off
+     - +119.2
+     - 0
+     - +9.9
+     -
+     - 0
+     - 63%
+     - rebuilt-signoff
 
 Every routed figure comes from the RTL of commit ef5b0da, which is the frozen RTL. The CI layout
 target rebuilt both levels from clean clones and repeated the routed slack of the layouts in the
@@ -248,3 +258,4 @@ Records
    top-grid
    final-signoff
    clock-balance
+   rebuilt-signoff
