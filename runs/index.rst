@@ -233,6 +233,16 @@ by cells, taps and macros. Each row names the record that holds its paths and re
      - 0
      - 63%
      - rebuilt-signoff
+   * - uxq
+     - whole sign-off of the rebuilt top, recorded
+     - sign-off
+     - +15.5
+     - 0
+     - +10.0
+     -
+     - 0
+     - 57%
+     - rebuilt-signoff
 
 Every routed figure comes from the RTL of commit ef5b0da, which is the frozen RTL. The CI layout
 target rebuilt both levels from clean clones and repeated the routed slack of the layouts in the

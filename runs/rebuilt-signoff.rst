@@ -45,3 +45,44 @@ The testbench ran 52 s on the loaded machine, over the 40 s that sign-off notes 
 gate-level and mutant runs. Of the mutants, 7 were set aside by sign-off's own rule and redrawn.
 The three survivors of the full draw and four of the control draw are argued in the verification
 notes (section Mutants).
+
+Top
+---
+
+``signoff run signoff/uxq.toml -j 8 --record``, 70 minutes, with the slice's run above beside it::
+
+    PASS  slack        36 of 36 items passed, 406 s
+    PASS  clocks       16 of 16 items passed, 842 s
+    PASS  gatesim      24 of 24 items passed, 1298 s
+    PASS  ir           2 of 2 items passed, 1778 s
+    PASS  mutants      2 of 2 items passed, 2889 s
+    PASS  drc          3 of 3 items passed, 4004 s
+    FAIL  levels
+            fail uxq_slice: build/signoff/uxq_slice/report.json says FAIL [open: ...]
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row uxq:record: remove the row
+            note: 17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL uxq (not signed off): 28 passed; failed: record; open: levels; not applicable: frozen, antenna, rebuilt, faults
+
+Every check of the top passed but two. ``record`` failed only on its stale pending row, which is
+gone now, with the figures in ``runs/signoff.csv``. ``levels`` stays open because the slice's
+report above says FAIL on its own record row. Neither is a fault of a layout, and both settle in
+the next whole run of both levels, which ``make signoff`` makes. That run was not made in this
+session.
+
+=================================  ==================  ==================
+top                                frozen (467857e)    rebuilt
+=================================  ==================  ==================
+setup, SS                          +7.3 ps             +15.5 ps
+hold, FF                           +0.2 ps             +10.0 ps
+clock latency / skew (sign-off)    not kept            547.3 / 94.6 ps
+port skew                          not kept            29.7 ps
+power at TT, workload              494.9 mW            496.2 mW
+IR drop VDD / VSS                  1.87% / 1.70%       1.87% / 1.71%
+mutants all / control              24 of 30 / 16       26 of 30 / 19 of 20
+lines / branches covered           98.9% / 98.1%       98.9% / 98.1%
+DRC, LVS                           pass                pass
+=================================  ==================  ==================
+
+The feed points written from the rebuilt top's DEF equal the committed ones, so the drop was
+measured at the same 240 and 248 points.

@@ -1,4 +1,21 @@
 name,figure,value
+uxq,bench_latency_cycles,271
+uxq,bench_pass_cycles,272
+uxq,bench_receive_rate_mps,33.826
+uxq,bench_shared_rate_mps,4.324
+uxq,cell_area_um2,6221.75
+uxq,core_area_um2,144946
+uxq,die_area_um2,295069
+uxq,excepted_endpoints,1826
+uxq,exceptions,12
+uxq,hold_slack_ns,0.010044
+uxq,max_delays_ns,10.8695
+uxq,period_ns,0.8695
+uxq,power_mw,496.23
+uxq,setup_slack_ns,0.015516
+uxq,synth_cells,16894
+uxq,timed_endpoints,36314
+uxq,wire_length_um,1.57517e+06
 uxq_slice,bench_latency_cycles,271
 uxq_slice,bench_pass_cycles,272
 uxq_slice,bench_receive_rate_mps,33.826
