@@ -243,6 +243,16 @@ by cells, taps and macros. Each row names the record that holds its paths and re
      - 0
      - 57%
      - rebuilt-signoff
+   * - uxq_slice
+     - synthesis at P = 10, 42,578 cells
+     - synthesis
+     - +4 (estimate)
+     -
+     -
+     -
+     -
+     -
+     - slice-size-trial
 
 Every routed figure comes from the RTL of commit ef5b0da, which is the frozen RTL. The CI layout
 target rebuilt both levels from clean clones and repeated the routed slack of the layouts in the
@@ -269,3 +279,4 @@ Records
    final-signoff
    clock-balance
    rebuilt-signoff
+   slice-size-trial
