@@ -13,9 +13,9 @@ Placement and pins
 ------------------
 
 The block is a rectangle of 767.99 x 384.21 um, frozen with the RTL
-(design specification, RTL freeze).
-It should be placed with its south edge facing the packet parser, the
-receive-command engine and the result consumer.
+(design specification, RTL freeze). It should be placed with its south edge
+facing the packet parser, the receive-command engine and the result
+consumer.
 
 .. list-table::
    :header-rows: 1
@@ -45,9 +45,9 @@ Power
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. Its supply pins
 for the chip are the M9 straps of its grid, which run from south to north
-over the whole block, 2.0 um wide and 25 um apart on each net: 30 straps of
-``VDD`` and 31 of ``VSS``. The chip's bumps or its own grid must join every
-strap.
+over the whole block, 2.0 um wide and 25 um apart on each net, with 30
+straps of ``VDD`` and 31 of ``VSS``. The chip's bumps or its own grid must
+join every strap.
 
 Sign-off stands for the chip's bumps with feed points 50 um apart along
 every M9 strap, each over a crossing with an M8 strap of the same net, 240
@@ -348,9 +348,10 @@ specification gives the exact condition.
 
 The packet parser must store the full header of each message, which holds
 its 64-bit match key (context, source rank and tag), beside the payload
-that the descriptor points to. The result of an all-ones receive carries only the
-descriptor, and the block has no other way to return an entry's key, so
-the firmware reads the key of an evicted message from that stored header.
+that the descriptor points to. The result of an all-ones receive carries
+only the descriptor, and the block has no other way to return an entry's
+key, so the firmware reads the key of an evicted message from that stored
+header.
 
 The firmware watches for the blocked state and recovers:
 
@@ -531,15 +532,15 @@ block, with its netlist and SPEF read once for each of ``u_slice0`` to
   the parasitics tells the corners apart, only the cells' Liberty does. The
   rules file of each corner is one line in ``tools/handoff.mk``.
 - Each SDC is the mode's file with every file that it sources written in
-  place, so that it reads on its own. The port budgets' helper is replaced
-  by the reference pins and mean arrivals that it gave in OpenROAD, which
-  sign-off also uses, on the hand-off DEF and SPEF with the three corners
-  loaded (Port budgets, above). Sign-off reads one corner a session and may
-  pick another register at each corner, but the pins that the hand-off run
-  chose at the top in ``func`` were within 0.6 ps of the mean at every
-  corner. A second session reads the written file alone, and the rule
-  fails unless the timer writes out the same constraints from it as from
-  the source files.
+  place, so that it reads on its own. The port budgets' procedure
+  (``at_mean_arrival``) is replaced by the reference pins and mean arrivals
+  that it gave in OpenROAD, which sign-off also uses, on the hand-off DEF
+  and SPEF with the three corners loaded (Port budgets, above). Sign-off
+  reads one corner a session and may pick another register at each corner,
+  but the pins that the hand-off run chose at the top in ``func`` were
+  within 0.6 ps of the mean at every corner. A second session reads the
+  written file alone, and the rule fails unless the timer writes out the
+  same constraints from it as from the source files.
 
 Each level's folder also holds ``commit.txt``, with a line for each view
 that gives the commit at which it was written, followed by ``modified``

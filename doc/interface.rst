@@ -9,9 +9,8 @@ queue holds 16,384 entries. Three valid/ready interfaces run on the core
 clock ``clk``, and the registers sit on an APB interface clocked by
 ``apb_pclk``, which is asynchronous to ``clk``.
 
-This document gives what is seen at the ports and registers. A number that
-depends on the sizing parameter is given for the built value, P = 8
-receives per pass (``RECEIVES_PER_PASS`` in ``uxq_pkg``).
+A number that depends on the sizing parameter is given for the built value,
+P = 8 receives per pass (``RECEIVES_PER_PASS`` in ``uxq_pkg``).
 
 
 Ports
@@ -367,7 +366,7 @@ The block can also hold ``arr_ready`` at 0 for a cycle after an accepted
 append. It sustains one append every two cycles while the slice in turn
 has room, and it can take appends back to back. The full check uses the
 head as the top last saw it, which can lag the reference, so ``arr_ready``
-can be 0 for a few cycles after room appears. The reverse never happens: an
+can be 0 for a few cycles after room appears. The reverse never happens. An
 append accepted while the reference model reports the slice in turn full is
 an error.
 
@@ -400,7 +399,7 @@ the new one run.
   it, and its pass reaches the slices in the claim cycle of that pass.
 - The claim of a pass comes four edges before the pass's first result.
   From the claim, each slice is busy for two cycles, or for its removal
-  writes if there are more: one cycle for each stamp word that holds a
+  writes if there are more, one cycle for each stamp word that holds a
   winner of the pass in that slice.
 - After that, a slice whose head group is not its tail group reads its
   head row, which keeps it busy for three more cycles. It skips the read
@@ -412,12 +411,12 @@ the new one run.
   it is free. The result leaves 268 edges after the first row read of the
   last slice to start.
 
-A receive into a quiet engine thus takes 271 edges, and one whose pass
-meets a head read takes 272 or 273. ``test=timing`` checks the rule for every slice
-as the only one with a head read, at every offset from the claim to past
-the read, and after passes with 3 to 8 removal writes in one slice, with
-and without the head read that follows them. ``test=lap`` checks it once
-more after the pass that empties a slice whose ring has gone once round
+A receive into a quiet engine thus takes 271 edges, and one whose pass meets
+a head read takes 272 or 273. ``test=timing`` checks the rule for every
+slice as the only one with a head read, at every offset from the claim to
+past the read, and after passes with 3 to 8 removal writes in one slice,
+with and without the head read that follows them. ``test=lap`` checks it
+once more after the pass that empties a slice whose ring has gone once round
 (see Capacity limit).
 
 Pass rate
@@ -429,13 +428,13 @@ period is 264 + w cycles, where w (up to P) is the number of removal writes
 in the busiest slice, one per group of four slots that holds a winner. The
 period is never below 266 cycles.
 
-- When the receives of a pass find different winners, all P commit:
-  8 x 1.15 GHz / 272 = 33.8 million receives per second at least.
+- When the receives of a pass find different winners, all P commit, which
+  gives at least 8 x 1.15 GHz / 272 = 33.8 million receives per second.
 - When receives share their oldest match, only one of them commits per
   pass. In the worst case, with all waiting receives sharing one match, a
-  single receive commits per pass: 1.15 GHz / 272 = 4.2 million receives
-  per second. With one removal write the pass lasts 266 cycles and the rate
-  is 4.3 million.
+  single receive commits per pass, which gives 1.15 GHz / 272 = 4.2 million
+  receives per second. With one removal write the pass lasts 266 cycles and
+  the rate is 4.3 million.
 
 Each append written into a slice during its scan costs that slice one
 cycle, because the row read of that cycle is held. At the parser's full
@@ -623,7 +622,7 @@ such an access.
 completes an access. In that cycle it carries the value of a read (0 with
 PSLVERR 1), and for a write the register as it stood before the write for
 ID and CTRL, and 0 for every other offset. The one exception follows an APB
-reset: the APB logic enters reset two edges after ``apb_presetn`` falls, and
+reset. The APB logic enters reset two edges after ``apb_presetn`` falls, and
 in those two cycles an access that the master dropped can still complete
 and drive its data. The testbench checks this rule in every run.
 
@@ -676,8 +675,8 @@ Core reset
   that a core-value access in progress ends with an error and not with the
   value of a core that restarted. The flag needs two ``apb_pclk`` edges to
   be caught for certain, one more through its second stage and one to end
-  the access. At the nominal clocks the APB term sets the length: 40 ns, or
-  46 ``clk`` cycles.
+  the access. At the nominal clocks the APB term sets the length at 40 ns,
+  or 46 ``clk`` cycles.
 
 APB reset
 ^^^^^^^^^
@@ -689,8 +688,9 @@ APB reset
 - CTRL returns to 0x0000_0001, so ENABLE is 1 again and the ready outputs
   can rise 4 ``clk`` cycles later. A CTRL write that completed before the
   reset took effect is overwritten.
-- Minimum length: 4 ``apb_pclk`` cycles (two synchronizer stages, one edge
-  of sampling uncertainty, one edge for the synchronous reset).
+- Minimum length. ``apb_presetn`` must stay low for 4 ``apb_pclk`` cycles
+  (two synchronizer stages, one edge of sampling uncertainty, one edge for
+  the synchronous reset).
 
 One domain alone
 ^^^^^^^^^^^^^^^^

@@ -11,10 +11,9 @@ SS, 0.63 V and 100 C, with the 256x64 SRAM after the 256x128 shape was
 withdrawn from the memory release.
 
 What is seen at the ports and registers, and the outcome of every receive,
-is given in the interface specification. This document describes how the
-block produces it. Figures marked (est.) rest on the abstract SRAM views,
-which have a typical corner only, or on a planned cell count, and are
-checked again on the first layout.
+is given in the interface specification. Figures marked (est.) rest on the
+abstract SRAM views, which have a typical corner only, or on a planned cell
+count, and are checked again on the first layout.
 
 
 Levels and names
@@ -479,13 +478,12 @@ over are shown as shared. Registers include the clock gates.
 - Per receive, the comparators, the receive registers (144 bits), the row
   select and the running oldest come to about 2,400 cells.
 
-A trial synthesis of the slice at P = 10, with only the package changed in
-a copy of the frozen RTL and the same script, gives 42,578 cells, 4,762 per
-added receive. That is more than the 2,400 above, because the inverters
-that fan each key bit out to the compares grow faster than the compares
-(2,414 at P = 8, 5,012 at P = 10). The port grows by 1,790 cells with the
-removal words, same-word flags, head records and write selection of the
-two added receives. That netlist was not kept.
+A trial synthesis of the slice at P = 10, with only the package changed in a
+copy of the frozen RTL and the same script, gives 42,578 cells, 4,762 per
+added receive (run record "Slice size at ten receives a pass"). That is
+about twice the 2,400 above. Inverters alone grow by 3,682 (5,902 at P = 8,
+9,584 at P = 10) and registers by 856. The growth was not broken down by
+unit, and the netlist was not kept.
 
 .. list-table:: Top, own cells, P = 8
    :header-rows: 1
@@ -576,8 +574,9 @@ the key banks").
      - Value
    * - Macros, 20 x 16.72 x 42.0 um2
      - 14,045 um2
-   * - Standard cells of the routed slice, 33,054 synthesized, with scan
-       flops, port, hold and repair buffers and the clock tree
+   * - Standard cells of the routed slice at commit a6db9cb, 33,054
+       synthesized, with scan flops, port, hold and repair buffers and the
+       clock tree
      - 6,490 um2
    * - Taps
      - 132 um2
@@ -741,9 +740,10 @@ balance and port hold at the top").
 
 Port budgets count from the mean clock arrival at this block's registers
 (``at_mean_arrival`` in the SDC). The mean arrival stands for partner blocks
-balanced to the same insertion delay, so insertion delay does not eat the
-budgets. Every port register must sit near the mean arrival, within the
-port skew that sign-off allows on ASAP7 (5% of the period, or 30 ps).
+balanced to the same insertion delay, so insertion delay does not count
+against the budgets. Every port register must sit near the mean arrival,
+within the port skew that sign-off allows on ASAP7 (5% of the period, or
+30 ps).
 
 .. list-table::
    :header-rows: 1
@@ -843,10 +843,10 @@ ASAP7 platform to a folder under ``build/`` without the ``fakeram_256x128``
 views, and the flow runs only on that copy. A check holds every other file
 of the copy equal to the installed kit and finds no ``fakeram_256x128`` in
 any netlist or layout. The keys and stamps that the architecture placed in
-256x128 banks now use 256x64 banks at the same latency: one read cycle and
-an output register before any logic.
+256x128 banks now use 256x64 banks at the same latency, which is one read
+cycle and an output register before any logic.
 
-The SRAM views are abstract and typical only (0.7 V, 25 C): a read takes
+The SRAM views are abstract and typical only (0.7 V, 25 C). A read takes
 218 ps from the clock and the pins need 50 ps of setup (est.). Timing at SS
 takes them as given, with sign-off's 10% derate on instances that have only
 a typical view.
@@ -857,14 +857,15 @@ RTL freeze
 
 The RTL is frozen from 2026-12-24, as ``rtl/`` stands at the commit that
 adds this section. The first full pass through layout and sign-off called
-for no RTL change: both levels route with positive slack, the routed
+for no RTL change. Both levels route with positive slack, the routed
 netlists are proved equal to the RTL, and the open items lie in the layout
 and the testbench. A later change to ``rtl/`` needs a reason from a report,
 a review finding or a failing test, named in its commit message, and
 repeats the runs that the change touches.
 
 The outlines are frozen with it. Utilization is measured on the routed
-slice rebuilt from the frozen scripts.
+slice rebuilt from the frozen scripts (run record "Sign-off of the frozen
+layouts").
 
 .. list-table::
    :header-rows: 1

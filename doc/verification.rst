@@ -251,7 +251,7 @@ together.
    * - ``+test=full +seed=6``
      - Back-to-back fill to 16,384 entries with one more append waiting.
        One removal in the head group of every slice, which blocks the
-       queue: STATUS shows FULL and BLOCKED for all slices. All-ones
+       queue. STATUS shows FULL and BLOCKED for all slices. All-ones
        receives evict the oldest entries until the waiting append is taken
        (nine evictions), and the next appends land in the physical group of
        the old head group, one lap on. Newest entries removed while appends
@@ -273,9 +273,9 @@ together.
        release, ENABLE kept through a core reset and restored by the APB
        reset, an access offered during the APB reset, and both resets
        together. Counters checked after each group. Last, a core reset
-       inside a back-to-back fill, then 16,384 appends without a removal:
-       STATUS must read FULL in every slice and BLOCKED in none, and LIVE
-       16,384.
+       inside a back-to-back fill, then 16,384 appends without a removal,
+       after which STATUS must read FULL in every slice and BLOCKED in none,
+       and LIVE 16,384.
      - 10; case 4
      - 73,000
      - 3.7
@@ -330,7 +330,7 @@ together.
      - 30,000
      - 2.0
    * - ``+test=lap +seed=15`` (slice list)
-     - The head-read part of ``test=timing``, then a lap of slice 0: an old
+     - The head-read part of ``test=timing``, then a lap of slice 0. An old
        entry in group 1 of a row stays while 16,397 appends come, and every
        other entry of the slice but six singles in groups of their own
        leaves behind it (4,104 removals in 513 passes). STATUS must show
@@ -358,8 +358,8 @@ tag.
 - Pairs. For every slice, every position bit from 0 to 11 and every lane of
   a pass, one receive leaves the tag and that one source bit open, so it
   matches exactly two live entries whose stamps differ in a single bit,
-  from bit 2 to bit 13. It must take the older. Below bit 4 both lie in one row, above it
-  in different rows. The lower bits of the pair are random.
+  from bit 2 to bit 13. It must take the older. Below bit 4 both lie in one
+  row, above it in different rows. The lower bits of the pair are random.
 - Rows. Two whole rows of every slice are drained oldest first, one entry
   of each row per pass, so that every pair of columns of a row meets with
   the older one as the row's candidate.
@@ -416,7 +416,7 @@ find together.
   key must then find the new entry alone, which only the wrapped-row mask
   allows. The same follows with the head at column 12 and columns 8 to 11
   filled. Last, row 0 is emptied, so the head moves to row 1 and the ring
-  wraps: columns 12 to 15 of row 0 are filled one lap on and are read last
+  wraps. Columns 12 to 15 of row 0 are filled one lap on and are read last
   in the pass, each with the key of an older entry in rows 1 to 3 at a
   lower column. Each batch goes out in passes behind a pilot. In the head
   rows pass p gives lane l column (l + 2p) mod 8 of slice (l + p) mod 4, so
@@ -433,9 +433,9 @@ RESEARCHES must rise by 1 plus the number of later lanes whose entry is
 younger than S. Every pair (d, j) meets the seven bits whose parity is that
 of 3j + d. S has a 0 in every chosen bit in even passes and a 1 in odd
 ones, with a bit of the other value below each, so the later entries are
-younger in the even passes and older in the odd ones. The next pass is posted once the commits have left, while the
-receives that search again run their own pass, so its receives take lanes 0
-to P - 1.
+younger in the even passes and older in the odd ones. The next pass is
+posted once the commits have left, while the receives that search again run
+their own pass, so its receives take lanes 0 to P - 1.
 
 Protocol model counterexamples
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -512,11 +512,11 @@ that long, and the drop is not exercised at P = 8.
 Two more cases stand beside them in ``test=models``. The newest entry of a
 slice is the third winner of its pass, so its removal write from the
 tail-group copy waits in the queue behind another write, and a second
-receive of it must miss; over three passes these entries take lanes 2 to 7.
-And a single entry is left in the head group in each column of every
-slice, and then behind one to three groups that one pass empties, so the
-head must move onto the group that it finds as the second to fourth record
-of that pass.
+receive of it must miss. Over three passes these entries take lanes 2 to 7.
+In the second case, a single entry is left in the head group in each column
+of every slice, and then behind one to three groups that one pass empties,
+so the head must move onto the group that it finds as the second to fourth
+record of that pass.
 
 Long run
 ^^^^^^^^
@@ -789,7 +789,7 @@ reasons:
        128 to 255 and the later one was appended a lap on. The head must
        first pass row 128, which takes 8,192 removals in each slice
 
-The top cannot reach 27 of 30 in its draw: of its four survivors,
+The top cannot reach 27 of 30 in its draw. Of its four survivors,
 RECEIVES needs 65,536 receives and the other three cannot change a port.
 The top therefore stands at the bar with no margin.
 
@@ -844,9 +844,9 @@ bench``). By hand, from the repository root:
        tb/models/*.sv tb/uxq_reference.sv tb/uxq_tb.sv
    obj_dir/bench +test=wrap +seed=7 +period_ns=0.8695
 
-The compiler options matter: with Verilator's default optimization of the
-generated code the runs take three times as long. ``+test=crossing`` runs
-the crossing sweep of ``test=reset`` alone.
+The compiler options matter, because with Verilator's default optimization
+of the generated code the runs take three times as long. ``+test=crossing``
+runs the crossing sweep of ``test=reset`` alone.
 
 The last line is BENCH PASS or BENCH FAIL, and each error is printed with
 its time, cycle and the values seen.
