@@ -205,12 +205,14 @@ mean arrival, all / top's own, SS                             555.3 / 547.4
 ==========================================  ================  ================  ========
 
 Every cap now has at least 10 ps in hand at every corner. The per-level checks, which time the top
-through the slices' models, read skew 116.4 ps and insertion 609.1 ps at SS at the top (met), but
-the plan's split inside the block is still missed: the slice's own tree takes 231.5 ps against
-220 ps, and the latest slice pin is reached at 387.0 ps against 380 ps. Both stand in the pending
-list. The routed checks, the equivalence of both routed netlists, the scan shift and four-state
-reset checks, utilization (63.14%) and the SLVT share (slice 0.58%, top 23.92%) passed on these
-layouts.
+through the slices' models, read skew 116.4 ps and insertion 609.1 ps at SS at the top (met). Their
+skew is the latest late arrival less the earliest early arrival, with derates removed, while the
+flat check takes late arrivals only, on the slices' own trees. The two skews are therefore not the
+same measure, and the flat one is the figure held against the cap. The plan's split inside the
+block is still missed. The slice's own tree takes 231.5 ps against 220 ps, and the latest slice pin
+is reached at 387.0 ps against 380 ps. Both stand in the pending list. The routed checks, the
+equivalence of both routed netlists, the scan shift and four-state reset checks, utilization
+(63.14%) and the SLVT share (slice 0.58%, top 23.92%) passed on these layouts.
 
 Paths through the descriptor macros
 -----------------------------------

@@ -4,7 +4,7 @@ First placement of the slice and the top
 Both levels were placed at full size from the first synthesized netlists (slice 33,625 cells,
 top 16,902 cells), with scan flops swapped in after the floorplan, the clock gates of the RTL,
 5% derates and the specification's uncertainty. The clock is ideal, since no tree is built yet.
-Slack is at SS (0.63 V, 100 C) with estimated wires; the overflow comes from a trial global route
+Slack is at SS (0.63 V, 100 C) with estimated wires. The overflow comes from a trial global route
 of the placed cells. The top sees each slice through the placed slice's abstract and timing views,
 so its figures are estimates.
 
@@ -51,7 +51,7 @@ uxq_slice  global route, latest RTL                    +85.5     0         311  
 (``slice-cts.rst``), with hold at +10 ps on both corners.
 
 The first two slice rows come from the first netlist, the others from the second. The 16.7 um band
-was a floor taken from the tapped row length, which does not apply to a band under the macros; the
+was a floor taken from the tapped row length, which does not apply to a band under the macros. The
 12.4 um band holds the port registers and buffers at the block's mean density. Its 20 ps loss is
 within the spread of one placement to the next (1 to 2% of the period).
 

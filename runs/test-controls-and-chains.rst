@@ -41,11 +41,13 @@ the die and fixed, every supply pin on its net and both grids whole. Every log o
 searched for a constraint that matches nothing. The floorplan check now follows each chain from
 its scan_in port to its scan_out port through flops, repeaters and slices.
 
-Each check was seen to fail: the placement check on macros that overhang the last row (it now
-judges the die, as sign-off does), on the two asynchronous resets, and on the top's grid, which has
-no supply ports; the floorplan check on a DEF with one SI connection taken out (chain 0 stopped
-after 101 flops and 620 flops were left on no chain); the log search on a log with a port that was
-not found.
+Each check was seen to fail on a bad input:
+
+- the placement check on macros that overhang the last row (it now judges the die, as sign-off
+  does), on the two asynchronous resets, and on the top's grid, which has no supply ports
+- the floorplan check on a DEF with one SI connection taken out (chain 0 stopped after 101 flops
+  and 620 flops were left on no chain)
+- the log search on a log with a port that was not found
 
 Not checked
 -----------

@@ -67,7 +67,7 @@ new      band 27.7 um, rows 12.96 um from macros  +74.4     1,770     kept
 =======  =======================================  ========  ========  ==========
 
 The old netlist's die is 777 um wide, since it was placed around the 185.9 um slice of the kept
-comparators; the new one is 756.8 um. The old slack is set by the slice-to-select crossing, which
+comparators. The new one is 756.8 um. The old slack is set by the slice-to-select crossing, which
 the RTL has since registered at both ends, and not by the floorplan.
 
 With the new netlist and the wire-only band the overflow (M4 and M2 mostly) lies just below the

@@ -1,9 +1,9 @@
 Top power grid and static IR drop
 =================================
 
-The top's grid was judged by ``signoff run signoff/uxq.toml --only grid,power,ir``: power at TT on
-the final netlist with the top's workload (``test=workload,seed=1``, ``clk`` at 0.8695 ns), and the
-static drop of each rail at that power. The specification shares the 3% limit out as 1.0% inside a
+The top's grid was judged by ``signoff run signoff/uxq.toml --only grid,power,ir``. It gives the
+power at TT on the final netlist with the top's workload (``test=workload,seed=1``, ``clk`` at
+0.8695 ns), and the static drop of each rail at that power. The specification shares the 3% limit out as 1.0% inside a
 slice and 2.0% at the top (Power section). Each slice counts with the power of its own sign-off
 run, and each descriptor SRAM with its Liberty power plus the specification's 2.5 mW.
 
