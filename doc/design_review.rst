@@ -8,18 +8,26 @@ made to the architecture since, each reviewed in the same way. Runs of the
 testbench are named ``test=NAME`` as in the verification notes, and the
 models are those of the protocol models document.
 
+The last column gives the latest result of each cover and the commit or
+run record it comes from. A bench result comes from sign-off's bench
+check (``--only bench``) of both configurations, which runs the top's list
+and the slice's list on the RTL. ``test=wrap`` is in neither list and was
+run by hand on the top's bench build. ``make model`` runs both protocol
+models with every variant.
+
 Findings
 --------
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 34 8 32 22
+   :widths: 4 28 7 26 18 17
 
    * - #
      - Failing case
      - Severity
      - Fix or reason for none
      - Covered by
+     - Last result
    * - 1
      - A removal in the tail group writes back the stamp word the scan read,
        after an append has filled another slot of that group. The new entry
@@ -29,6 +37,7 @@ Findings
        in the group that held the tail at pass start, they write from exact
        copies that appends keep up to date.
      - ``test=review``, ``test=full``, pipeline model
+     - pass, bench and ``make model`` (307cfdb)
    * - 2
      - A pass reads the tail row of a drained slice as empty, and an append
        then fills the last slot of that group. The head moves past the new
@@ -37,6 +46,7 @@ Findings
      - The head never moves past the group of the tail latched at pass
        start.
      - ``test=review``, pipeline model
+     - pass, bench and ``make model`` (307cfdb)
    * - 3
      - Overlapping passes read head rows before the previous winners are
        cleared. Receives take stale winners and search again, and a slice
@@ -47,6 +57,7 @@ Findings
        at P = 8.
      - Figure ``pass_cycles`` of ``test=workload``, with all winners of a
        pass in distinct words of one slice (272), pipeline model
+     - 272 cycles, bench, and pass, ``make model`` (307cfdb)
    * - 4
      - R1 and R2 both win E1 and R2 must search again. Y, posted later,
        takes E2 in an overlapping pass, although R2 would find E2 on its
@@ -58,6 +69,7 @@ Findings
      - ``test=review``, the message model, and
        ``test_research_sequence`` and
        ``test_younger_receive_waits_for_lost_winner`` in ``tests/model``
+     - pass, bench, ``make model`` and ``tests/model`` (307cfdb)
    * - 5
      - With ``res_ready`` low and exactly P free result entries, two passes
        start and 2P results arrive. Some are lost.
@@ -65,12 +77,14 @@ Findings
      - A pass reserves P result entries at its start. An entry returns when
        its result leaves or its receive searches again.
      - ``test=review``
+     - pass, bench (307cfdb)
    * - 6
      - The oldest groups of a full queue are emptied and traffic stops. The
        head never moves, so the intake stays blocked with free slots.
      - high
      - An idle slice reads its head row and moves the head.
      - ``test=full``
+     - pass, bench (307cfdb)
    * - 7
      - One old entry stays while 16,384 later appends come and go. Its slice
        cannot reclaim past it, and the intake stops with almost every slot
@@ -86,6 +100,7 @@ Findings
      - ``test=full`` and the long run ``test=wrap`` for the block's part,
        ``test_blocked_state_and_recovery`` and
        ``test_firmware_recovery_keeps_match_order`` in ``tests/model``
+     - pass, bench, ``test=wrap`` run by hand and ``tests/model`` (307cfdb)
    * - 8
      - Eight receives with the same key and mask all win the oldest entry.
        One commits per pass, about 4.2 million receives per second.
@@ -95,6 +110,7 @@ Findings
        distinct winners. The overlap that halved it again is gone (finding
        3).
      - Figure ``shared_rate_mps`` of ``test=shared``
+     - 4.324 million receives per second, bench (307cfdb)
    * - 9
      - A pending removal is retired at its write-back while its row is still
        in the pipeline without a mask. The entry is matched twice.
@@ -103,6 +119,7 @@ Findings
        Removals do not wait across passes.
      - Pipeline model, and any run, where a double match shows as a wrong
        result
+     - pass, ``make model`` and bench (307cfdb)
    * - 10
      - ``rst_n`` falls in a cycle with ``arr_valid`` and ``arr_ready`` high.
        The parser sees the append accepted while the intake is cleared.
@@ -114,6 +131,7 @@ Findings
        out of reset. Clock gates in front of registers with a reset are enabled
        during reset.
      - ``test=reset``
+     - pass, bench (307cfdb)
    * - 11
      - With the port flops at the block's insertion delay (530 ps or more),
        ``arr_ready`` misses its 435 ps budget by about 250 ps.
@@ -123,6 +141,9 @@ Findings
        ours. The insertion plan is 600 ps, with the M7 trunk built first.
      - Sign-off port items in ``func``, and the insertion delay and skew
        check of the clock tree (``flow/checks/clock_tree.tcl``)
+     - not rerun. Sign-off slack passed 36 of 36 items and clocks 16 of 16,
+       with 547.3 ps latency and 94.6 ps skew (run record "Sign-off of the
+       rebuilt layouts", 665d8f5). The clock tree check was not rerun.
    * - 12
      - A one-cycle post-order commit chains P decisions after the age
        compares, about 950 ps against 720 ps.
@@ -132,6 +153,9 @@ Findings
        below), and the freed cycle went to the capture registers.
      - Placed timing at SS (run record "First placement of the slice and
        the top"), figure ``latency_cycles`` of ``test=workload``
+     - 271 cycles, bench (307cfdb). Placed timing not rerun. The routed top has
+       +15.5 ps of setup slack at SS (run record "Sign-off of the rebuilt
+       layouts", 665d8f5)
    * - 13
      - Within a slice, slot order already gives age order, so the age matrix
        and the wrap-aware running compare could go.
@@ -139,19 +163,21 @@ Findings
      - Kept, because the requirements fix a wrap-aware stamp compare for the
        running oldest.
      - None needed
+     - none needed
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 34 8 32 22
+   :widths: 4 28 7 26 18 17
 
    * - Case
      - Failing case
      - Severity
      - Fix or reason for none
      - Covered by
+     - Last result
    * - 1
      - The all-ones receive that recovers a blocked intake returns only the
        descriptor. The evicted message's key is lost, so the firmware cannot
@@ -162,13 +188,14 @@ Second review
        Firmware keeps each evicted key and descriptor in its own list and
        searches it before it posts a receive. It posts no other receive
        while an eviction's result is outstanding, or a receive can take a
-       newer entry with the same key. What stays: the block returns only
-       the descriptor, nothing in it moves entries, and its intake stays
+       newer entry with the same key. The block still returns only the
+       descriptor, nothing in it moves entries, and its intake stays
        stalled until firmware acts.
      - ``test=full`` (eviction returns the descriptor only), and
        ``test_firmware_recovery_keeps_match_order`` and
        ``test_eviction_race_breaks_match_order`` (the race with the rule
        broken) in ``tests/model``
+     - pass, bench and ``tests/model`` (307cfdb)
    * - 2
      - The top's IR analysis needs the power drawn inside each slice. A
        figure given in the top configuration would replace it and misstate
@@ -179,8 +206,10 @@ Second review
        gives each slice copy the slice run's 110.07 mW, drawn at the copy's
        own supply pins.
      - Top IR analysis at sign-off on the final top (run record Top power
-       grid, section Slice load at the top): 1.867% on VDD and 1.704% on
-       VSS against 2.0%
+       grid, section Slice load at the top), with 1.867% on VDD and 1.704%
+       on VSS against 2.0%
+     - not rerun. 1.87% on VDD and 1.71% on VSS at sign-off (run record
+       "Sign-off of the rebuilt layouts", 665d8f5)
    * - 3
      - In a full slice the tail group and the head group are the same
        physical group, one lap apart. A winner matched to the tail copy by
@@ -188,6 +217,7 @@ Second review
      - high
      - Winners are matched to the copies by pointer with the lap bit.
      - ``test=full``
+     - pass, bench (307cfdb)
    * - 4
      - ``rst_n`` falls within a cycle of a handshake. An output that drops
        asynchronously gives the partner and the block different views of
@@ -198,19 +228,21 @@ Second review
        cycle. Transfers completed before ready fell are discarded, as the
        interface specification states.
      - ``test=reset`` (its first part sweeps a reset over each cycle of a transfer between the clocks)
+     - pass, bench (307cfdb)
 
 Changes since the review
 ------------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 34 8 32 22
+   :widths: 4 28 7 26 18 17
 
    * - #
      - Failing case
      - Severity
      - Fix or reason for none
      - Covered by
+     - Last result
    * - 1
      - The path from the slices' running registers through the cross-slice
        select to its registers, with the long wire from the slice pins and
@@ -223,6 +255,9 @@ Changes since the review
      - Placed timing (run record "First placement of the slice and the
        top", +85 ps on that crossing), figures ``latency_cycles`` (271) and
        ``pass_cycles`` (272) of ``test=workload``
+     - 271 and 272 cycles, bench (307cfdb). Placed timing not rerun. The routed
+       top has +15.5 ps of setup slack at SS (run record "Sign-off of the
+       rebuilt layouts", 665d8f5)
    * - 2
      - The head passes an emptied group at the claim, before that group's
        removal write. An append refills the group while appends hold the
@@ -237,3 +272,6 @@ Changes since the review
        which delays the append past the last removal write, so the drop is
        not reached. The pipeline model's ``pipeline_drop_refilled_write``
        variant is the only check that fails without it.
+     - open. ``test=rows`` passes, bench (307cfdb), and the
+       ``pipeline_drop_refilled_write`` variant fails as expected,
+       ``make model`` (307cfdb)
