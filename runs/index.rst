@@ -253,6 +253,26 @@ by cells, taps and macros. Each row names the record that holds its paths and re
      -
      -
      - slice-size-trial
+   * - uxq_slice
+     - make signoff, clean checkout, SIGNOFF PASS
+     - sign-off
+     - +119.2
+     - 0
+     - +9.9
+     -
+     - 0
+     - 63%
+     - run-of-record
+   * - uxq
+     - make signoff, clean checkout, SIGNOFF PASS
+     - sign-off
+     - +15.5
+     - 0
+     - +10.0
+     -
+     - 0
+     - 57%
+     - run-of-record
 
 Every routed figure comes from the RTL of commit ef5b0da, which is the frozen RTL. The CI layout
 target rebuilt both levels from clean clones and repeated the routed slack of the layouts in the
@@ -280,3 +300,4 @@ Records
    clock-balance
    rebuilt-signoff
    slice-size-trial
+   run-of-record
