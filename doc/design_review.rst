@@ -141,9 +141,10 @@ Findings
        ours. The insertion plan is 600 ps, with the M7 trunk built first.
      - Sign-off port items in ``func``, and the insertion delay and skew
        check of the clock tree (``flow/checks/clock_tree.tcl``)
-     - not rerun. Sign-off slack passed 36 of 36 items and clocks 16 of 16,
-       with 547.3 ps latency and 94.6 ps skew (run record "Sign-off of the
-       rebuilt layouts", 665d8f5). The clock tree check was not rerun.
+     - pass at sign-off (slack 36 of 36, clocks 16 of 16, 547.3 ps latency,
+       94.6 ps skew, port skew 29.7 ps) in the run record "Run of record"
+       (307cfdb). There the clock tree check failed only on the plan's
+       split (listed), and the flat insertion of 609.1 ps passed.
    * - 12
      - A one-cycle post-order commit chains P decisions after the age
        compares, about 950 ps against 720 ps.
@@ -154,8 +155,7 @@ Findings
      - Placed timing at SS (run record "First placement of the slice and
        the top"), figure ``latency_cycles`` of ``test=workload``
      - 271 cycles, bench (307cfdb). Placed timing not rerun. The routed top has
-       +15.5 ps of setup slack at SS (run record "Sign-off of the rebuilt
-       layouts", 665d8f5)
+       +15.5 ps of setup slack at SS (run record "Run of record", 307cfdb)
    * - 13
      - Within a slice, slot order already gives age order, so the age matrix
        and the wrap-aware running compare could go.
@@ -208,8 +208,8 @@ Second review
      - Top IR analysis at sign-off on the final top (run record Top power
        grid, section Slice load at the top), with 1.867% on VDD and 1.704%
        on VSS against 2.0%
-     - not rerun. 1.87% on VDD and 1.71% on VSS at sign-off (run record
-       "Sign-off of the rebuilt layouts", 665d8f5)
+     - pass, 1.87% on VDD and 1.71% on VSS at sign-off (run record "Run of
+       record", 307cfdb)
    * - 3
      - In a full slice the tail group and the head group are the same
        physical group, one lap apart. A winner matched to the tail copy by
@@ -256,8 +256,8 @@ Changes since the review
        top", +85 ps on that crossing), figures ``latency_cycles`` (271) and
        ``pass_cycles`` (272) of ``test=workload``
      - 271 and 272 cycles, bench (307cfdb). Placed timing not rerun. The routed
-       top has +15.5 ps of setup slack at SS (run record "Sign-off of the
-       rebuilt layouts", 665d8f5)
+       top has +15.5 ps of setup slack at SS (run record "Run of record",
+       307cfdb)
    * - 2
      - The head passes an emptied group at the claim, before that group's
        removal write. An append refills the group while appends hold the
