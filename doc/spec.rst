@@ -36,7 +36,7 @@ Levels and names
    * - Top
      - ``uxq``
      - once
-     - 16,912 of its own
+     - about 16,900 of its own
      - ``signoff/uxq.toml``
 
 The planned cells are those of the synthesis of the frozen RTL, derived
@@ -402,7 +402,9 @@ The requirements estimated 62,000 cells per slice and 25,000 at the top,
 273,000 with four slices, without a breakdown by unit. The synthesis of the
 frozen RTL (``make synth``) gives 33,054 standard cells per slice and
 16,912 of the top's own, 149,128 in all, about 55% of the estimate. We plan on
-the synthesized counts and derive them here from the units.
+the synthesized counts and derive them here from the units. The top's count
+moves a little with the slice's timing view, which its synthesis reads. The
+run of record (commit 307cfdb) has 16,894 at the top, 149,110 in all.
 
 The counts are taken from the two netlists of that run,
 ``build/uxq_slice/synth/synth.v`` and ``build/uxq/synth/synth.v``. Both are
