@@ -273,6 +273,16 @@ by cells, taps and macros. Each row names the record that holds its paths and re
      - 0
      - 57%
      - run-of-record
+   * - uxq_slice
+     - SLVT clock tree, trial (215.1 ps insertion)
+     - routing
+     - +104.7
+     - 0
+     - +12.3
+     -
+     - 0
+     - 63%
+     - slice-slvt-clock-tree
 
 Every routed figure comes from the RTL of commit ef5b0da, which is the frozen RTL. The CI layout
 target rebuilt both levels from clean clones and repeated the routed slack of the layouts in the
@@ -301,3 +311,4 @@ Records
    rebuilt-signoff
    slice-size-trial
    run-of-record
+   slice-slvt-clock-tree
