@@ -283,6 +283,16 @@ by cells, taps and macros. Each row names the record that holds its paths and re
      - 0
      - 63%
      - slice-slvt-clock-tree
+   * - uxq
+     - SLVT slice tree, balance to the latest sink, trial
+     - routing
+     - +10.5
+     - 0
+     - +14.3
+     -
+     - 0
+     - 57%
+     - slice-slvt-clock-tree
 
 Every routed figure comes from the RTL of commit ef5b0da, which is the frozen RTL. The CI layout
 target rebuilt both levels from clean clones and repeated the routed slack of the layouts in the
