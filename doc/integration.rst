@@ -73,17 +73,15 @@ Any drop ahead of the feed points belongs to the chip.
      - Power at TT
      - Run
    * - ``uxq_slice``
-     - 0.765%
-     - 0.626%
-     - 110.1 mW
-     - Whole sign-off of the frozen slice (run record "Sign-off of the
-       frozen layouts")
+     - 0.774%
+     - 0.635%
+     - 110.4 mW
+     - Sign-off of release 1.0 (run record "Run of record")
    * - ``uxq``
-     - 1.867%
-     - 1.704%
-     - 494.9 mW, slices included
-     - ``signoff run --only grid,power,ir`` on the frozen top (run record
-       "Top power grid and static IR drop")
+     - 1.872%
+     - 1.709%
+     - 496.2 mW, slices included
+     - Sign-off of release 1.0 (run record "Run of record")
 
 Power comes from the testbench's workload, and the SRAMs' share rests on
 Liberty and the specification's estimates, so both drops are estimates.
@@ -103,6 +101,7 @@ against that figure, not against zero.
 
 ``make flat-clock`` measured the figures below on the layouts rebuilt
 from commit 665d8f5 (run record "Clock balance and port hold at the top"),
+and gave the same figures on release 1.0 (run record "Run of record"),
 over every register and SRAM clock pin of the block, as the spread of the
 arrivals without derates.
 
@@ -406,7 +405,7 @@ list names its check, for example ``uxq-flat-setup-func``,
 or ``uxq-flat-slice-skew-FF``.
 
 The figures below come from ``make flat-timing`` on the layouts rebuilt
-from commit 665d8f5, and the clock figures of the same layouts are under
+from commit 665d8f5, repeated exactly on release 1.0, and the clock figures of the same layouts are under
 Clock. Paths through the SRAMs rest on their typical-only models and are
 estimates.
 
