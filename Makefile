@@ -81,8 +81,8 @@ $(addprefix triage-,$(LEVELS)): triage-%: $$(call PLACED,$$*)
 
 # PICTURES
 # Standard cells are drawn only where a row is over a pixel high, so the slice is drawn at 0.25 um a
-# pixel. At the top's scale they are not drawn, and its picture shows the floorplan. Sixteen colours
-# keep the files small.
+# pixel. At the top's scale they are not drawn, and its placed picture shows the floorplan. The final
+# pictures show the routed wires too. Sixteen colours keep the files small.
 PICTURE_RESOLUTION_uxq_slice := 0.25
 PICTURE_RESOLUTION_uxq := 0.75
 
@@ -92,8 +92,16 @@ runs/%-place.png: $$(call PLACED,$$*) flow/scripts/picture.tcl
 		PICTURE_PNG=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_$*) openroad -no_init -no_splash -exit flow/scripts/picture.tcl
 	convert $@ -colors 16 $@
 
+FINAL_DEF = $(UXQ_BUILD)/$(1)/results/asap7/$(1)/base/6_final.def
+
+runs/%-final.png: $$(call FINAL_DEF,$$*) flow/scripts/picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(call LEVEL_LEFS,$*)" PICTURE_DEF=$(call FINAL_DEF,$*) \
+		PICTURE_PNG=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_$*) openroad -no_init -no_splash -exit flow/scripts/picture.tcl
+	convert $@ -colors 16 $@
+
 .PHONY: pictures
-pictures: $(foreach level,$(LEVELS),runs/$(level)-place.png)
+pictures: $(foreach level,$(LEVELS),runs/$(level)-place.png runs/$(level)-final.png)
 
 # EARLY SIGN-OFF
 # The sign-off configurations name their files under build/, so these checks run only on that folder.
@@ -106,12 +114,9 @@ $(addprefix early-,$(LEVELS)): early-%: $$(call PLACED,$$*)
 	signoff run signoff/$*.toml -j $(EARLY_CORES) --early $(call PLACED_DEF,$*) --out $(UXQ_BUILD)/$*/early
 
 # CONTINUOUS INTEGRATION
-# The layout part of CI: both levels synthesized, proved equal to their RTL, placed, checked, routed
-# and finished, the routed netlists proved equal to the RTL, and the own checks of the final layouts
-# run (scan shift, reset unknowns, utilization, SLVT share, flat timing and clock). It is meant for
-# make -j, which runs the checks beside the flow. The checks of a finished level read its files by
-# name and have no prerequisite on its database, so each group of them waits for the database and
-# then runs in a make of its own, which takes the database as it stands (-o).
+# Meant for make -j, which runs the checks beside the flow. The checks of a finished level read its
+# files by name and have no prerequisite on its database, so each group of them waits for the
+# database and then runs in a make of its own, which takes the database as it stands (-o).
 .PHONY: ci-layout ci-final-uxq_slice ci-final-uxq ci-flat
 ci-layout: equivalence-uxq_slice equivalence-uxq check-uxq_slice check-uxq check-release \
 	early-uxq_slice early-uxq ci-final-uxq_slice ci-final-uxq ci-flat
@@ -132,8 +137,6 @@ $(addprefix route-check-,$(LEVELS)): route-check-%: $$(call flow_results,$$*)/6_
 		--slack $(UXQ_BUILD)/$*/5_route/slack.rpt --def $(call flow_results,$*)/6_final.def --pending signoff/pending
 
 # TESTS
-# The README's test command. Its steps run side by side in lanes of fixed thread counts, each keeps
-# going after a failure of another, and the run ends with a count of passed and failed steps.
 .PHONY: check
 check:
 	bash scripts/check.sh
@@ -147,8 +150,7 @@ feed-points: $(call flow_results,uxq)/6_final.def
 		--out signoff/uxq.feed_points.toml --source-name build/uxq/results/asap7/uxq/base/6_final.def
 
 # SIGN-OFF
-# Both levels to GDS, the whole sign-off of each, and the project's own checks. The sign-off
-# configurations name their files under build/, so this runs only on that folder.
+# The sign-off configurations name their files under build/, so this runs only on that folder.
 .PHONY: signoff
 signoff:
 	@test "$$(realpath $(UXQ_BUILD))" = "$$(realpath build)" || \

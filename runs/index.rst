@@ -273,6 +273,16 @@ by cells, taps and macros. Each row names the record that holds its paths and re
      - 0
      - 57%
      - run-of-record
+   * - both
+     - release runs (--release), SIGNOFF PASS at both levels
+     - sign-off
+     - +119.2 / +15.5
+     - 0
+     - +9.9 / +10.0
+     -
+     - 0
+     -
+     - release-1.0
    * - uxq_slice
      - SLVT clock tree, trial (215.1 ps insertion)
      - routing
@@ -321,4 +331,5 @@ Records
    rebuilt-signoff
    slice-size-trial
    run-of-record
+   release-1.0
    slice-slvt-clock-tree
