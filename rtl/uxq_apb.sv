@@ -107,7 +107,7 @@ module uxq_apb (
   // HANDSHAKE
   // A core reset seen while waiting ends the access with an error. The
   // core answers again only after it has seen the request fall, so an
-  // acknowledge from before that reset can not close a later access.
+  // acknowledge from before that reset cannot close a later access.
   always_ff @(posedge pclk) begin
     if (!prst_n) begin
       state <= IDLE;

@@ -91,7 +91,7 @@ module uxq_commit
     return pairs[pair_index(b, a)];
   endfunction
 
-  // Winner of j is younger than winner of k; winners differ here
+  // Winner of j younger than winner of k, for winners that differ
   function automatic logic younger(input logic [PAIRS-1:0] pairs, input int j, input int k);
     if (k < j)
       return pairs[pair_index(k, j)];
@@ -99,13 +99,9 @@ module uxq_commit
   endfunction
 
   // POST-ORDER DECISION
-  // A receive with an older duplicate always searches again, since its winner is claimed
-  // or held by a receive that searches again, and any other receive searches again only
-  // behind an older one that searches again with a winner no younger than its own, so the
-  // oldest winner among the receives that search again always belongs to one with an older
-  // duplicate. Testing a hit against every older winner for equality and against the
-  // winners of older receives with a duplicate for age is thus the same as testing it
-  // against older commits and against the winners of every older receive that searches again.
+  // The oldest winner among the receives that search again always belongs to a receive with an
+  // older duplicate. A hit is therefore tested for equality against every older winner, and for
+  // age only against the winners of older receives with a duplicate.
   logic [P-1:0] duplicate;
   logic [P-1:0] again;
 

@@ -22,7 +22,7 @@ package uxq_pkg;
   localparam int POINTER_BITS = SLOT_BITS + 1;         // slot and lap bit
   localparam int SLICE_SLOTS = ROWS * COLUMNS;
 
-  // STAMP WORD: four {valid, stamp} fields
+  // STAMP WORD, four {valid, stamp} fields
   localparam int FIELD_BITS = 1 + STAMP_BITS;
   localparam int WORD_BITS = GROUP_COLUMNS * FIELD_BITS;
 

@@ -51,7 +51,7 @@ module uxq_result
   localparam int RESULT_BITS = ID_BITS + 1 + DESC_BITS;
 
   // WALK STATE
-  // Lanes are loaded again at the next pass start, so ids and order are copied
+  // Lanes are loaded again at the next pass start, so IDs and order are copied
   // when the pass is selected. They hold from the pass start to the decision, and
   // the copies are ready when the walk takes its first result in the decision cycle.
   logic [P-1:0]         pending;

@@ -420,7 +420,6 @@ module uxq_slice
   end
 
   // COMPARATOR ARRAY
-  // One comparator per key column, so that it can be placed at that bank's pins.
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
     logic [P-1:0] column_eligible;
 

@@ -509,7 +509,7 @@ module uxq_slice_port
     end
   end
 
-  // The scan may read in this cycle: no removal write is due and the head is settled.
+  // The scan may read when no removal write is due and the head is settled.
   assign port_free = !claim && !head_update && !idle_k1 && !idle_k2 && (pending == '0);
 
   // PORT SCHEDULE

@@ -39,7 +39,7 @@ module uxq_slice_scan
   localparam int MASK_BITS = P * COLUMNS;
   localparam int LIMIT_ROW_BITS = POINTER_BITS - COLUMN_BITS;
 
-  // Largest real limit: a full slice whose head sits in the last group of its row.
+  // Largest real limit, reached by a full slice whose head sits in the last group of its row
   localparam logic [POINTER_BITS-1:0] LIMIT_MAX = POINTER_BITS'(SLICE_SLOTS + COLUMNS - GROUP_COLUMNS);
   localparam logic [LIMIT_ROW_BITS-1:0] WRAP_ROW = LIMIT_ROW_BITS'(ROWS);
 

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Runs every check step, keeps going after a failure, and ends with a count of passed and failed steps.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -39,8 +38,7 @@ step platform make platform
 #   mutants   6
 #   bench     4   the tests, then four sign-off steps on one thread each
 
-# synthesis, equivalence, placement and routing of both levels, floorplan, release and routed checks,
-# early sign-off, equivalence of the routed netlists, and the checks of the final layouts
+# layout of both levels and its checks
 layout_lane() {
   step layout make -j 2 --output-sync=target ci-layout FLOW_CORES=2 ROUTE_CORES=2 SYNTH_THREADS=2 \
     EARLY_CORES=2 EQUIVALENCE_THREADS=2
@@ -51,7 +49,7 @@ mutants_lane() {
   step mutants-uxq signoff run signoff/uxq.toml -j 6 --only mutants --out "$LOGS/signoff-uxq-mutants"
 }
 
-# reference model and own checks, then lock, design description, testbench and coverage of each level.
+# tests, testbench and coverage
 # The sign-off steps start together, before either level is finished, because a sign-off run also
 # converts its level's final DEF where one exists, and could read it while the flow writes it.
 bench_lane() {

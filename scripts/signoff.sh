@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# Rebuilds both levels to GDS, signs off the slice and then the top, and runs the project's own checks.
-# Every step runs after a failure of another, and the run ends with a count of passed and failed steps.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 

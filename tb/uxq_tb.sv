@@ -2794,8 +2794,7 @@ module uxq_tb;
   // later lane j takes an entry whose stamp first differs from that of S in a
   // chosen bit. Below that bit the stamp is one step the other way where it
   // can, so a compare that loses or misreads the bit decides on the lower
-  // bits. Each
-  // pair of lanes (d, j) meets the seven bits below 14 whose parity is that
+  // bits. Each pair of lanes (d, j) meets the seven bits below 14 whose parity is that
   // of 3j + d, which keeps the run to seven rounds for each d, and the
   // later entry is younger in the even rounds and older in the odd ones.
   function automatic longint commit_partner(longint shared, int bit_index);

@@ -1,6 +1,6 @@
 # TOP TO SLICE CROSSINGS
-# Each crossing has one register at each end. The far slice's pins lie about 420 um from the top logic, which at SS
-# takes about 260 ps with clock-to-output (0.44 ps/um buffered on M5), so the top side keeps 45% of the period.
+# Each crossing has one register at each end. The top's side keeps 45% of the period, since its wire to the farthest
+# slice pin, about 480 um, takes most of that at SS.
 set partition_delay [expr {0.45 * $core_period}]
 
 # APPEND, PASS LOAD, CLAIMS, RESET AND INDEX

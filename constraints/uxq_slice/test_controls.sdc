@@ -6,6 +6,5 @@ set shift_period 10000
 set test_controls [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_timing -max [expr {0.4 * $shift_period}] $test_controls
 set_input_delay {*}$core_timing -min 0 $test_controls
-# A change of scan_en or test_mode is captured one shift period after it is launched, by either
-# clock. The bound names the ports, so it also wins over the bounds between the clocks.
+# A change of scan_en or test_mode is captured one shift period after it is launched.
 set_max_delay $shift_period -from $test_controls

@@ -228,7 +228,7 @@ def main():
     for net, pins in layout.nets.items():
         for instance, pin in pins:
             by_instance[instance].append((net, pin))
-    # The enable may pass buffers and pairs of inverters; SE must see it with its own polarity.
+    # The enable may pass buffers and pairs of inverters, and SE must see it with its own polarity.
     reached = {}
     frontier = [(net, 0) for net, pins in layout.nets.items() if ("PIN", SCAN_ENABLE) in pins]
     while frontier:

@@ -18,8 +18,8 @@ READ_DATA = "apb_prdata"
 APB_OUTPUTS = ("apb_",)
 
 # RESET SEQUENCE
-# Minimum lengths from the interface specification (Resets): rst_n for the longer of 32 clk cycles and
-# 4 apb_pclk cycles, apb_presetn for 4 apb_pclk cycles, with both clocks running.
+# Minimum lengths of the interface specification (Resets), with both clocks running. rst_n is held
+# for the longer of 32 clk cycles and 4 apb_pclk cycles, and apb_presetn for 4 apb_pclk cycles.
 CLOCK_HALF_PERIODS = {"clk": 0.435, "apb_pclk": 5.0}       # ns, near 1.15 GHz and 100 MHz
 RESET_CORE_CYCLES = 32
 RESET_APB_CYCLES = 4

@@ -23,7 +23,7 @@ foreach clock [lmap object [all_clocks] { get_name $object }] {
 write_sdc -no_timestamp $::env(UXQ_HANDOFF_DUMP)
 
 # SOURCED FILES IN PLACE
-# The port budgets' helper is replaced by the means that it found and by the register clock pin
+# The port budgets' procedure is replaced by the means that it found and by the register clock pin
 # nearest the mean at every corner.
 proc resolve {path} {
   set folder [file dirname [file normalize $path]]
@@ -43,7 +43,7 @@ proc resolve {path} {
       set helper_text [read $channel]
       close $channel
       if {![string match "*proc at_mean_arrival *" $helper_text]} {
-        error "$path sources $helper, which is neither a neighbouring file nor the port budgets' helper"
+        error "$path sources $helper, which is neither a neighbouring file nor the port budgets' procedures"
       }
       append text "# The port budgets count from the mean clock arrival at the registers of the routed layout.\n"
       append text "# Each reference pin is the register clock pin nearest that mean at every corner.\n"

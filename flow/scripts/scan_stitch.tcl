@@ -2,10 +2,8 @@ source [file join [file dirname [info script]] floorplan_data.tcl]
 set floorplan [floorplan_data]
 
 # SCAN CHAINS
-# After global placement every scan flop is chained by place. Each chain of the floorplan names
-# its clock, the port or pin that feeds it and the port or block pin that it ends on. The last flop
-# of each chain stands near its end, because the output port is timed against the core clock in the
-# functional mode too. SDFH has QN only, so each flop inverts the chain.
+# The last flop of each chain stands near its end, because the output port is timed against the core
+# clock in the functional mode too. SDFH has QN only, so each flop inverts the chain.
 set block [ord::get_db_block]
 
 proc scan_place {inst} {
@@ -110,9 +108,9 @@ proc scan_end {block name net} {
 
 # The last flop also feeds logic, so an output port gets a buffer of its own between them. Ports are
 # buffered before the chains exist, and a tied port or one wired to an input port gets none then. The
-# old net keeps the name of the input port that stays on it, so that netlist and parasitics agree. The new buffer takes over the
-# port's net and drives the port on a net of the port's name. Once wired it is kept from repair, which
-# would take it out again.
+# old net keeps the name of the input port that stays on it, so that netlist and parasitics agree.
+# The new buffer takes over the port's net and drives the port on a net of the port's name. Once
+# wired it is kept from repair, which would take it out again.
 proc scan_port_buffer {block port} {
   set name [$port getName]
   set net [$port getNet]

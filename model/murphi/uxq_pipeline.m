@@ -875,7 +875,7 @@ end;
 
 -- CLOCK
 
--- Inputs are sampled at the start of the cycle; a receive and an append on the same edge
+-- Inputs are sampled at the start of the cycle. A receive and an append on the same edge
 -- take the receive first, so the append is not visible to it.
 procedure clock(arrive: boolean; arrival_key: key_t; posting: 0..2; post_key: key_t);
 var

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-# Writes the small layouts that test the utilization check: rows of 100 sites, ten rows high.
 
 from pathlib import Path
 
