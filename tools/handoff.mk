@@ -6,7 +6,7 @@ HANDOFF_LEVELS := uxq_slice uxq
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 HANDOFF_SCRIPTS := $(UXQ_ROOT)/flow/handoff
-HANDOFF_SDC_HELPER := /opt/signoff/sdc.tcl
+HANDOFF_SDC_PROCEDURES := /opt/signoff/sdc.tcl
 HANDOFF_OPENROAD ?= $(shell command -v openroad)
 
 # The kit ships one rules file with a single model, so the three corners are extracted alike. A kit
@@ -72,7 +72,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef): $(HAND
 # registers whose mean arrival sets the reference, where sign-off does not.
 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc): $(HANDOFF)/$(1)/$(1)_%.sdc: \
 		$(HANDOFF)/$(1)/$(1).def $(UXQ_ROOT)/constraints/$(1)/%.sdc \
-		$(wildcard $(UXQ_ROOT)/constraints/$(1)/*.sdc) $(HANDOFF_SDC_HELPER) \
+		$(wildcard $(UXQ_ROOT)/constraints/$(1)/*.sdc) $(HANDOFF_SDC_PROCEDURES) \
 		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) \
 		$(HANDOFF_SCRIPTS)/load.tcl $(HANDOFF_SCRIPTS)/sdc.tcl $(HANDOFF_SCRIPTS)/sdc_check.tcl
 	mkdir -p $(UXQ_BUILD)/$(1)/handoff
