@@ -11,24 +11,30 @@ set delay_master BUFx12f_ASAP7_75t_L
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 
 # LATEST REGISTER
-# The slices' registers are reached through their models' clock tree paths, which only the latency
-# report adds to the clock pin's arrival. Arrivals are compared without the constraints' late
-# derate, which scales every cell and wire of the top's tree but not a model's internal latency.
+# The latest sink is either a slice's register or one of the top's own pins, such as a descriptor
+# SRAM's clock. The slices' registers are reached through their models' clock tree paths, which only
+# the latency report adds to the clock pin's arrival. Arrivals are compared without the
+# constraints' late derate, which scales every cell and wire of the top's tree but not a model's
+# internal latency.
 set late_derate 1.05
 set latency_report $::env(REPORTS_DIR)/5_4_eco_clock_latency.rpt
 report_clock_latency -include_internal_latency -scenes slow -clocks clk -digits 1 > $latency_report
 set latest ""
 set stream [open $latency_report]
 while {[gets $stream line] >= 0} {
-  if {[regexp {^\s{8,}([0-9.]+)\s+network latency (u_slice\S+)$} $line -> value pin_name]} {
-    set pin_arrival [get_property [get_pins $pin_name] arrival_max_rise]
-    set latest [expr {$value - $pin_arrival + $pin_arrival / $late_derate}]
+  if {[regexp {^\s{8,}([0-9.]+)\s+network latency (\S+)$} $line -> value pin_name]} {
+    if {[string match u_slice* $pin_name]} {
+      set pin_arrival [get_property [get_pins $pin_name] arrival_max_rise]
+      set latest [expr {$value - $pin_arrival + $pin_arrival / $late_derate}]
+    } else {
+      set latest [expr {$value / $late_derate}]
+    }
     break
   }
 }
 close $stream
 if {$latest eq ""} {
-  error "no slice clock pin as the latest in $latency_report"
+  error "no latest clock pin in $latency_report"
 }
 set floor [expr {$latest - $skew_goal}]
 
