@@ -112,8 +112,9 @@ $(SLICE_VIEW_FILES) &: $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb $(call content_s
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it. Clusters of up to 40 flops
 # under BUFx12f leaves, at a 55 ps slew, gave the shortest tree (runs/slice-clock-and-route.rst). The
 # builder puts every sink under a leaf buffer, also the SRAM buffers and clock gates, so their own
-# delay comes on top of the leaf level (run record Clock trees and scan outputs).
-SLICE_CTS_ARGS := -buf_list {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+# delay comes on top of the leaf level (run record Clock trees and scan outputs). SLVT buffers
+# bring the tree within the plan's 220 ps (run record "Slice clock tree on SLVT buffers").
+SLICE_CTS_ARGS := -buf_list {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
 	-sink_clustering_size 40 -max_slew 55 -max_skew 30 -no_gate_clones -repair_clock_nets
 
 define clock_reports
@@ -231,10 +232,10 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call content_stamp,uxq/gr
 # Then ends that miss the setup margin get SLVT cells on their paths, which keeps every wire, and
 # ends that miss the hold margin get delay buffers, whose nets alone are routed again. Sign-off read
 # setup up to 4.0 ps and hold up to 9.4 ps worse than the flow on the same database (run record
-# "Clock balance and port hold at the top", Sign-off gap and ECO margins), so each margin is that gap and 4 ps more. Hold repair keeps 35 ps
-# of setup, because the flat timing of the ports counts from the mean over the slices' registers
-# too, which lies about 34 ps later at SS than the top's own. The routed database before the ECO is
-# kept as 5_3_route_before_eco.odb.
+# "Clock balance and port hold at the top", Sign-off gap and ECO margins), so each margin is that
+# gap and 4 ps more. Hold repair keeps 35 ps of setup, because the flat timing of the ports counts
+# from the mean over the slices' registers too, which lay about 34 ps later at SS than the top's own
+# in the release. The routed database before the ECO is kept as 5_3_route_before_eco.odb.
 ECO_SETUP_MARGIN := 8
 ECO_HOLD_MARGIN := 14
 ECO_HOLD_SETUP_KEEP := 35
