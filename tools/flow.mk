@@ -112,9 +112,10 @@ $(SLICE_VIEW_FILES) &: $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb $(call content_s
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it. Clusters of up to 40 flops
 # under BUFx12f leaves, at a 55 ps slew, gave the shortest tree (runs/slice-clock-and-route.rst). The
 # builder puts every sink under a leaf buffer, also the SRAM buffers and clock gates, so their own
-# delay comes on top of the leaf level (run record Clock trees and scan outputs). SLVT buffers
-# bring the tree within the plan's 220 ps (run record "Slice clock tree on SLVT buffers").
-SLICE_CTS_ARGS := -buf_list {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+# delay comes on top of the leaf level (run record Clock trees and scan outputs). SLVT buffers met
+# the plan's 220 ps in a trial, but the top built on such slices depends on its thread count (run
+# record "Slice clock tree on SLVT buffers"), so the tree stays LVT.
+SLICE_CTS_ARGS := -buf_list {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
 	-sink_clustering_size 40 -max_slew 55 -max_skew 30 -no_gate_clones -repair_clock_nets
 
 define clock_reports
