@@ -75,10 +75,30 @@ flat path runs from the ``res_ready`` input to the result registers (+21.2 ps), 
 arrival that the port budgets count from is about 60 ps earlier. The flow's top setup of +10.5 ps
 is close to the 8 ps ECO margin, and sign-off was not run on these layouts.
 
+Same flow at CI's thread count
+------------------------------
+
+Both changes went into the flow after the release, and CI built both levels from a clean clone on
+two threads a stage, where the trial had four. The top came out differently. Its own registers were
+now the latest sinks, and the balance found 11 early leaf nets::
+
+    clock balance: latest 625.2 ps, floor 525.2 ps, output registers 59 with floor 545.2 ps, leaf nets below 11
+    insertion 516.7 to 625.2 ps, earliest u_slice1/u_key2.u_macro/clk, latest done_slot_q[87]$_DFF_P_/CLK
+    block skew 108.5 ps
+    setup worst 8.6 ps (flat, SS)
+    hold worst 2.1 ps (flat, FF), rcv_mask[0] -> u_intake.g_shadow[0].mask_q[0]$_DFF_P_/D
+
+Every cap still held, but insertion, block skew and both flat margins were worse than in the
+release. The slices' registers ended at 608.0 ps (slice 3) and the top's own at 625.2 ps. The tree
+builder balances the top's registers to the slices' models' internal latency, and in both runs on
+SLVT slices it left the top's own sinks as the latest ones, by 0.3 ps with four threads and by
+17.2 ps with two. Why the top's tree moved by some 77 ps with the thread count was not found.
+
 Outcome
 -------
 
-The change is not in release 1.0, whose layouts were signed off without it. It goes into the flow
-after the release (the SLVT buffer list of the slice's tree and the balance's target), and the two
-pending rows of the plan's split stay until a whole sign-off of both levels has run on it. The
-top's setup margin at sign-off is the figure to watch there.
+The SLVT buffer list went back out of the flow, and the flow is the release's again but for the
+balance's target, which the release's slices leave unchanged (their registers stay the latest
+sinks). The two pending rows of the plan's split stay open. The next step is to find why the top's
+tree depends on the thread count with the faster slices, pin the flow to one thread count from CI
+to sign-off if need be, and judge the result on a whole sign-off.
