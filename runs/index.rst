@@ -294,13 +294,23 @@ by cells, taps and macros. Each row names the record that holds its paths and re
      - 63%
      - slice-slvt-clock-tree
    * - uxq
-     - SLVT slice tree, balance to the latest sink, trial
+     - SLVT slice tree, balance to the latest sink, trial on four threads
      - routing
      - +10.5
      - 0
      - +14.3
      -
      - 0
+     - 57%
+     - slice-slvt-clock-tree
+   * - uxq
+     - same flow in CI on two threads, flat figures
+     - flat
+     - +8.6
+     - 0
+     - +2.1
+     -
+     -
      - 57%
      - slice-slvt-clock-tree
 
