@@ -99,6 +99,8 @@ Outcome
 
 The SLVT buffer list went back out of the flow, and the flow is the release's again but for the
 balance's target, which the release's slices leave unchanged (their registers stay the latest
-sinks). The two pending rows of the plan's split stay open. The next step is to find why the top's
+sinks). CI then built commit 709a594 on two threads and repeated the release's flat figures
+exactly (insertion 609.1 ps, block skew 98.0 ps, setup +41.8 ps, hold +10.7 ps). The two pending
+rows of the plan's split stay open. The next step is to find why the top's
 tree depends on the thread count with the faster slices, pin the flow to one thread count from CI
 to sign-off if need be, and judge the result on a whole sign-off.
