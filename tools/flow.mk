@@ -112,10 +112,9 @@ $(SLICE_VIEW_FILES) &: $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb $(call content_s
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it. Clusters of up to 40 flops
 # under BUFx12f leaves, at a 55 ps slew, gave the shortest tree (runs/slice-clock-and-route.rst). The
 # builder puts every sink under a leaf buffer, also the SRAM buffers and clock gates, so their own
-# delay comes on top of the leaf level (run record Clock trees and scan outputs). SLVT buffers met
-# the plan's 220 ps in a trial, but the top built on such slices depends on its thread count (run
-# record "Slice clock tree on SLVT buffers"), so the tree stays LVT.
-SLICE_CTS_ARGS := -buf_list {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+# delay comes on top of the leaf level (run record Clock trees and scan outputs). SLVT buffers bring
+# the tree within the plan's 220 ps (run record "Slice clock tree on SLVT buffers").
+SLICE_CTS_ARGS := -buf_list {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
 	-sink_clustering_size 40 -max_slew 55 -max_skew 30 -no_gate_clones -repair_clock_nets
 
 define clock_reports
@@ -210,10 +209,12 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(call content_stamp,
 	$(call place_check,uxq)
 
 # TOP CLOCK TREE AND GLOBAL ROUTE
-# The same cells, cluster size and slew as in the slice. The skew bound leaves the slices' own 45 ps
-# and the spread of their clock pins within the block's 120 ps. The trunk rule is set before global
+# The same cells, cluster size and slew as in the slice. With SLVT trees in the slices, an LVT tree
+# here leaves the top's own registers as the block's latest sinks, 17 ps after the slices' (run
+# record "Slice clock tree on SLVT buffers"). The skew bound leaves the slices' own 45 ps and the
+# spread of their clock pins within the block's 120 ps. The trunk rule is set before global
 # routing, so the tree builder sets none.
-TOP_CTS_ARGS := -buf_list {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+TOP_CTS_ARGS := -buf_list {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
 	-sink_clustering_size 40 -max_slew 55 -max_skew 40 -no_gate_clones -repair_clock_nets -apply_ndr none
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(call content_stamp,uxq/cts,$(UXQ_ROOT)/flow/scripts/pre_cts_top.tcl \
