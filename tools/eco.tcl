@@ -16,10 +16,13 @@ extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 # to SLVT. A swap keeps the footprint, the pins and every wire.
 repair_timing -setup -setup_margin $::env(UXQ_ECO_SETUP_MARGIN) -sequence vt_swap -verbose
 
-# HOLD REPAIR
+# SLEW AND HOLD REPAIR
 # Repair before the tree and at global route holds every endpoint with margin on estimated wires,
 # and a few lose it on the extracted ones (the descriptor SRAM inputs at the top lost 7 ps). Only
-# those endpoints get delay buffers here. The other cells are locked, so that only the new ones move.
+# those endpoints get delay buffers here. A routed wire can also be slower than its estimate: on
+# SLVT clock trees a 144 um net on M2 and M4 reached 385 ps of slew against the libraries' 320 ps
+# (run record "Run of record with SLVT clock trees"). Nets over the slew or load limit, less 10%,
+# get buffers first. The other cells are locked, so that only the new ones move.
 set margin $::env(UXQ_ECO_HOLD_MARGIN)
 set before {}
 foreach inst [$block getInsts] {
@@ -36,6 +39,7 @@ foreach inst [$block getInsts] {
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -hold -hold_margin $margin -setup_margin $::env(UXQ_ECO_HOLD_SETUP_KEEP) -hold_missed_only -hold_beyond 0 -verbose
 detailed_placement
 
@@ -45,7 +49,7 @@ foreach inst [$block getInsts] {
     lappend added $inst
   }
 }
-puts "hold buffers added: [llength $added]"
+puts "slew and hold buffers added: [llength $added]"
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -81,5 +85,11 @@ report_worst_slack -min
 report_worst_slack -max
 if {![design_is_routed]} {
   error "the block has unrouted nets after the hold repair"
+}
+report_check_types -max_slew -max_capacitance -violators -digits 1
+set slew_violations [sta::max_slew_violation_count]
+set load_violations [sta::max_capacitance_violation_count]
+if {$slew_violations || $load_violations} {
+  error "$slew_violations pins over the slew limit and $load_violations over the load limit after the ECO"
 }
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -231,8 +231,9 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call content_stamp,uxq/gr
 # The routed top is timed once more on its extracted wires. First the clock is balanced, and leaf nets
 # whose sinks arrive more than 100 ps before the latest register of the block, or 80 ps for the
 # registers that launch outputs, get buffers after their driver (flow/scripts/balance_clock.tcl).
-# Then ends that miss the setup margin get SLVT cells on their paths, which keeps every wire, and
-# ends that miss the hold margin get delay buffers, whose nets alone are routed again. Sign-off read
+# Then ends that miss the setup margin get SLVT cells on their paths, which keeps every wire. Nets
+# over the slew or load limit get buffers, and ends that miss the hold margin get delay buffers,
+# whose nets alone are routed again. A pin still over a limit after the ECO stops the flow. Sign-off read
 # setup up to 4.0 ps and hold up to 9.4 ps worse than the flow on the same database (run record
 # "Clock balance and port hold at the top", Sign-off gap and ECO margins), so each margin is that
 # gap and 4 ps more. Hold repair keeps 35 ps of setup, because the flat timing of the ports counts
