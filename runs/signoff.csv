@@ -3,32 +3,32 @@ uxq,bench_latency_cycles,271
 uxq,bench_pass_cycles,272
 uxq,bench_receive_rate_mps,33.826
 uxq,bench_shared_rate_mps,4.324
-uxq,cell_area_um2,6221.75
+uxq,cell_area_um2,6331.51
 uxq,core_area_um2,144946
 uxq,die_area_um2,295069
 uxq,excepted_endpoints,1826
 uxq,exceptions,12
-uxq,hold_slack_ns,0.010044
+uxq,hold_slack_ns,0.003921
 uxq,max_delays_ns,10.8695
 uxq,period_ns,0.8695
-uxq,power_mw,496.23
-uxq,setup_slack_ns,0.015516
-uxq,synth_cells,16894
+uxq,power_mw,496.874
+uxq,setup_slack_ns,0.024436
+uxq,synth_cells,17474
 uxq,timed_endpoints,36314
-uxq,wire_length_um,1.57517e+06
+uxq,wire_length_um,1.57763e+06
 uxq_slice,bench_latency_cycles,271
 uxq_slice,bench_pass_cycles,272
 uxq_slice,bench_receive_rate_mps,33.826
 uxq_slice,bench_shared_rate_mps,4.324
-uxq_slice,cell_area_um2,6540.94
+uxq_slice,cell_area_um2,6588.51
 uxq_slice,core_area_um2,32811
 uxq_slice,die_area_um2,33241.9
 uxq_slice,excepted_endpoints,0
 uxq_slice,exceptions,4
-uxq_slice,hold_slack_ns,0.009871
+uxq_slice,hold_slack_ns,0.01061
 uxq_slice,period_ns,0.8695
-uxq_slice,power_mw,110.352
-uxq_slice,setup_slack_ns,0.119215
+uxq_slice,power_mw,110.431
+uxq_slice,setup_slack_ns,0.113018
 uxq_slice,synth_cells,33054
 uxq_slice,timed_endpoints,26358
-uxq_slice,wire_length_um,564726
+uxq_slice,wire_length_um,566354
