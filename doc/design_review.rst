@@ -141,10 +141,10 @@ Findings
        ours. The insertion plan is 600 ps, with the M7 trunk built first.
      - Sign-off port items in ``func``, and the insertion delay and skew
        check of the clock tree (``flow/checks/clock_tree.tcl``)
-     - pass at sign-off (slack 36 of 36, clocks 16 of 16, 547.3 ps latency,
-       94.6 ps skew, port skew 29.7 ps) in the run record "Run of record"
-       (307cfdb). There the clock tree check failed only on the plan's
-       split (listed), and the flat insertion of 609.1 ps passed.
+     - pass at sign-off (slack 36 of 36, clocks 16 of 16, 530.5 ps latency,
+       69.7 ps skew, port skew 41.8 ps) in the run record "Run of record
+       with SLVT clock trees" (340a7a8). The clock tree checks passed there,
+       the plan's split included, and the flat insertion was 547.9 ps.
    * - 12
      - A one-cycle post-order commit chains P decisions after the age
        compares, about 950 ps against 720 ps.
@@ -154,8 +154,9 @@ Findings
        below), and the freed cycle went to the capture registers.
      - Placed timing at SS (run record "First placement of the slice and
        the top"), figure ``latency_cycles`` of ``test=workload``
-     - 271 cycles, bench (307cfdb). Placed timing not rerun. The routed top has
-       +15.5 ps of setup slack at SS (run record "Run of record", 307cfdb)
+     - 271 cycles, bench (307cfdb and at sign-off in 340a7a8). Placed timing
+       not rerun. The routed top has +24.4 ps of setup slack at SS (run
+       record "Run of record with SLVT clock trees", 340a7a8)
    * - 13
      - Within a slice, slot order already gives age order, so the age matrix
        and the wrap-aware running compare could go.
@@ -209,7 +210,7 @@ Second review
        grid, section Slice load at the top), with 1.867% on VDD and 1.704%
        on VSS against 2.0%
      - pass, 1.87% on VDD and 1.71% on VSS at sign-off (run record "Run of
-       record", 307cfdb)
+       record with SLVT clock trees", 340a7a8)
    * - 3
      - In a full slice the tail group and the head group are the same
        physical group, one lap apart. A winner matched to the tail copy by
@@ -255,9 +256,9 @@ Changes since the review
      - Placed timing (run record "First placement of the slice and the
        top", +85 ps on that crossing), figures ``latency_cycles`` (271) and
        ``pass_cycles`` (272) of ``test=workload``
-     - 271 and 272 cycles, bench (307cfdb). Placed timing not rerun. The routed
-       top has +15.5 ps of setup slack at SS (run record "Run of record",
-       307cfdb)
+     - 271 and 272 cycles, bench (307cfdb and at sign-off in 340a7a8).
+       Placed timing not rerun. The routed top has +24.4 ps of setup slack
+       at SS (run record "Run of record with SLVT clock trees", 340a7a8)
    * - 2
      - The head passes an emptied group at the claim, before that group's
        removal write. An append refills the group while appends hold the

@@ -73,15 +73,15 @@ Any drop ahead of the feed points belongs to the chip.
      - Power at TT
      - Run
    * - ``uxq_slice``
-     - 0.774%
-     - 0.635%
+     - 0.690%
+     - 0.845%
      - 110.4 mW
-     - Sign-off of release 1.0 (run record "Run of record")
+     - Sign-off at 340a7a8 (run record "Run of record with SLVT clock trees")
    * - ``uxq``
-     - 1.872%
-     - 1.709%
-     - 496.2 mW, slices included
-     - Sign-off of release 1.0 (run record "Run of record")
+     - 1.873%
+     - 1.710%
+     - 496.9 mW, slices included
+     - Sign-off at 340a7a8 (run record "Run of record with SLVT clock trees")
 
 Power comes from the testbench's workload, and the SRAMs' share rests on
 Liberty and the specification's estimates, so both drops are estimates.
@@ -99,13 +99,12 @@ held to 120 ps across the block and to 60 ps within a slice. The block's
 Liberty views give its clock latency, and the chip's tree should be built
 against that figure, not against zero.
 
-``make flat-clock`` measured the figures below on the layouts rebuilt
-from commit 665d8f5 (run record "Clock balance and port hold at the top"),
-and gave the same figures on release 1.0 (run record "Run of record"),
-over every register and SRAM clock pin of the block, as the spread of the
-arrivals without derates.
+``make flat-clock`` measured the figures below in the run of record with
+SLVT clock trees (commit 340a7a8, run record "Run of record with SLVT clock
+trees"), over every register and SRAM clock pin of the block, as the spread
+of the arrivals without derates.
 
-.. list-table:: Clock of the rebuilt layouts
+.. list-table:: Clock of the layouts with SLVT clock trees
    :header-rows: 1
    :widths: 16 24 20 20
 
@@ -114,24 +113,28 @@ arrivals without derates.
      - Skew, block
      - Skew, each slice
    * - SS
-     - 511.0 to 609.1 ps
-     - 98.0 ps
-     - 28.6 ps
+     - 474.8 to 547.9 ps
+     - 73.0 ps
+     - 36.4 ps
    * - TT
-     - 398.5 to 487.9 ps
-     - 89.4 ps
-     - 26.4 ps
+     - 389.8 to 452.2 ps
+     - 62.4 ps
+     - 26.1 ps
    * - FF
-     - 332.1 to 419.2 ps
-     - 87.2 ps
-     - 28.3 ps
+     - 346.2 to 402.9 ps
+     - 56.8 ps
+     - 21.4 ps
 
-- The latest clock pin at every corner is the clock of the key SRAM
-  ``u_key0`` in slice 3, the slice farthest from the clock corner.
-- The plan's split inside the block is missed at SS, though the caps are
-  met. The slice's own tree takes 231.5 ps against 220 ps, and the slices'
-  clock pins are reached at up to 387.0 ps against 380 ps (pending list,
-  from ``make check-clock-uxq_slice`` and ``make check-clock-uxq``).
+- The latest clock pin at every corner is the clock of the descriptor SRAM
+  ``u_desc7``; the latest register is in slice 3, the slice farthest from
+  the clock corner, 0.3 ps earlier at SS.
+- The plan's split inside the block is met at SS: the slice's own tree takes
+  215.1 ps against 220 ps, and the slices' clock pins are reached at up to
+  341.2 ps against 380 ps (``make check-clock-uxq_slice`` and ``make
+  check-clock-uxq``).
+- Release 1.0 (307cfdb), with LVT clock trees, had insertion 609.1 ps and
+  block skew 98.0 ps at SS, and missed the plan's split (231.5 ps and
+  387.0 ps).
 
 ``apb_pclk`` (100 MHz) is asynchronous to ``clk`` and needs no balancing.
 Every crossing between the two domains is inside the block, behind a
@@ -404,9 +407,9 @@ list names its check, for example ``uxq-flat-setup-func``,
 ``uxq-flat-hold-shift-FF``, ``uxq-flat-insertion-SS``, ``uxq-flat-skew-TT``
 or ``uxq-flat-slice-skew-FF``.
 
-The figures below come from ``make flat-timing`` on the layouts rebuilt
-from commit 665d8f5, repeated exactly on release 1.0, and the clock figures of the same layouts are under
-Clock. Paths through the SRAMs rest on their typical-only models and are
+The figures below come from ``make flat-timing`` in the run of record at
+340a7a8 (run record "Run of record with SLVT clock trees"), and the clock
+figures of the same layouts are under Clock. Paths through the SRAMs rest on their typical-only models and are
 estimates.
 
 .. list-table::
@@ -418,23 +421,25 @@ estimates.
      - Hold at SS
      - Hold at FF
    * - ``func``
-     - +41.8 ps
-     - +20.7 ps
-     - +10.7 ps
+     - +20.5 ps
+     - +22.5 ps
+     - +8.2 ps
    * - ``shift``
-     - +1,434.8 ps
-     - +20.7 ps
-     - +10.7 ps
+     - +1,448.9 ps
+     - +22.5 ps
+     - +8.2 ps
 
 - Hold between two registers of a slice reads the same flat as with the
   slice timed alone, because the top's part of the clock path is common to
   both ends of such a path.
-- The worst setup path comes from ``res_ready`` into the result FIFO's
-  read pointer (+41.8 ps), and the worst across a slice boundary from slice
-  3 into the descriptor capture registers (+46.7 ps).
-- The ``res_desc`` outputs keep +13.8 ps of hold at FF against the mean
+- The worst setup path comes from ``res_ready`` into the result
+  registers (+20.5 ps), and the worst across a slice boundary from the
+  pass lanes into slice 3's receive keys (+33.6 ps).
+- The worst hold path comes from ``arr_desc[36]`` into the intake
+  registers (+8.2 ps at FF).
+- The ``res_desc`` outputs keep +39.0 ps of hold at FF against the mean
   over every register of the block. Their launching registers are held
-  within 80 ps of the latest register by the top's clock balance.
+  within 80 ps of the latest sink by the top's clock balance.
 
 
 Hand-off views

@@ -403,11 +403,14 @@ The requirements estimated 62,000 cells per slice and 25,000 at the top,
 frozen RTL (``make synth``) gives 33,054 standard cells per slice and
 16,912 of the top's own, 149,128 in all, about 55% of the estimate. We plan on
 the synthesized counts and derive them here from the units. The top's count
-moves a little with the slice's timing view, which its synthesis reads. The
-run of record (commit 307cfdb) has 16,894 at the top, 149,110 in all.
+moves with the slice's timing view, which its synthesis reads. The run of
+record of release 1.0 (commit 307cfdb) has 16,894 at the top, 149,110 in
+all. With the SLVT clock trees, whose slice view has a shorter clock
+latency, the run of record at 340a7a8 has 17,474 at the top, 149,647 in all
+(run record "Run of record with SLVT clock trees").
 
-The counts are taken from the two netlists of that run,
-``build/uxq_slice/synth/synth.v`` and ``build/uxq/synth/synth.v``. Both are
+The counts below are taken from the two netlists of ``make synth`` with
+16,912 cells at the top, ``build/uxq_slice/synth/synth.v`` and ``build/uxq/synth/synth.v``. Both are
 flat, and every register keeps the instance path of the RTL. A logic cell
 is counted with the unit whose registers or ports it feeds. A cell that
 feeds several units, mostly the inverter behind a flop's inverted output,
@@ -732,13 +735,18 @@ SRAM clock buffers hang on a net of their own from a second buffer beside
 the clock pin, one level below the root, and the registers are balanced to
 them. At the top, the tree builder balances on estimated wires, so the
 routed top gets a clock balance as the first step of its ECO: every leaf
-net whose sinks arrive more than 100 ps before the block's latest register
+net whose sinks arrive more than 100 ps before the block's latest sink
 (80 ps for registers that launch outputs) gets buffers after its driver.
-Measured flat at SS on the rebuilt layouts, insertion is 609.1 ps, skew
-98.0 ps across the block and 28.6 ps in a slice. The slice's own tree takes
-231.5 ps and the latest slice pin is reached at 387.0 ps, so the split
-above is missed by 11.5 and 7.0 ps while the caps hold (run record "Clock
-balance and port hold at the top").
+With LVT clock trees (release 1.0), insertion measured flat at SS was
+609.1 ps, skew 98.0 ps across the block and 28.6 ps in a slice, and the split
+above was missed: the slice's own tree took 231.5 ps and the latest slice pin
+was reached at 387.0 ps (run record "Clock balance and port hold at the
+top"). Both trees are now built from SLVT buffers, and the top's balance
+aims at the block's latest sink, a slice's register or one of the top's own
+pins. Measured flat at SS in the run of record at 340a7a8, insertion is
+547.9 ps, skew 73.0 ps across the block and 36.4 ps in a slice. The slice's
+own tree takes 215.1 ps and the latest slice pin is reached at 341.2 ps, so
+the split is met (run record "Run of record with SLVT clock trees").
 
 Port budgets count from the mean clock arrival at this block's registers
 (``at_mean_arrival`` in the SDC). The mean arrival stands for partner blocks
@@ -832,8 +840,10 @@ have no reset and are always loaded before they are read.
 Vt mix
 ------
 
-Flops and clock buffers are LVT. SLVT is used where timing needs it, at most
-35% of the cells at each level. The row select and the running oldest
+Flops are LVT. The clock trees of both levels are built from SLVT buffers,
+which keep the slice's tree within its 220 ps (run record "Slice clock tree
+on SLVT buffers"); they are a few hundred cells a level. Elsewhere SLVT is
+used where timing needs it, at most 35% of the cells at each level. The row select and the running oldest
 update, which is fixed at one cycle, are the expected users.
 
 

@@ -700,7 +700,8 @@ with the present lists on the RTL as committed: the top's twelve runs with
    * - Present lists
      - 26 of 30 (86.7%)
      - 19 of 20 (95%)
-     - 27 of 30 (90%)
+     - 27 of 30 (90%); 26 of 30 (86.7%) where the clock gate proof does
+       not decide
      - 16 of 20 (80%)
    * - Required
      - 26 (85%)
@@ -712,6 +713,10 @@ In the last slice check the proof showed the key register's clock gate
 mutant (column 4) equivalent, and a mutant of the running slot of lane 4
 took its place and was caught. In the check before, that proof did not
 finish and the mutant counted as a survivor, which would leave 26 of 30.
+The run of record of release 1.0 (307cfdb) again proved it equivalent (27
+of 30). In the run of record with SLVT clock trees the proof did not decide,
+the mutant counted as a survivor, and the slice stood at 26 of 30, at the
+bar with no margin (run record "Run of record with SLVT clock trees").
 
 Every mutant that a new run or check catches was first seen to survive
 without it, so each of these checks has failed once on a design that was
@@ -762,6 +767,11 @@ reasons:
        4 taken as 0
      - It acts only when bits 13:2 are equal, and the two columns differ
        in bit 4
+   * - Slice: ``uxq_clock_gate``, scan enable inverted at the key
+       register's clock gate of column 4
+     - Proved equivalent by sign-off's proof in the run of record of
+       release 1.0; undecided, and so a survivor, in the run of record with
+       SLVT clock trees. No run drives ``scan_en``
    * - Slice: ``uxq_row_select``, column 11 no longer removes column 10 in
        lane 1
      - Columns 10 and 11 lie in one group, so column 11 is never the older

@@ -294,7 +294,7 @@ by cells, taps and macros. Each row names the record that holds its paths and re
      - 63%
      - slice-slvt-clock-tree
    * - uxq
-     - SLVT slice tree, balance to the latest sink, trial on four threads
+     - SLVT trees at both levels, balance to the latest sink, trial
      - routing
      - +10.5
      - 0
@@ -304,7 +304,7 @@ by cells, taps and macros. Each row names the record that holds its paths and re
      - 57%
      - slice-slvt-clock-tree
    * - uxq
-     - same flow in CI on two threads, flat figures
+     - SLVT slice tree under an LVT top tree, CI, flat figures
      - flat
      - +8.6
      - 0
@@ -343,3 +343,53 @@ Records
    run-of-record
    release-1.0
    slice-slvt-clock-tree
+   * - uxq
+     - SLVT trees at both levels (23107af), CI, flat figures, netlists equal to the trial's
+     - flat
+     - +21.2
+     - 0
+     - +7.6
+     -
+     -
+     - 57%
+     - slice-slvt-clock-tree
+   * - uxq_slice
+     - make signoff at 23107af, SIGNOFF PASS
+     - sign-off
+     - +113.0
+     - 0
+     - +10.6
+     -
+     - 0
+     - 63%
+     - run-of-record-slvt-trees
+   * - uxq
+     - make signoff at 23107af, electrical failed on one pin's slew (349 ps), stopped before DRC
+     - sign-off
+     -
+     -
+     -
+     -
+     -
+     - 57%
+     - run-of-record-slvt-trees
+   * - uxq_slice
+     - make signoff at 340a7a8, all 19 steps passed, SIGNOFF PASS
+     - sign-off
+     - +113.0
+     - 0
+     - +10.6
+     -
+     - 0
+     - 63%
+     - run-of-record-slvt-trees
+   * - uxq
+     - make signoff at 340a7a8, ECO repairs slew, SIGNOFF PASS; flat +20.5 / +8.2 ps
+     - sign-off
+     - +24.4
+     - 0
+     - +3.9
+     -
+     - 0
+     - 57%
+     - run-of-record-slvt-trees

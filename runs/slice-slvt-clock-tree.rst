@@ -1,17 +1,20 @@
 Slice clock tree on SLVT buffers
 ================================
 
-The plan gives the slice's own tree 220 ps at SS, and the run of record reads 231.5 ps (pending
-list). The tree's depth is set by the leaf and trunk buffers, which are LVT because LVT is the
+The plan gives the slice's own tree 220 ps at SS, and the run of record of release 1.0 read
+231.5 ps. The tree's depth is set by the leaf and trunk buffers, which are LVT because LVT is the
 first threshold of the slice's flow, and by the SRAM clock buffers and gates, which hang on a root
-of their own beside the clock pin (run record "Clock balance and port hold at the top"). Since
-SLVT buffers switch faster and the tree holds only a few hundred of them, we built the tree from
-the SLVT versions of the same three buffers and left everything else as it was.
+of their own beside the clock pin (run record "Clock balance and port hold at the top"). SLVT
+buffers switch faster and the tree holds only a few hundred of them, so the trial built the tree
+from the SLVT versions of the same three buffers and left everything else as it was.
 
-The trial ran on a clean clone of 307cfdb with its own build folder. The only change was the
-buffer list of the slice's tree, from ``BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L``
-to the ``_SL`` cells of the same sizes. The slice was built from synthesis to its final database,
-and the per-level clock check ran on that database (``check-clock-uxq_slice`` at ``6_final``).
+The trial ran on a clean clone of 307cfdb with its own build folder, on four threads a stage. The
+buffer lists of both trees, the slice's and the top's, went from ``BUFx24_ASAP7_75t_L
+BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L`` to the ``_SL`` cells of the same sizes. The first version
+of this record named only the slice's list; the trial's final top netlist holds 386 SLVT clock
+buffers (368 ``BUFx12f``, 14 ``BUFx16f``, 4 ``BUFx24``), which shows that the top's list had
+changed too. The slice was built from synthesis to its final database, and the per-level clock
+check ran on that database (``check-clock-uxq_slice`` at ``6_final``).
 
 Slice
 -----
@@ -58,7 +61,7 @@ per-level and flat checks ran on it::
     PASS
 
 ==========================================  ======================  ======================
-flat, extracted wires                       run of record           SLVT slice tree
+flat, extracted wires                       release 1.0             SLVT trees, trial
 ==========================================  ======================  ======================
 insertion SS / TT / FF (ps), cap 650        609.1 / 487.9 / 419.2   547.9 / 452.2 / 402.9
 block skew SS / TT / FF (ps), cap 120       98.0 / 89.4 / 87.2      73.0 / 62.4 / 56.8
@@ -73,14 +76,15 @@ Both parts of the plan's split are met, and every cap has more room than before.
 now the clock pin of the descriptor SRAM ``u_desc7``. Setup margin moved to the ports: the worst
 flat path runs from the ``res_ready`` input to the result registers (+21.2 ps), since the mean
 arrival that the port budgets count from is about 60 ps earlier. The flow's top setup of +10.5 ps
-is close to the 8 ps ECO margin, and sign-off was not run on these layouts.
+is close to the 8 ps ECO margin. Sign-off was not run on the trial's layouts; the flow at 23107af
+builds the same ones (below).
 
-Same flow at CI's thread count
-------------------------------
+Slice tree alone on SLVT
+------------------------
 
-Both changes went into the flow after the release, and CI built both levels from a clean clone on
-two threads a stage, where the trial had four. The top came out differently. Its own registers were
-now the latest sinks, and the balance found 11 early leaf nets::
+The flow first took only the slice's list over (daf962e) and kept the top's tree on LVT. CI built
+that flow from a clean clone on two threads a stage. The top came out differently from the trial:
+its own registers were now the latest sinks, and the balance found 11 early leaf nets::
 
     clock balance: latest 625.2 ps, floor 525.2 ps, output registers 59 with floor 545.2 ps, leaf nets below 11
     insertion 516.7 to 625.2 ps, earliest u_slice1/u_key2.u_macro/clk, latest done_slot_q[87]$_DFF_P_/CLK
@@ -89,18 +93,39 @@ now the latest sinks, and the balance found 11 early leaf nets::
     hold worst 2.1 ps (flat, FF), rcv_mask[0] -> u_intake.g_shadow[0].mask_q[0]$_DFF_P_/D
 
 Every cap still held, but insertion, block skew and both flat margins were worse than in the
-release. The slices' registers ended at 608.0 ps (slice 3) and the top's own at 625.2 ps. The tree
-builder balances the top's registers to the slices' models' internal latency, and in both runs on
-SLVT slices it left the top's own sinks as the latest ones, by 0.3 ps with four threads and by
-17.2 ps with two. Why the top's tree moved by some 77 ps with the thread count was not found.
+release. The slices' registers ended at 608.0 ps (slice 3) and the top's own at 625.2 ps. This
+difference was first put down to the thread count, and the SLVT list went back out of the flow
+(3920d3b). That reading was wrong. The trial and the CI build differed in the top's tree, LVT in
+one and SLVT in the other, and the LVT tree's larger stage delay left the top's own registers
+latest.
 
-Outcome
--------
+Both trees on SLVT
+------------------
 
-The SLVT buffer list went back out of the flow, and the flow is the release's again but for the
-balance's target, which the release's slices leave unchanged (their registers stay the latest
-sinks). CI then built commit 709a594 on two threads and repeated the release's flat figures
-exactly (insertion 609.1 ps, block skew 98.0 ps, setup +41.8 ps, hold +10.7 ps). The two pending
-rows of the plan's split stay open. The next step is to find why the top's
-tree depends on the thread count with the faster slices, pin the flow to one thread count from CI
-to sign-off if need be, and judge the result on a whole sign-off.
+The flow at 23107af builds both trees from the SLVT buffers, as the trial did. The final netlists
+of both levels are byte-identical across three builds from clean clones of 23107af or of the trial's
+sources, each with an empty build folder:
+
+==========================================  ==================================  ===========================
+build                                       threads a stage                     final netlists
+==========================================  ==================================  ===========================
+trial, 307cfdb with both SLVT lists         4                                   reference
+CI (``.ci/run``) on 23107af                 2                                   equal to the trial's
+``make signoff`` on 23107af                 6, 8 for the slice's routing        equal to the trial's
+==========================================  ==================================  ===========================
+
+The flow therefore does not depend on its thread count here. The flat checks of the CI build at
+23107af repeat the trial's figures (insertion 547.9 / 452.2 / 402.9 ps, block skew 73.0 / 62.4 /
+56.8 ps, flat setup +21.2 ps at SS, flat hold +7.6 ps at FF), and the per-level clock checks pass
+on its final databases::
+
+    uxq_slice, corner slow: insertion 215.1 ps, limit 220.0 (derated 225.8)
+                            skew 44.9 ps, limit 60.0 (earliest 170.1)
+                            PASS
+    uxq, corner slow:       insertion 547.9 ps, limit 650.0 (derated 575.3)
+                            skew 87.8 ps, limit 120.0 (earliest 460.1)
+                            latest block clock pin 341.2 ps, limit 380.0
+                            PASS
+
+CI on 23107af passed all 8 steps in 916 s. The whole sign-off of these layouts is the run
+record "Run of record with SLVT clock trees".
