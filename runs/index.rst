@@ -393,3 +393,13 @@ Records
      - 0
      - 57%
      - run-of-record-slvt-trees
+   * - both
+     - release runs (--release) of 340a7a8, SIGNOFF PASS at both levels, record equal
+     - sign-off
+     - +113.0 / +24.4
+     - 0
+     - +10.6 / +3.9
+     -
+     - 0
+     -
+     - release-1.1
