@@ -10,14 +10,14 @@ def = "build/uxq/results/asap7/uxq/irq/6_final.def"
 gds = "build/uxq/results/asap7/uxq/irq/6_final.gds"
 
 # FROZEN LAYOUT
-# Every released cell keeps its place, and the outline and the released pins stay. The fill
-# between them is taken out around the new cells and put back, and the new output has a pin of
-# its own.
+# Every released cell keeps its place, and the outline and the released pins stay. The start is the
+# released DEF, since the checker reads no database of the flow's newer schema. The placement item
+# leaves fill out, so the fill that the ECO takes out around its cells and puts back needs no entry.
 [frozen]
-start = "build/uxq/results/asap7/uxq/base/6_final.odb"
+start = "build/uxq/results/asap7/uxq/base/6_final.def"
 keep = ["outline", "placement", "pins"]
-except = ["FILLER*", "DECAP*", "apb_irq"]
-reason = "fill is taken out in a window around the new cells and placed again, and apb_irq is the new port of release 1.2"
+except = ["apb_irq"]
+reason = "apb_irq is the new output of release 1.2, with its pin on a free M4 track beside the APB pins"
 
 # RELEASED PLATFORM
 [platform]
@@ -157,6 +157,8 @@ reason = "the core value is held while the request is high, and the APB side rea
 # ECO TARGETS
 # Bounds from the netlist patch: 147 copied cells, 7 of the offset decode, 2 inserted gates, 5
 # registers and the output buffer are 162, with room for the buffers that repair adds to new nets.
+# The nets rerouted are the patch's new nets and the released nets that gain or lose a pin. The
+# four released nets that the patch cuts are bounded by the layout stage (tools/irq.mk).
 [[goal]]
 figure = "cells_added"
 max = 200

@@ -13,6 +13,7 @@ set released_nets {}
 foreach net [$block getNets] {
   dict set released_nets [$net getName] 1
 }
+set rewired {}
 set touched {}
 proc touch {net} {
   global touched
@@ -410,6 +411,7 @@ foreach name [dict keys $inserted] {
   dict set added $name $inst
   lassign [dict get $inserted $name cut] net load
   set out [odb::dbNet_create $block ${name}_out]
+  lappend rewired [$net getName]
   $load disconnect
   $load connect $out
   [$inst findITerm Y] connect $out
@@ -555,6 +557,7 @@ foreach {clock_port names} $runs {
     [$inst findITerm SI] connect $net
     set net [[$inst findITerm QN] getNet]
   }
+  lappend rewired [[$after getNet] getName]
   $after disconnect
   $after connect $net
   touch $net
@@ -662,7 +665,10 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "cells added: [dict size $added], nets routed again: [dict size $touched]"
+puts "cells added: [dict size $added], released nets rewired: [llength $rewired], nets routed again: [dict size $touched]"
+if {[llength $rewired] > $::env(UXQ_IRQ_REWIRED_LIMIT)} {
+  error "[llength $rewired] released nets rewired, over the patch's [set ::env(UXQ_IRQ_REWIRED_LIMIT)]: [join $rewired {, }]"
+}
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_irq_drc.rpt -verbose 1
 
@@ -674,6 +680,7 @@ check_placement
 # RESULT
 set file [open $::env(REPORTS_DIR)/6_irq_patch.txt w]
 puts $file "cells added [dict size $added]"
+puts $file "released nets rewired [llength $rewired]: [join $rewired {, }]"
 puts $file "nets routed again [dict size $touched]"
 foreach name [lsort [dict keys $added]] {
   puts $file "cell $name [[[dict get $added $name] getMaster] getName]"
