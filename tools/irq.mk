@@ -47,15 +47,21 @@ $(IRQ_NETLIST_PATCH): $(IRQ_SYNTH) $(call content_stamp,irq/patch,flow/irq/patch
 IRQ_FILL_WINDOW ?= 8
 IRQ_HOLD_MARGIN ?= 14
 
+# The netlist patch cuts four released nets: the PSLVERR and PRDATA[0] nets at their inserted gates,
+# and the scan link of each chain that takes new flops. Sign-off has no figure for them, so the stage
+# bounds them itself.
+IRQ_REWIRED_LIMIT := 4
+
 $(IRQ_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(IRQ_NETLIST_PATCH) \
-		$(call content_stamp,irq/layout,flow/irq/layout.tcl,IRQ_FILL_WINDOW IRQ_HOLD_MARGIN)
+		$(call content_stamp,irq/layout,flow/irq/layout.tcl,IRQ_FILL_WINDOW IRQ_HOLD_MARGIN IRQ_REWIRED_LIMIT)
 	rm -rf $(IRQ_RESULTS) $(IRQ_LOGS) $(IRQ_REPORTS)
 	mkdir -p $(IRQ_RESULTS)
 	cp $(TOP_RESULTS)/6_final.odb $(IRQ_RESULTS)/6_start.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(IRQ_RESULTS)/6_start.sdc
 	$(call flow_make,uxq) FLOW_VARIANT=irq run RUN_SCRIPT=$(UXQ_ROOT)/flow/irq/layout.tcl RUN_LOG_NAME_STEM=6_irq \
 		UXQ_IRQ_PATCH=$(IRQ_NETLIST_PATCH) UXQ_IRQ_SDC=$(IRQ_SRC)/constraints/uxq/flow.sdc \
-		UXQ_IRQ_FILL_WINDOW=$(IRQ_FILL_WINDOW) UXQ_IRQ_HOLD_MARGIN=$(IRQ_HOLD_MARGIN)
+		UXQ_IRQ_FILL_WINDOW=$(IRQ_FILL_WINDOW) UXQ_IRQ_HOLD_MARGIN=$(IRQ_HOLD_MARGIN) \
+		UXQ_IRQ_REWIRED_LIMIT=$(IRQ_REWIRED_LIMIT)
 	echo "source $(IRQ_SRC)/constraints/uxq/flow.sdc" > $(IRQ_RESULTS)/6_1_fill.sdc
 	cp $(IRQ_RESULTS)/6_1_fill.sdc $(IRQ_RESULTS)/6_final.sdc
 
