@@ -144,3 +144,58 @@ check-release-irq:
 .PHONY: ci-irq
 ci-irq: $(TOP_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory -o $< route-check-irq equivalence-irq
+
+# VIEWS AND HAND-OFF
+# Release 1.2's views of the top, written as release 1.1's are, one corner a session from the
+# patched view constraints, and handed off in their own folder beside release 1.1's.
+IRQ_VIEWS := $(IRQ_BUILD)/views
+IRQ_VIEW_FILES := $(addprefix $(IRQ_VIEWS)/uxq,.lef _slow.lib _typical.lib _fast.lib)
+IRQ_HANDOFF := $(HANDOFF)/uxq-1.2
+IRQ_HANDOFF_VIEWS := $(addprefix $(IRQ_HANDOFF)/uxq,.odb .def .gds .v .lef \
+	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+
+$(IRQ_VIEW_FILES) &: $(IRQ_RESULTS)/6_final.odb $(call content_stamp,irq/views,flow/scripts/views.tcl)
+	mkdir -p $(IRQ_VIEWS)
+	echo "source $(IRQ_SRC)/constraints/uxq/views.sdc" > $(IRQ_RESULTS)/6_final_views.sdc
+	$(foreach corner,slow typical fast,$(call flow_make,uxq) FLOW_VARIANT=irq $(TOP_TYPICAL_LIBS) run \
+		RUN_SCRIPT=$(UXQ_ROOT)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=6_final_views_$(corner) CORNERS=$(corner) \
+		UXQ_VIEW_STAGE=6_final UXQ_VIEW_FOLDER=$(IRQ_VIEWS) &&) true
+
+$(addprefix $(IRQ_HANDOFF)/uxq,.odb .def .gds .v): $(IRQ_HANDOFF)/uxq.%: $(IRQ_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $(IRQ_RESULTS)/6_final.$* $@
+
+$(IRQ_HANDOFF)/uxq.lef $(foreach corner,$(HANDOFF_CORNERS),$(IRQ_HANDOFF)/uxq_$(corner).lib): $(IRQ_HANDOFF)/%: $(IRQ_VIEWS)/%
+	mkdir -p $(@D)
+	cp $< $@
+
+$(foreach corner,$(HANDOFF_CORNERS),$(IRQ_HANDOFF)/uxq_$(corner).spef): $(IRQ_HANDOFF)/uxq_%.spef: \
+		$(IRQ_RESULTS)/6_final.odb $(HANDOFF_SCRIPTS)/spef.tcl
+	mkdir -p $(@D)
+	$(call flow_make,uxq) FLOW_VARIANT=irq run RUN_SCRIPT=$(HANDOFF_SCRIPTS)/spef.tcl RUN_LOG_NAME_STEM=6_handoff_spef_$* \
+		UXQ_RCX_RULES=$(HANDOFF_RCX_RULES_$*) UXQ_RCX_MODEL=$(HANDOFF_RCX_MODEL_$*) UXQ_HANDOFF_SPEF=$@
+
+$(foreach mode,$(HANDOFF_MODES),$(IRQ_HANDOFF)/uxq_$(mode).sdc): $(IRQ_HANDOFF)/uxq_%.sdc: \
+		$(IRQ_HANDOFF)/uxq.def $(IRQ_SRC)/design.json $(HANDOFF_SDC_PROCEDURES) \
+		$(foreach corner,$(HANDOFF_CORNERS),$(IRQ_HANDOFF)/uxq_$(corner).spef) \
+		$(HANDOFF_SCRIPTS)/load.tcl $(HANDOFF_SCRIPTS)/sdc.tcl $(HANDOFF_SCRIPTS)/sdc_check.tcl
+	mkdir -p $(IRQ_BUILD)/handoff
+	$(call flow_make,uxq) FLOW_VARIANT=irq $(HANDOFF_LIBS_uxq) OPENROAD_EXE=$(HANDOFF_OPENROAD) run \
+		RUN_SCRIPT=$(HANDOFF_SCRIPTS)/sdc.tcl RUN_LOG_NAME_STEM=6_handoff_sdc_$* CORNERS='$(HANDOFF_CORNERS)' \
+		UXQ_HANDOFF_DEF=$(IRQ_HANDOFF)/uxq.def UXQ_HANDOFF_SOURCE=$(IRQ_SRC)/constraints/uxq/$*.sdc \
+		UXQ_HANDOFF_SPEF='$(foreach corner,$(HANDOFF_CORNERS),$(IRQ_HANDOFF)/uxq_$(corner).spef)' \
+		UXQ_HANDOFF_SDC=$@ UXQ_HANDOFF_DUMP=$(IRQ_BUILD)/handoff/$*_source.sdc
+	$(call flow_make,uxq) FLOW_VARIANT=irq $(HANDOFF_LIBS_uxq) OPENROAD_EXE=$(HANDOFF_OPENROAD) run \
+		RUN_SCRIPT=$(HANDOFF_SCRIPTS)/sdc_check.tcl RUN_LOG_NAME_STEM=6_handoff_sdc_check_$* CORNERS='$(HANDOFF_CORNERS)' \
+		UXQ_HANDOFF_DEF=$(IRQ_HANDOFF)/uxq.def UXQ_HANDOFF_SDC=$@ UXQ_HANDOFF_DUMP=$(IRQ_BUILD)/handoff/$*_written.sdc
+	diff $(IRQ_BUILD)/handoff/$*_source.sdc $(IRQ_BUILD)/handoff/$*_written.sdc
+
+$(IRQ_HANDOFF)/commit.txt: $(IRQ_HANDOFF_VIEWS)
+	$(handoff_record)
+
+.PHONY: handoff-irq handoff-list-irq
+handoff-irq: $(IRQ_HANDOFF)/commit.txt
+handoff: handoff-irq
+
+handoff-list-irq:
+	$(PYTHON) $(HANDOFF_SCRIPTS)/list_views.py $(HANDOFF) $(HANDOFF_LEVELS) uxq-1.2
