@@ -66,7 +66,7 @@ done
 # hand-off views, listed with their size and commit in the last lines
 step handoff make handoff
 
-make --no-print-directory handoff-list || { failed=$((failed + 1)); failures+=("handoff-list"); }
+make --no-print-directory handoff-list-irq || { failed=$((failed + 1)); failures+=("handoff-list"); }
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
   echo "failed steps: ${failures[*]}"
