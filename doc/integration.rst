@@ -556,3 +556,49 @@ its view.
 The set-up script that copies the kit without the 256x128 views (``make
 platform``) stays in the repository, so that the chip can reproduce the
 memory release from the installed kit.
+
+
+Release 1.2
+-----------
+
+Release 1.2 adds the capacity-limit interrupt ``apb_irq`` (interface
+specification, Release 1.2). It was made by an ECO on release 1.1's routed
+top, so the outline, the place of every released cell, the released pins,
+the slices and their views are release 1.1's. Every note above holds for
+both releases unless it names one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Release 1.2
+   * - Pin
+     - ``apb_irq`` on M4 at the west edge, y = 8.892 um, on the first free
+       track below ``apb_pclk`` (the APB group runs from 9.084 um up).
+   * - Budget
+     - The APB output budget, 4 ns of the 10 ns ``apb_pclk`` period, as for
+       every APB output. The pin is driven by a BUFx4 from the output flop
+       ``u_apb.irq``.
+   * - Registers
+     - IRQ_ENABLE at 0x024, reset 0. Offsets from 0x028 up end with PSLVERR.
+   * - Scan
+     - Chain 8 gains four flops (``u_apb.irq_enable``, the two stages of
+       ``u_cdc.u_stall_sync``, ``u_apb.irq``) and one core chain gains
+       ``u_cdc.stall``. The chain ports are unchanged.
+   * - Views
+     - ``make handoff`` writes release 1.2's views of the top beside
+       release 1.1's. The slice's views are release 1.1's.
+
+Interrupt handling
+^^^^^^^^^^^^^^^^^^
+
+Firmware sets IRQ_ENABLE.BLOCKED once after each APB reset, because that
+reset clears it. A core reset alone leaves it set. On the interrupt the
+handler reads STATUS, and if a BLOCKED bit is set it runs the recovery of
+Capacity limit and firmware recovery above from step 2, with the same rule
+of one eviction at a time. The interrupt falls by itself once the state
+ends. It can stay high for up to one ``clk`` cycle and four ``apb_pclk``
+cycles after that, so the handler re-reads STATUS before each further
+eviction and returns once BLOCKED is clear. While CTRL.ENABLE is 0 the
+interrupt is held low, because no eviction can enter the block then.

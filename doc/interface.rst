@@ -159,6 +159,12 @@ Ports
      - 1
      - ``apb_pclk``
      - Error response, 0 outside the cycle that completes an access.
+   * - ``apb_irq``
+     - out
+     - 1
+     - ``apb_pclk``
+     - Release 1.2 only. Capacity-limit interrupt, active high, a level from
+       a flop (Release 1.2).
    * - ``scan_en``
      - in
      - 1
@@ -556,6 +562,12 @@ register is 32 bits wide.
      - RO, core
      - 0
      - Searches again, one per receive per extra pass. Wraps.
+   * - 0x024
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - Release 1.2 only. Bit 0 BLOCKED: enables ``apb_irq`` (Release 1.2).
+       Bits 31:1 read 0 and ignore writes.
 
 "RO, core" marks a value held in the core domain. Its reset value is the
 value after a core reset, and a core reset alone sets it back. LIVE counts
@@ -577,7 +589,7 @@ Accesses
      - PSLVERR
      - PRDATA
      - Wait states
-   * - Read or write of ID or CTRL
+   * - Read or write of ID, CTRL or (release 1.2) IRQ_ENABLE
      - 0
      - value
      - none
@@ -597,7 +609,8 @@ Accesses
      - 1, or 0 with a value
      - 0 or value
      - up to 7
-   * - Any access to an offset above 0x020, or with ``apb_paddr[1:0]`` not 0
+   * - Any access to an offset above 0x020 (release 1.1) or above 0x024
+       (release 1.2), or with ``apb_paddr[1:0]`` not 0
      - 1
      - 0
      - none
@@ -720,3 +733,42 @@ One domain alone
 With ``test_mode`` at 1 the internal resets come straight from ``rst_n``
 and ``apb_presetn``, bypassing the synchronizers, so that scan capture
 controls them. ``test_mode`` and ``scan_en`` are 0 in functional operation.
+
+
+Release 1.2
+-----------
+
+Release 1.2 adds the capacity-limit interrupt. Every rule above holds for
+both releases except where a row names one of them.
+
+``apb_irq`` is 1 while IRQ_ENABLE.BLOCKED and CTRL.ENABLE are 1 and the stall
+term, as the block last synchronized it, is 1. The stall term is 1 when some
+STATUS.BLOCKED bit is 1 and LIVE is at most 15,360, both as the core holds
+them. The design specification (Release 1.2) derives the margin of 1,024
+entries.
+
+- Timing. ``apb_irq`` changes at the third or fourth rising ``apb_pclk`` edge
+  after the stall register changes, and that register follows its inputs at
+  the next rising ``clk`` edge. A write of IRQ_ENABLE or CTRL reaches
+  ``apb_irq`` at the next ``apb_pclk`` edge after the edge that completes the
+  write.
+- IRQ_ENABLE. A write returns the register as it stood before the write in
+  PRDATA, as ID and CTRL do. A read or a write completes with no wait state
+  and PSLVERR 0.
+- APB reset. IRQ_ENABLE returns to 0, and ``apb_irq`` is 0 from the fourth
+  ``apb_pclk`` edge after ``apb_presetn`` falls (one edge later when the fall
+  meets an edge).
+- Core reset alone. IRQ_ENABLE keeps its value. ``apb_irq`` falls within the
+  bound above once the core reset has cleared the stall register, at most
+  four ``clk`` edges after ``rst_n`` falls, and stays 0 while the queue is
+  empty.
+- Engine disabled. While CTRL.ENABLE is 0, ``apb_irq`` is 0.
+- Scan shift. ``apb_irq`` follows the scan data of its flop, like every
+  output.
+
+The interrupt does not change the recovery (Capacity limit). On the
+interrupt, firmware reads STATUS, and if a BLOCKED bit is set it runs the
+recovery from step 2. ``apb_irq`` falls by itself once the state ends,
+either after the evictions or because an application receive took the old
+entry. It can stay high for the synchronizer's bound after the state has
+ended, so the handler re-reads STATUS before it evicts again.

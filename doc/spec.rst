@@ -895,3 +895,148 @@ layouts").
      - 767.99 x 384.21 um
      - 766.91 x 383.13 um
      - no target
+
+
+Release 1.2: capacity-limit interrupt
+-------------------------------------
+
+Release 1.1 stalls its intake in the blocked state (Capacity limit in the
+interface specification) until firmware evicts the old entries, and it has
+no interrupt, so the stall lasts as long as the firmware's polling interval.
+Release 1.2 adds a level interrupt for that state, ``apb_irq``. Everything
+else is release 1.1's, and the frozen RTL, testbench and scripts still build
+release 1.1. The change is a patch, ``eco/irq.patch``, which ``make`` applies
+to a copy of the RTL, testbench and constraints under ``build/irq/src``, and
+a netlist patch on the released routed top (ECO below).
+
+Function
+^^^^^^^^
+
+- The stall term is a register in the ``clk`` domain (``u_cdc.stall``),
+  cleared by the core reset. Its next value is 1 when some STATUS.BLOCKED bit
+  is 1 and LIVE is at most 15,360.
+- The term crosses to ``apb_pclk`` through ``u_cdc.u_stall_sync``, a two-flop
+  ``uxq_sync``. The synchronizer has no reset. It follows the term, and the
+  output flop does not pass it while IRQ_ENABLE is 0.
+- The output flop ``u_apb.irq`` takes IRQ_ENABLE.BLOCKED AND CTRL.ENABLE AND
+  the synchronized term, and drives ``apb_irq`` through a buffer. CTRL.ENABLE
+  is in the product because no eviction can enter while the engine is
+  disabled, so the state could not end and a level interrupt would call its
+  handler again without end.
+- IRQ_ENABLE is a new register at 0x024 (interface specification). It is
+  cleared by the APB reset.
+
+The interrupt is a level. It falls by itself once the state ends, after
+evictions or after an application receive that takes the old entry.
+
+Margin of 1,024 entries
+^^^^^^^^^^^^^^^^^^^^^^^
+
+A slice reads BLOCKED while it is full and holds fewer than 4,096 live
+entries. That also happens in ordinary traffic, so BLOCKED alone cannot
+raise the interrupt. When a full queue drains in arrival order while the
+parser has appends waiting, the oldest entries sit in the four slices' head
+groups, since allocation is round robin. A slice reads BLOCKED from the
+first removal in its head group until the group is empty and the intake has
+seen the head move.
+
+- The four head groups hold 16 entries, so at most 15 are free because of
+  partly emptied head groups.
+- The intake samples the slice heads through a register, and not while the
+  descriptor walk of a pass holds them. The walk lasts until the last
+  descriptor of that pass is read, so at most one pass of P = 8 commits is
+  hidden from the intake.
+- LIVE follows the commits one cycle later through its registered step.
+
+Fewer than 32 entries are therefore free while any slice reads BLOCKED in an
+arrival-order drain. The stall term needs at least 1,024 free entries
+(LIVE at most 16,384 - 1,024 = 15,360), 32 times that bound. More entries
+are free only when receives take entries younger than a slice's head, which
+leaves holes that the head cannot pass. That is the capacity-limit state
+that the interrupt reports. We accept the loss of 1,024 entries, one
+sixteenth of the capacity, before firmware is called, and with a backlog of
+live entries behind a stale one the interrupt rises only once 1,024 entries
+have left. The constant is 0x3C00, so the compare reads LIVE bits 14 to 10
+and a zero test of bits 9 to 0.
+
+Bound
+^^^^^
+
+With IRQ_ENABLE and CTRL.ENABLE at 1, ``apb_irq`` follows a change of the
+term's inputs as follows.
+
+- The stall register takes the term at the next ``clk`` edge.
+- The first synchronizer stage takes it at the first or second
+  ``apb_pclk`` edge after that, the second stage one edge later, and the
+  output flop one edge after that.
+
+``apb_irq`` therefore changes at the third or fourth ``apb_pclk`` edge after
+the stall register changes, at most one ``clk`` cycle and four ``apb_pclk``
+cycles (about 41 ns at the nominal clocks) after its inputs. STATUS.BLOCKED
+and LIVE themselves follow the ports with the lag that the interface
+specification gives. A write of IRQ_ENABLE or CTRL reaches ``apb_irq`` at the
+next ``apb_pclk`` edge after the edge that completes the write. A handler
+re-reads STATUS, because ``apb_irq`` can stay high for the bound after the
+state has ended.
+
+Resets
+^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Reset
+     - Effect on the interrupt
+   * - ``apb_presetn`` alone
+     - IRQ_ENABLE and the output flop are cleared with the rest of the APB
+       logic, so ``apb_irq`` is 0 from the fourth ``apb_pclk`` edge after
+       ``apb_presetn`` falls (one edge later when the fall meets an edge).
+       It stays 0 until firmware sets IRQ_ENABLE again.
+   * - ``rst_n`` alone
+     - The stall register is cleared when the core reset reaches it, at
+       most four ``clk`` edges after ``rst_n`` falls, and ``apb_irq`` falls
+       within the bound above. IRQ_ENABLE keeps its value. The queue is
+       empty after the reset, so the term stays 0.
+   * - Both
+     - As ``apb_presetn`` alone, and IRQ_ENABLE reads 0 afterwards.
+
+An access to 0x024 in the first cycle after either reset ends completes as
+any other access does then (interface specification, Resets).
+
+Test
+^^^^
+
+The five new flops are scan flops. ``u_apb.irq_enable``, the two
+synchronizer stages and ``u_apb.irq`` join chain 8 in that order, between
+two APB flops, so no chain ends on the synchronizer's first stage.
+``u_cdc.stall`` joins a core chain. Each new flop is clocked from a leaf of
+its own clock's tree that no clock gate feeds, since a gated leaf runs only
+while its enable is set.
+
+ECO
+^^^
+
+A resynthesis renames and restructures the released logic, so the layout
+change is a netlist patch on the released top and not cells taken from a
+resynthesis. ``flow/irq/patch.py`` builds it from the synthesized patched
+RTL.
+
+- The five new registers and the logic in front of each, back to released
+  registers, ports and named cells, are copied: 147 cells, most of them the
+  LIVE compare and the BLOCKED terms of the stall register.
+- Offset 0x024 in the released response takes seven decode cells and one
+  inserted gate at each released net that changes: an AND at the PSLVERR
+  net (0x024 no longer gives an error) and an OR at the PRDATA[0] net (the
+  read of IRQ_ENABLE).
+- The output has its own buffer, BUFx4.
+
+The layout stage (``flow/irq/layout.tcl``) runs on the released routed top.
+It puts the ``apb_irq`` pin on the first free M4 track beside the APB pins
+on the west edge, creates the cells, takes fill out only in a window around
+their places, legalizes the new cells there with every released cell
+locked, hangs the flops on their leaves and in their chains, repairs slew,
+load and hold on the new nets with released cells and nets kept from repair,
+routes the changed nets incrementally, and fills again. The patched netlist
+is proved equal to the patched RTL. The slices are not changed, and their
+released database and views are used as they are.

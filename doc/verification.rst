@@ -716,7 +716,11 @@ finish and the mutant counted as a survivor, which would leave 26 of 30.
 The run of record of release 1.0 (307cfdb) again proved it equivalent (27
 of 30). In the run of record with SLVT clock trees the proof did not decide,
 the mutant counted as a survivor, and the slice stood at 26 of 30, at the
-bar with no margin (run record "Run of record with SLVT clock trees").
+bar with no margin (run record "Run of record with SLVT clock trees"). A
+later clean ``make signoff`` of release 1.1 (2d4f3c2, empty build folder)
+caught 27 of 30 in the slice, because the proof decided in that run. The
+slice's count therefore depends on whether that one proof decides within
+its time. When it does not, the slice stands on the bar with no margin.
 
 Every mutant that a new run or check catches was first seen to survive
 without it, so each of these checks has failed once on a design that was
@@ -860,3 +864,93 @@ runs the crossing sweep of ``test=reset`` alone.
 
 The last line is BENCH PASS or BENCH FAIL, and each error is printed with
 its time, cycle and the values seen.
+
+
+Release 1.2 tests
+-----------------
+
+The interrupt's tests are part of ``eco/irq.patch``, which changes
+``tb/uxq_tb.sv`` and ``tb/uxq_reference.sv`` in the copy under
+``build/irq/src``. The twelve runs keep their names, and the new cases sit
+in five of them. Release 1.1's bench is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - Case
+     - Run
+     - Check
+   * - IRQ_ENABLE map (E1)
+     - ``test=registers``
+     - Reset value, bits 31:1 read 0, read-back of 1 and 0, PRDATA of a
+       write, PSLVERR 0 at 0x024. PSLVERR 1 at 0x025 to 0x027, 0x028 to
+       0x03C, 0xFFC, 0xFFF and at 0x024 with a high address bit set. Writes
+       to every other offset leave IRQ_ENABLE alone, and a read with write
+       data driven does not write it.
+   * - Stall term with the bus idle (E2)
+     - ``test=full``
+     - In the blocked state at LIVE 15,361 ``apb_irq`` reads 0. After the
+       IRQ_ENABLE write the bus stays idle, one more removal brings LIVE to
+       15,360, and ``apb_irq`` must be 1 one ``clk`` edge and four
+       ``apb_pclk`` edges after that result. The case also checks that no
+       access took place.
+   * - Arrival-order drain (E4)
+     - ``test=commit``
+     - 64 appends wait while the 64 oldest entries are removed in arrival
+       order. STATUS must show BLOCKED at some point, and ``apb_irq`` never
+       rises.
+   * - Engine disabled (E5)
+     - ``test=full``
+     - CTRL.ENABLE and IRQ_ENABLE each go to 0 and back to 1 in the blocked
+       state, and ``apb_irq`` is checked at the completing edge and the next.
+   * - Blocked state, recovery
+     - ``test=full``
+     - Evictions with an all-ones mask, re-reading STATUS until BLOCKED
+       falls, then ``apb_irq`` must be 0. Separately, application receives
+       take the old entries and ``apb_irq`` must fall.
+   * - Resets with the interrupt high
+     - ``test=full``, ``test=rows``
+     - APB reset alone and core reset alone in mid-traffic (``full``), both
+       together (``rows``), each at its minimum length, with an access to
+       0x024 in the first cycle after the reset ends. The twelve resets of
+       ``test=reset`` also read IRQ_ENABLE at the core release.
+   * - Stall term against the reference
+     - every run
+     - The reference computes the term from its own BLOCKED and LIVE. A
+       monitor checks that ``apb_irq`` is 0 whenever IRQ_ENABLE or ENABLE was
+       0 when the output flop took them, 0 from the fourth ``apb_pclk`` edge
+       of an APB reset and four edges after a core reset clears the stall
+       register, 1 only when the reference recently had a blocked slice and
+       LIVE at most 15,360, and equal to the enables and the term wherever
+       STATUS and LIVE read equal to the reference with no transfer since.
+
+Each new check was seen to fail on an RTL copy with one fault, built in a
+scratch folder outside the project: the interrupt not gated by ENABLE, the
+compare at 15,361, PSLVERR still given at 0x024, IRQ_ENABLE stuck at 1 in
+the product, the stall input stuck at 1, the compare inverted, the output
+flop's reset lost, the alignment check dropped, the output flop updated
+only during an access, a read that also writes IRQ_ENABLE, and the BLOCKED
+term stuck at 1. Every one gave BENCH FAIL.
+
+Weaknesses of these tests, as they stand:
+
+- The blocked state is not built from the stale-entry case. That case
+  needs about 16,380 appends to pass one entry, some 560,000 cycles, and
+  lives only in ``test=wrap``, which is not among the twelve runs. At the
+  end of ``test=full`` the queue has about 1,000 holes, each slice's head
+  group is cut down to its oldest entry and the slices are refilled in
+  turn, so all four read BLOCKED with LIVE near 15,360. That takes the same
+  rise and fall paths, but it is not the stale-entry case.
+- Between settled points the monitor is one-sided, with a window of
+  2 x 8,192 cycles for BLOCKED and about 70 ``clk`` cycles for LIVE, because
+  the interface specification bounds their lag only when the ports are
+  quiet. A fault that only delays the term in traffic passes the monitor,
+  and only the timed cases catch it at the edges they test.
+- A lost core reset of the stall register would clear a few ``clk`` cycles
+  later anyway, within the four-edge bound that the bench checks, so such
+  a mutant can survive.
+- The interrupt is high only in ``test=full`` and ``test=rows``, and
+  ``test=reset`` goes through its resets with the interrupt low.
+- The runs take 51 s together on the RTL, over the 40 s that the sign-off
+  command advises.
