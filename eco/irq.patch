@@ -448,16 +448,20 @@
    endtask
  
    task automatic release_apb_reset();
-@@ -1069,6 +1184,8 @@
+@@ -1068,6 +1183,12 @@
+     apb_assert_time = 0.0;
      release_core_reset();
      release_apb_reset();
-     wait_cycles(20);
++    // The enable write is queued beside the traffic, so that every run's core traffic keeps the
++    // timing that it had without the interrupt.
 +    if (test_name != "registers")
-+      apb_write(ADDR_IRQ_ENABLE, 32'h1);
++      fork
++        apb_write(ADDR_IRQ_ENABLE, 32'h1);
++      join_none
+     wait_cycles(20);
    endtask
  
-   task automatic finish_run();
-@@ -1993,8 +2110,11 @@
+@@ -1993,8 +2114,11 @@
      // oldest choice and commit order over stamp distances
      full_age_pairs(used);
      full_commit_ages(used, 40);
@@ -469,7 +473,7 @@
    endtask
  
    // BLOCKED STATE AFTER APPENDS THAT COME AND GO, AND STAMP WRAP
-@@ -2114,11 +2234,19 @@
+@@ -2114,11 +2238,19 @@
        join_none
      if (kind != 1)
        release_core_reset();
@@ -489,7 +493,7 @@
    endtask
  
    task automatic run_reset();
-@@ -2322,6 +2450,313 @@
+@@ -2322,6 +2454,313 @@
      end
    endtask
  
@@ -803,7 +807,7 @@
    // REGISTERS
    task automatic run_registers();
      logic [31:0] data;
-@@ -2359,10 +2794,31 @@
+@@ -2359,10 +2798,31 @@
      apb_write(ADDR_CTRL, 32'hFFFF_FFFF);
      expect_register(ADDR_CTRL, 32'h1, "CTRL written FFFFFFFF");
  
@@ -835,7 +839,7 @@
      end
      for (int offset = 1; offset < 4; offset++) begin
        unmapped.push_back(ADDR_ID + 12'(offset));
-@@ -2370,11 +2826,10 @@
+@@ -2370,11 +2830,10 @@
        unmapped.push_back(ADDR_STATUS + 12'(offset));
        unmapped.push_back(ADDR_APPENDS + 12'(offset));
        unmapped.push_back(ADDR_RESEARCHES + 12'(offset));
@@ -850,7 +854,7 @@
      unmapped.push_back(12'hFFC);
      unmapped.push_back(12'hFFF);
      foreach (unmapped[i]) begin
-@@ -2383,6 +2838,18 @@
+@@ -2383,6 +2842,18 @@
      end
      expect_register(ADDR_CTRL, 32'h1, "CTRL after unmapped writes");
  
@@ -869,7 +873,7 @@
      // back-to-back core-value reads
      for (int i = 0; i < 6; i++)
        fork
-@@ -2787,6 +3254,7 @@
+@@ -2787,6 +3258,7 @@
      read_researches(researches_end);
      if (researches_end != researches_start)
        fail($sformatf("rows: %0d searches again with distinct winners", researches_end - researches_start));
@@ -877,7 +881,7 @@
    endtask
  
    // COMMIT DECISION OVER LANE PAIRS AND STAMP BITS
-@@ -2834,6 +3302,7 @@
+@@ -2834,6 +3306,7 @@
        post_append(full_key(n), make_desc(n));
      wait_appends(2 * QUEUE_ENTRIES + 1000, "commit fill");
      wait_cycles(100);
