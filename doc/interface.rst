@@ -760,8 +760,8 @@ entries.
   meets an edge).
 - Core reset alone. IRQ_ENABLE keeps its value. ``apb_irq`` falls within the
   bound above once the core reset has cleared the stall register, at most
-  four ``clk`` edges after ``rst_n`` falls, and stays 0 while the queue is
-  empty.
+  four ``clk`` edges after ``rst_n`` falls (one edge later when the fall
+  meets an edge), and stays 0 while the queue is empty.
 - Engine disabled. While CTRL.ENABLE is 0, ``apb_irq`` is 0.
 - Scan shift. ``apb_irq`` follows the scan data of its flop, like every
   output.

@@ -995,7 +995,9 @@ Resets
        It stays 0 until firmware sets IRQ_ENABLE again.
    * - ``rst_n`` alone
      - The stall register is cleared when the core reset reaches it, at
-       most four ``clk`` edges after ``rst_n`` falls, and ``apb_irq`` falls
+       the fourth ``clk`` edge after ``rst_n`` falls (one edge later when the
+       fall meets an edge): two synchronizer stages, the one-cycle delay of
+       the top's core reset tap, and the register. ``apb_irq`` then falls
        within the bound above. IRQ_ENABLE keeps its value. The queue is
        empty after the reset, so the term stays 0.
    * - Both
