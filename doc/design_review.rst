@@ -276,3 +276,83 @@ Changes since the review
      - open. ``test=rows`` passes, bench (307cfdb), and the
        ``pipeline_drop_refilled_write`` variant fails as expected,
        ``make model`` (307cfdb)
+
+
+Review of functional ECO 1
+--------------------------
+
+The capacity-limit interrupt of release 1.2 (design specification,
+Release 1.2) was reviewed against the requirements and its plan. The
+findings below are fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 26 18 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Last result
+   * - E1
+     - Firmware writes 1 to 0x024 and reads it back. Cells taken from a
+       resynthesis cannot change the released decoder, so the ECO netlist
+       still answers with PSLVERR and has no read path for the new
+       register.
+     - high
+     - The layout change is a netlist patch on the released top: new
+       cells, and one inserted gate at each released net that must change
+       (an AND at the PSLVERR net, an OR at the PRDATA[0] net). The patched
+       netlist is proved equal to the patched RTL.
+     - ``make equivalence-irq`` and sign-off's ``equiv`` on the ECO
+       netlist, and ``test=registers`` (read-back, PRDATA of a write,
+       PSLVERR at 0x024 to 0x03C) on the ECO netlist in sign-off's
+       ``gatesim``
+     - pass: equivalence and sign-off's ``equiv`` and ``gatesim`` of the ECO, release 1.2 run of record (cffccfd)
+   * - E2
+     - A new synchronizer flop is hung on a leaf below the clock gate of an
+       APB register. BLOCKED rises while the bus is idle, the flop is not
+       clocked, and ``apb_irq`` stays 0 until some access.
+     - high
+     - Every new flop is clocked from a leaf of its own clock's tree that no
+       clock gate feeds, found by walking the tree from the clock port
+       through buffers alone.
+     - ``test=full``: the term rises with the APB bus idle after the
+       IRQ_ENABLE write, and ``apb_irq`` must rise within its bound; on the
+       ECO netlist in ``gatesim``
+     - pass, ``gatesim`` on the ECO netlist, release 1.2 run of record (cffccfd)
+   * - E3
+     - The routed top has every free site filled, so the new cells cannot
+       be legalized. Removing the fill makes the frozen comparison fail on
+       released instances.
+     - medium
+     - Fill is taken out only in a window around the new cells and placed
+       again after legalization, with every released cell locked. The
+       frozen comparison's placement item leaves fill out, so fill needs no
+       listed exception (a first run that listed it failed on names that
+       matched no change), and fill does not count as cells added.
+     - Sign-off's ``frozen`` and ``placement`` checks on the ECO database
+     - pass: ``frozen`` 0 changes to outline, placement and pins, 167 cells added, 0 moved; ``placement`` pass (cffccfd)
+   * - E4
+     - A full queue drains in arrival order with a parser backlog. Each
+       slice reads as blocked after its oldest removal until its head group
+       empties, so the interrupt fires in ordinary traffic and firmware
+       evicts the entries that the next receives would match.
+     - medium
+     - The stall term also needs LIVE at most 15,360 (16,384 less 1,024),
+       derived in the design specification.
+     - ``test=commit``: 64 oldest entries removed in arrival order with 64
+       appends waiting, BLOCKED seen, ``apb_irq`` 0 throughout;
+       ``test=full``: the term at LIVE 15,361 and 15,360
+     - pass, bench and ``gatesim`` (cffccfd)
+   * - E5
+     - Firmware clears CTRL.ENABLE with the interrupt enabled in the
+       blocked state. No eviction can enter, the state cannot end, and the
+       level interrupt calls its handler again without end.
+     - medium
+     - The output flop's input includes CTRL.ENABLE, so the interrupt is
+       held low while the engine is disabled.
+     - ``test=full``: ENABLE cleared and set again in the blocked state,
+       ``apb_irq`` checked at the next edge
+     - pass, bench and ``gatesim`` (cffccfd)
