@@ -82,16 +82,16 @@ The layout stage on the released database, at 2 and at 8 threads with identical 
 Repair added five buffers and resized two new cells. The router finished with no violation. The
 new endpoints in the flow's session, on extracted wires:
 
-=======================================  ===============  ===============
-endpoint                                 hold (ps)        setup (ps)
-=======================================  ===============  ===============
-``u_cdc.stall`` D / SI                   +46.8 / +15.3    +525.0
-``u_cdc.u_stall_sync.stage1`` D / SI     crossing / +55.9 +685.2 (bound)
-``u_cdc.u_stall_sync.stage2`` D / SI     +59.9 / +40.1    +9778.6
-``u_apb.irq_enable`` D / SI              +30.5 / +22.0    +5301.2
-``u_apb.irq`` D / SI                     +38.4 / +39.6    +5349.6
-``apb_irq``                              +76.8            +5771.4
-=======================================  ===============  ===============
+=======================================  ===================  ===============
+endpoint                                 hold (ps)            setup (ps)
+=======================================  ===================  ===============
+``u_cdc.stall`` D / SI                   +46.8 / +15.3        +525.0
+``u_cdc.u_stall_sync.stage1`` D / SI     crossing / +55.9     +685.2 (bound)
+``u_cdc.u_stall_sync.stage2`` D / SI     +59.9 / +40.1        +9778.6
+``u_apb.irq_enable`` D / SI              +30.5 / +22.0        +5301.2
+``u_apb.irq`` D / SI                     +38.4 / +39.6        +5349.6
+``apb_irq``                              +76.8                +5771.4
+=======================================  ===================  ===============
 
 The own checks on the ECO's files, in the development build (the same files as above):
 

@@ -313,36 +313,6 @@ by cells, taps and macros. Each row names the record that holds its paths and re
      -
      - 57%
      - slice-slvt-clock-tree
-
-Every routed figure comes from the RTL of commit ef5b0da, which is the frozen RTL. The CI layout
-target rebuilt both levels from clean clones and repeated the routed slack of the layouts in the
-records. The two sign-off rows at the end are the frozen layouts (``final-signoff``), and the top's
-drop on its new grid is in ``top-grid``.
-
-Records
--------
-
-.. toctree::
-   :maxdepth: 1
-
-   placement
-   slice-comparators
-   top-band
-   test-controls-and-chains
-   slice-cts
-   slice-clock-and-route
-   slice-signoff
-   top-clock-and-route
-   slice-signoff-rebuilt
-   clock-trees
-   top-grid
-   final-signoff
-   clock-balance
-   rebuilt-signoff
-   slice-size-trial
-   run-of-record
-   release-1.0
-   slice-slvt-clock-tree
    * - uxq
      - SLVT trees at both levels (23107af), CI, flat figures, netlists equal to the trial's
      - flat
@@ -403,3 +373,98 @@ Records
      - 0
      -
      - release-1.1
+   * - uxq (1.2)
+     - ECO, hold repair with released cells free: 128 buffers on released paths
+     - ECO route
+     -
+     -
+     - +3.1
+     -
+     -
+     -
+     - eco-irq
+   * - uxq (1.2)
+     - ECO, new APB flops at the end of chain 8: 397 ps slew on the scan link
+     - ECO route
+     - +28.2
+     - 0
+     - +3.1
+     -
+     - 0
+     -
+     - eco-irq
+   * - uxq (1.2)
+     - ECO stage as committed, 167 cells added, 4 released nets rewired, 364 rerouted
+     - ECO route
+     - +28.2
+     - 0
+     - +3.1
+     -
+     - 0
+     - 56.73%
+     - eco-irq
+   * - uxq (1.2)
+     - first sign-off of the ECO: netlist names, frozen start and fill exceptions
+     - sign-off
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco-irq
+   * - uxq (1.2)
+     - ECO mutants with the IRQ_ENABLE write ahead of the traffic: 25 of 30
+     - sign-off
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco-irq
+   * - all three
+     - run of record of release 1.2, make signoff at cffccfd, SIGNOFF PASS for uxq_slice, uxq and uxq_irq
+     - sign-off
+     - +113.0 / +24.4 / +26.0
+     - 0
+     - +10.6 / +3.9 / +4.8
+     -
+     - 0
+     - 56.73%
+     - release-1.2
+
+
+Every routed figure comes from the RTL of commit ef5b0da, which is the frozen RTL. The CI layout
+target rebuilt both levels from clean clones and repeated the routed slack of the layouts in the
+records. The two sign-off rows at the end are the frozen layouts (``final-signoff``), and the top's
+drop on its new grid is in ``top-grid``.
+
+Records
+-------
+
+.. toctree::
+   :maxdepth: 1
+
+   placement
+   slice-comparators
+   top-band
+   test-controls-and-chains
+   slice-cts
+   slice-clock-and-route
+   slice-signoff
+   top-clock-and-route
+   slice-signoff-rebuilt
+   clock-trees
+   top-grid
+   final-signoff
+   clock-balance
+   rebuilt-signoff
+   slice-size-trial
+   run-of-record
+   release-1.0
+   slice-slvt-clock-tree
+   run-of-record-slvt-trees
+   release-1.1
+   eco-irq
+   release-1.2
