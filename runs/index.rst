@@ -433,7 +433,16 @@ by cells, taps and macros. Each row names the record that holds its paths and re
      - 0
      - 56.73%
      - release-1.2
-
+   * - uxq (1.2)
+     - release run (--release) of the ECO on the run of record's build, SIGNOFF PASS, record equal
+     - sign-off
+     - +26.0
+     - 0
+     - +4.8
+     -
+     - 0
+     - 56.73%
+     - release-1.2
 
 Every routed figure comes from the RTL of commit ef5b0da, which is the frozen RTL. The CI layout
 target rebuilt both levels from clean clones and repeated the routed slack of the layouts in the
