@@ -34,7 +34,6 @@ include tools/flow.mk
 include tools/checks.mk
 include tools/flat.mk
 include tools/handoff.mk
-include tools/irq.mk
 
 .DEFAULT_GOAL := layout
 .DELETE_ON_ERROR:
@@ -120,7 +119,7 @@ $(addprefix early-,$(LEVELS)): early-%: $$(call PLACED,$$*)
 # database and then runs in a make of its own, which takes the database as it stands (-o).
 .PHONY: ci-layout ci-final-uxq_slice ci-final-uxq ci-flat
 ci-layout: equivalence-uxq_slice equivalence-uxq check-uxq_slice check-uxq check-release \
-	early-uxq_slice early-uxq ci-final-uxq_slice ci-final-uxq ci-flat ci-irq
+	early-uxq_slice early-uxq ci-final-uxq_slice ci-final-uxq ci-flat
 
 ci-final-uxq_slice ci-final-uxq: ci-final-%: $$(call flow_results,$$*)/6_final.odb
 	$(MAKE) --no-print-directory -o $< route-check-$* equivalence-routed-$* \

@@ -36,6 +36,7 @@ module uxq
   output logic [31:0]             apb_prdata,
   output logic                    apb_pready,
   output logic                    apb_pslverr,
+  output logic                    apb_irq,
 
   // TEST
   input  logic                    scan_en,
@@ -445,6 +446,7 @@ module uxq
   logic        core_up_apb;
   logic [31:0] value;
   logic [31:0] status;
+  logic        stall_apb;
 
   uxq_reset_sync u_apb_reset (
     .clk       (apb_pclk),
@@ -464,12 +466,14 @@ module uxq
     .prdata      (apb_prdata),
     .pready      (apb_pready),
     .pslverr     (apb_pslverr),
+    .irq         (apb_irq),
     .enable      (enable_apb),
     .request     (request),
     .index       (index),
     .acknowledge (acknowledge_apb),
     .core_up     (core_up_apb),
-    .value       (value)
+    .value       (value),
+    .stall       (stall_apb)
   );
 
   assign status = {20'd0, slice_blocked, slice_full, 3'd0, intake_idle & pass_idle & result_idle};
@@ -492,7 +496,9 @@ module uxq
     .receives        (receive_total),
     .hits            (hit_total),
     .misses          (miss_total),
-    .researches      (research_total)
+    .researches      (research_total),
+    .blocked         (|slice_blocked),
+    .stall_apb       (stall_apb)
   );
 
 endmodule

@@ -9,7 +9,7 @@ module uxq_apb (
   input  logic        pwrite,
   input  logic [11:0] paddr,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [31:0] pwdata,         // only ENABLE is writable
+  input  logic [31:0] pwdata,         // only the enable bits are writable
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [31:0] prdata,
   output logic        pready,
@@ -23,7 +23,11 @@ module uxq_apb (
   output logic [2:0]  index,
   input  logic        acknowledge,
   input  logic        core_up,
-  input  logic [31:0] value
+  input  logic [31:0] value,
+
+  // INTERRUPT
+  input  logic        stall,
+  output logic        irq
 );
 
   localparam logic [31:0] ID_VALUE = 32'h5558_0001;
@@ -44,6 +48,7 @@ module uxq_apb (
   logic       id_hit;
   logic       ctrl_hit;
   logic       core_hit;
+  logic       irq_hit;
   logic [3:0] word;
 
   assign access = psel & penable;
@@ -52,6 +57,7 @@ module uxq_apb (
   assign id_hit = aligned && (word == 4'd0);
   assign ctrl_hit = aligned && (word == 4'd1);
   assign core_hit = aligned && (word >= 4'd2) && (word <= 4'd8);
+  assign irq_hit = aligned && (word == 4'd9);
 
   // The previous handshake must be closed before a new request
   logic core_read;
@@ -59,6 +65,8 @@ module uxq_apb (
 
   assign core_read = access && core_hit && !pwrite && (state == IDLE);
   assign launch = core_read && core_up && !acknowledge;
+
+  logic irq_enable;
 
   // RESPONSE
   always_comb begin
@@ -89,6 +97,10 @@ module uxq_apb (
         pready = !core_up;
         pslverr = !core_up;
       end
+      else if (irq_hit) begin
+        pready = 1'b1;
+        prdata = {31'd0, irq_enable};
+      end
       else begin
         pready = 1'b1;
         pslverr = 1'b1;
@@ -102,6 +114,22 @@ module uxq_apb (
       enable <= 1'b1;
     else if (access && ctrl_hit && pwrite && (state == IDLE))
       enable <= pwdata[0];
+  end
+
+  // INTERRUPT
+  always_ff @(posedge pclk) begin
+    if (!prst_n)
+      irq_enable <= 1'b0;
+    else if (access && irq_hit && pwrite && (state == IDLE))
+      irq_enable <= pwdata[0];
+  end
+
+  // Held low while the engine is disabled, since no eviction can end the stall then
+  always_ff @(posedge pclk) begin
+    if (!prst_n)
+      irq <= 1'b0;
+    else
+      irq <= irq_enable && enable && stall;
   end
 
   // HANDSHAKE

@@ -21,7 +21,11 @@ module uxq_cdc (
   input  logic [31:0] receives,
   input  logic [31:0] hits,
   input  logic [31:0] misses,
-  input  logic [31:0] researches
+  input  logic [31:0] researches,
+
+  // STALL TERM
+  input  logic        blocked,
+  output logic        stall_apb
 );
 
   // SYNCHRONIZERS
@@ -94,5 +98,25 @@ module uxq_cdc (
     if (capture)
       value <= selected;
   end
+
+  // STALL TERM
+  // A blocked slice counts only with at least 1,024 entries free, so that the
+  // ordinary drain of a full queue does not raise it.
+  localparam logic [31:0] STALL_LIVE = 32'd15360;
+
+  logic stall;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      stall <= 1'b0;
+    else
+      stall <= blocked && (live <= STALL_LIVE);
+  end
+
+  uxq_sync u_stall_sync (
+    .clk      (pclk),
+    .data_in  (stall),
+    .data_out (stall_apb)
+  );
 
 endmodule

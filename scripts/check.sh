@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 LOGS=build/check
 mkdir -p "$LOGS"
 rm -f "$LOGS"/*.status
-STEPS=(platform tests bench-uxq bench-uxq_slice bench-uxq_irq coverage-uxq coverage-uxq_slice mutants-uxq layout)
+STEPS=(platform tests bench-uxq bench-uxq_slice coverage-uxq coverage-uxq_slice mutants-uxq layout)
 
 # Steps run side by side, so each one leaves its exit status in a file for the count at the end, and
 # prints its report whole under a lock.
@@ -57,8 +57,6 @@ bench_lane() {
   step bench-uxq signoff run signoff/uxq.toml -j 1 --only lock,design,bench --out "$LOGS/signoff-uxq-bench" &
   step bench-uxq_slice signoff run signoff/uxq_slice.toml -j 1 --only lock,design,bench \
     --out "$LOGS/signoff-uxq_slice-bench" &
-  step bench-uxq_irq bash -c 'make --no-print-directory irq-source &&
-    signoff run signoff/uxq_irq.toml -j 1 --only lock,design,bench --out "$0"' "$LOGS/signoff-uxq_irq-bench" &
   step coverage-uxq signoff run signoff/uxq.toml -j 1 --only coverage --out "$LOGS/signoff-uxq-coverage" &
   step coverage-uxq_slice signoff run signoff/uxq_slice.toml -j 1 --only coverage \
     --out "$LOGS/signoff-uxq_slice-coverage" &

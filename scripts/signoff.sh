@@ -42,10 +42,6 @@ step layout-uxq make uxq-handoff
 step signoff-uxq_slice signoff_level uxq_slice ${SIGNOFF_RECORD:+--record}
 step signoff-uxq signoff_level uxq ${SIGNOFF_RECORD:+--record}
 
-# release 1.2, the ECO on the released top
-step layout-irq make irq-gds
-step signoff-uxq_irq signoff_level uxq_irq ${SIGNOFF_RECORD:+--record}
-
 # own checks
 step release make check-release
 step equivalence make equivalence-routed
@@ -58,15 +54,11 @@ for level in uxq_slice uxq; do
 done
 step flat-timing make flat-timing
 step flat-clock make flat-clock
-step equivalence-irq make equivalence-irq
-for check in scan-shift reset-unknowns utilization vt-share flat-timing flat-clock check-release; do
-  step "$check-irq" make "$check-irq"
-done
 
 # hand-off views, listed with their size and commit in the last lines
 step handoff make handoff
 
-make --no-print-directory handoff-list-irq || { failed=$((failed + 1)); failures+=("handoff-list"); }
+make --no-print-directory handoff-list || { failed=$((failed + 1)); failures+=("handoff-list"); }
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
   echo "failed steps: ${failures[*]}"

@@ -73,3 +73,7 @@ min = 33.8
 [[goal]]
 figure = "die_area_um2"
 max = 295100
+
+[[goal]]
+figure = "power_mw"
+max = 300

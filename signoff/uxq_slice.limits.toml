@@ -31,3 +31,7 @@ uncertainty_ns = [0.008, 0.026]
 [[goal]]
 figure = "die_area_um2"
 max = 33250
+
+[[goal]]
+figure = "power_mw"
+max = 70

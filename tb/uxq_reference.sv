@@ -4,6 +4,7 @@ package uxq_reference_pkg;
   localparam int SLICE_COUNT = 4;
   localparam longint SLICE_CAPACITY = 4096;
   localparam longint NONE = -1;
+  localparam int STALL_LIVE = 15360;     // capacity-limit interrupt: 1,024 entries below the queue size
 
   class uxq_reference;
 
@@ -74,8 +75,21 @@ package uxq_reference_pkg;
       return tail(s) - head(s) >= SLICE_CAPACITY;
     endfunction
 
+    // Appends the slice can take before it is full.
+    function longint room(int s);
+      return SLICE_CAPACITY - (tail(s) - head(s));
+    endfunction
+
     function bit blocked(int s);
       return full(s) && slice_live[s] < SLICE_CAPACITY;
+    endfunction
+
+    // Stall term of the interrupt: a blocked slice while at least 1,024
+    // entries of the queue are free.
+    function bit stall();
+      logic [31:0] value;
+      value = status();
+      return value[11:8] != 4'd0 && live_total <= STALL_LIVE;
     endfunction
 
     function int next_slice();

@@ -1,6 +1,6 @@
 # APB
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr apb_irq}]
 set_input_delay {*}$apb_timing -max 4000 $apb_inputs
 set_input_delay {*}$apb_timing -min 0 $apb_inputs
 set_output_delay {*}$apb_timing -max 4000 $apb_outputs
