@@ -13,8 +13,11 @@ extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 
 # SETUP REPAIR BY THRESHOLD SWAP
 # Ends that miss the setup margin on the extracted wires are mended by swapping cells of their paths
-# to SLVT. A swap keeps the footprint, the pins and every wire.
+# to SLVT. A swap keeps the footprint, the pins and every wire. This is the only repair that may take
+# SLVT cells, so the bar is lifted for it alone.
+unset_dont_use *_ASAP7_75t_SL
 repair_timing -setup -setup_margin $::env(UXQ_ECO_SETUP_MARGIN) -sequence vt_swap -verbose
+set_dont_use $::env(DONT_USE_CELLS)
 
 # SLEW AND HOLD REPAIR
 # Repair before the tree and at global route holds every endpoint with margin on estimated wires,
