@@ -120,6 +120,7 @@ module uxq_desc_store
 
   uxq_sram_2048x39 u_desc0 (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (macro_enable[0]),
     .we_in   (macro_write[0]),
     .addr_in (macro_address[0]),
@@ -129,6 +130,7 @@ module uxq_desc_store
 
   uxq_sram_2048x39 u_desc1 (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (macro_enable[1]),
     .we_in   (macro_write[1]),
     .addr_in (macro_address[1]),
@@ -138,6 +140,7 @@ module uxq_desc_store
 
   uxq_sram_2048x39 u_desc2 (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (macro_enable[2]),
     .we_in   (macro_write[2]),
     .addr_in (macro_address[2]),
@@ -147,6 +150,7 @@ module uxq_desc_store
 
   uxq_sram_2048x39 u_desc3 (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (macro_enable[3]),
     .we_in   (macro_write[3]),
     .addr_in (macro_address[3]),
@@ -156,6 +160,7 @@ module uxq_desc_store
 
   uxq_sram_2048x39 u_desc4 (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (macro_enable[4]),
     .we_in   (macro_write[4]),
     .addr_in (macro_address[4]),
@@ -165,6 +170,7 @@ module uxq_desc_store
 
   uxq_sram_2048x39 u_desc5 (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (macro_enable[5]),
     .we_in   (macro_write[5]),
     .addr_in (macro_address[5]),
@@ -174,6 +180,7 @@ module uxq_desc_store
 
   uxq_sram_2048x39 u_desc6 (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (macro_enable[6]),
     .we_in   (macro_write[6]),
     .addr_in (macro_address[6]),
@@ -183,6 +190,7 @@ module uxq_desc_store
 
   uxq_sram_2048x39 u_desc7 (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (macro_enable[7]),
     .we_in   (macro_write[7]),
     .addr_in (macro_address[7]),

@@ -218,6 +218,7 @@ module uxq_slice
   // KEY BANKS
   uxq_sram_256x64 u_key0 (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (key_enable[0]),
     .we_in   (write_enable),
     .addr_in (address),
@@ -227,6 +228,7 @@ module uxq_slice
 
   uxq_sram_256x64 u_key1 (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (key_enable[1]),
     .we_in   (write_enable),
     .addr_in (address),
@@ -236,6 +238,7 @@ module uxq_slice
 
   uxq_sram_256x64 u_key2 (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (key_enable[2]),
     .we_in   (write_enable),
     .addr_in (address),
@@ -245,6 +248,7 @@ module uxq_slice
 
   uxq_sram_256x64 u_key3 (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (key_enable[3]),
     .we_in   (write_enable),
     .addr_in (address),
@@ -254,6 +258,7 @@ module uxq_slice
 
   uxq_sram_256x64 u_key4 (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (key_enable[4]),
     .we_in   (write_enable),
     .addr_in (address),
@@ -263,6 +268,7 @@ module uxq_slice
 
   uxq_sram_256x64 u_key5 (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (key_enable[5]),
     .we_in   (write_enable),
     .addr_in (address),
@@ -272,6 +278,7 @@ module uxq_slice
 
   uxq_sram_256x64 u_key6 (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (key_enable[6]),
     .we_in   (write_enable),
     .addr_in (address),
@@ -281,6 +288,7 @@ module uxq_slice
 
   uxq_sram_256x64 u_key7 (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (key_enable[7]),
     .we_in   (write_enable),
     .addr_in (address),
@@ -290,6 +298,7 @@ module uxq_slice
 
   uxq_sram_256x64 u_key8 (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (key_enable[8]),
     .we_in   (write_enable),
     .addr_in (address),
@@ -299,6 +308,7 @@ module uxq_slice
 
   uxq_sram_256x64 u_key9 (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (key_enable[9]),
     .we_in   (write_enable),
     .addr_in (address),
@@ -308,6 +318,7 @@ module uxq_slice
 
   uxq_sram_256x64 u_key10 (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (key_enable[10]),
     .we_in   (write_enable),
     .addr_in (address),
@@ -317,6 +328,7 @@ module uxq_slice
 
   uxq_sram_256x64 u_key11 (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (key_enable[11]),
     .we_in   (write_enable),
     .addr_in (address),
@@ -326,6 +338,7 @@ module uxq_slice
 
   uxq_sram_256x64 u_key12 (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (key_enable[12]),
     .we_in   (write_enable),
     .addr_in (address),
@@ -335,6 +348,7 @@ module uxq_slice
 
   uxq_sram_256x64 u_key13 (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (key_enable[13]),
     .we_in   (write_enable),
     .addr_in (address),
@@ -344,6 +358,7 @@ module uxq_slice
 
   uxq_sram_256x64 u_key14 (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (key_enable[14]),
     .we_in   (write_enable),
     .addr_in (address),
@@ -353,6 +368,7 @@ module uxq_slice
 
   uxq_sram_256x64 u_key15 (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (key_enable[15]),
     .we_in   (write_enable),
     .addr_in (address),
@@ -363,6 +379,7 @@ module uxq_slice
   // STAMP BANKS
   uxq_sram_256x64 u_stamp0 (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (stamp_enable[0]),
     .we_in   (write_enable),
     .addr_in (address),
@@ -372,6 +389,7 @@ module uxq_slice
 
   uxq_sram_256x64 u_stamp1 (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (stamp_enable[1]),
     .we_in   (write_enable),
     .addr_in (address),
@@ -381,6 +399,7 @@ module uxq_slice
 
   uxq_sram_256x64 u_stamp2 (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (stamp_enable[2]),
     .we_in   (write_enable),
     .addr_in (address),
@@ -390,6 +409,7 @@ module uxq_slice
 
   uxq_sram_256x64 u_stamp3 (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (stamp_enable[3]),
     .we_in   (write_enable),
     .addr_in (address),
