@@ -4,6 +4,12 @@ source $constraints/clocks.sdc
 source $constraints/environment.sdc
 source $constraints/drivers.sdc
 
+# OUTPUT SLEW
+# An output buffer left far from its pin gives the pin the slew of the wire inside the slice, which
+# the top then loads further: done_stamp[2] reached 380 ps at the top against the libraries' 320.
+# The flow holds the outputs to 250 ps, so that a buffer drives each pin from near it.
+set_max_transition 250 [all_outputs]
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set core_timing [at_mean_arrival clk]

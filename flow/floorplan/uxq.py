@@ -30,6 +30,8 @@ DATA = ("arr_valid", "arr_ready", "arr_key", "arr_desc",
 WEST = ("apb_pclk", "apb_presetn", "apb_psel", "apb_penable", "apb_pwrite", "apb_paddr", "apb_pwdata",
         "apb_prdata", "apb_pready", "apb_pslverr", "scan_en", "test_mode", "scan_in", "scan_out")
 CORNER = ("clk", "rst_n")
+# The interrupt output stands one pitch below the west group, where release 1.2's ECO placed it.
+BELOW_WEST = ("apb_irq",)
 
 # SCAN
 # Core chain k runs through the slices, which the RTL chains from slice 0 to slice 3, and then through
@@ -58,7 +60,8 @@ def plan(sizes, cells, ports, pin_keepout=PIN_KEEPOUT):
     data = grouped(bits, DATA)
     west = grouped(bits, WEST)
     corner = grouped(bits, CORNER)
-    left_over = set(bits) - set(data) - set(west) - set(corner)
+    below_west = grouped(bits, BELOW_WEST)
+    left_over = set(bits) - set(data) - set(west) - set(corner) - set(below_west)
     if left_over:
         raise SystemExit(f"no place on the edges for {', '.join(sorted(left_over)[:8])}")
 
@@ -114,6 +117,8 @@ def plan(sizes, cells, ports, pin_keepout=PIN_KEEPOUT):
     ys = g.pin_track_positions(west_low, west_low + len(west) * PIN_PITCH, len(west),
                                g.M4_PITCH, g.M4_OFFSET, PIN_PITCH)
     pins += [{"name": bit, "layer": "M4", "x": 0.0, "y": y} for bit, y in zip(west, ys)]
+    pins += [{"name": bit, "layer": "M4", "x": 0.0, "y": round(ys[0] - PIN_PITCH * (index + 1), 4)}
+             for index, bit in enumerate(below_west)]
 
     chains = [{"name": index, "clock": "clk", "from": f"u_slice3/scan_out[{index}]", "to": f"scan_out[{index}]"}
               for index in range(CORE_CHAINS)]

@@ -1,27 +1,31 @@
-# SRAM CLOCK PINS
-# A macro's 25 fF clock pin gets a BUFx12f of its own beside the pin before the tree is built. The tree
-# builder counts the delay behind the buffer, so the macros are balanced with the registers. Hung on
-# the tree afterwards instead, the slice's north row of macros sat on parent nets 80 to 110 um away and
-# came out last, and a pin left on the tree's own macro branch saw a 192 ps slew.
-set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set index 0
-foreach iterm [$clock_net getITerms] {
-  set inst [$iterm getInst]
+# SRAM CLOCK GATES
+# Each macro's clock comes through a gate of its own, which drives the 25 fF clock pin alone. The
+# gate is moved beside that pin before the tree is built, so that the gated net stays a stub and the
+# tree builder counts the gate's delay when it balances the macros with the registers.
+set sram_gates {}
+foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] || ![string match fakeram* [[$inst getMaster] getName]]} {
     continue
+  }
+  set iterm [$inst findITerm clk]
+  set net [$iterm getNet]
+  set gate ""
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set gate [$driver getInst]
+    }
+  }
+  if {$gate eq ""} {
+    error "[$inst getName] has no clock gate on its clock pin"
   }
   lassign [$iterm getAvgXY] found pin_x pin_y
   set macro_box [$inst getBBox]
   set side [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
-  set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
-  set net [odb::dbNet_create $block clknet_sram_$index]
+  set gate_width [[$gate getMaster] getWidth]
+  set gate_x [expr {$side < 0 ? $pin_x - 2000 - $gate_width : $pin_x + 2000}]
+  $gate setLocation $gate_x [expr {$pin_y - 1000}]
+  $gate setPlacementStatus PLACED
   $net setSigType CLOCK
-  $iterm disconnect
-  $iterm connect $net
-  [$buffer findITerm A] connect $clock_net
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation [expr {$pin_x + $side * 2000}] [expr {$pin_y - 1000}]
-  $buffer setPlacementStatus PLACED
-  incr index
+  lappend sram_gates $gate
 }
-puts "SRAM clock pins on buffers of their own: $index"
+puts "SRAM clock gates beside their pins: [llength $sram_gates]"

@@ -3,6 +3,12 @@
 # variables are not set in this stage, so the ranges are repeated here.
 set_routing_layers -signal M2-M7 -clock M6-M7
 
+# CLOCK TREE CELLS
+# The configuration bars SLVT from repair, but the tree is built of the SLVT buffers that its
+# arguments name. The bar is taken off the list for this stage alone, and post_cts.tcl sets it again
+# before repair.
+set ::env(DONT_USE_CELLS) [lsearch -all -inline -not -exact $::env(DONT_USE_CELLS) *_ASAP7_75t_SL]
+
 # PORT BUFFER
 # The core clock enters at the southwest corner. A locked BUFx24 beside the port drives the trunk, so
 # that the tree builder neither moves nor copies the root.
@@ -34,10 +40,10 @@ $port_buffer setOrient [$port_row getOrient]
 $port_buffer setLocation [expr {[$row_box xMin] + $sites * $site_width}] [$row_box yMin]
 $port_buffer setPlacementStatus LOCKED
 
-# DESCRIPTOR SRAM CLOCK PINS
+# DESCRIPTOR SRAM CLOCK GATES
 # The slices stay on the tree as sinks, and their models' internal latency sets the time that the top's
 # registers are balanced to. Note that rows stop 13 um short of the descriptor macros, so their clock
-# buffers stand as near the pins as rows allow.
+# gates stand as near the pins as rows allow.
 source $::env(UXQ_ROOT)/flow/scripts/attach_sram_clocks.tcl
 
 # CLOCK GATES

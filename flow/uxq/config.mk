@@ -10,10 +10,13 @@ export SDC_FILE = $(UXQ_BUILD)/uxq/floorplan/constraints.sdc
 # LVT comes first, so flops and clock buffers are LVT. Scan twins and clock gates are placed by
 # script, never by repair, and DFFHQx4 has no scan twin. The platform sets its own list after this
 # file is read, so ours is an override.
+# Repair takes no SLVT cell, since slew and load buffers gain nothing from it and a top repaired
+# with both flavours ended with 29.8% SLVT (release 1.2). The clock tree takes its SLVT buffers by
+# name in pre_cts.tcl, and at the top the routed ECO swaps cells to SLVT only on paths that miss.
 # The slices come as the placed slice's abstract and its timing view of each corner.
 export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(UXQ_SLICE_VIEWS)/uxq_slice.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib
 export ADDITIONAL_GDS = $(UXQ_SLICE_VIEWS)/uxq_slice.gds

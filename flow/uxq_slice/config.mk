@@ -10,9 +10,12 @@ export SDC_FILE = $(UXQ_BUILD)/uxq_slice/floorplan/constraints.sdc
 # LVT comes first, so flops and clock buffers are LVT. Scan twins and clock gates are placed by
 # script, never by repair, and DFFHQx4 has no scan twin. The platform sets its own list after this
 # file is read, so ours is an override.
+# Repair takes no SLVT cell, since slew and load buffers gain nothing from it and a top repaired
+# with both flavours ended with 29.8% SLVT (release 1.2). The clock tree takes its SLVT buffers by
+# name in pre_cts.tcl, and at the top the routed ECO swaps cells to SLVT only on paths that miss.
 export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export CORNERS = slow fast
