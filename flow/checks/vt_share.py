@@ -7,7 +7,7 @@ from collections import Counter
 
 import netlist as nl
 
-LIMIT = 0.35                     # SLVT cells over all standard cells, per level
+LIMIT = 0.10                     # SLVT cells over all standard cells, per level, clock trees included
 FLAVOURS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 

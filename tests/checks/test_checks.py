@@ -53,7 +53,7 @@ def test_good_input_passes(target):
         "missed",
     ]),
     ("vt-share-case-slvt_heavy", [
-        "final netlist has 60.00% SLVT cells, over 35%",
+        "final netlist has 60.00% SLVT cells, over 10%",
     ]),
 ])
 def test_bad_input_fails(target, faults):
