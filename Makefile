@@ -34,6 +34,7 @@ include tools/flow.mk
 include tools/checks.mk
 include tools/flat.mk
 include tools/handoff.mk
+include tools/idle_power.mk
 
 .DEFAULT_GOAL := layout
 .DELETE_ON_ERROR:

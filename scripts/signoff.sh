@@ -54,6 +54,7 @@ for level in uxq_slice uxq; do
 done
 step flat-timing make flat-timing
 step flat-clock make flat-clock
+step idle-power make -j 4 idle-power
 
 # hand-off views, listed with their size and commit in the last lines
 step handoff make handoff
