@@ -136,8 +136,18 @@ $(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(call content_stamp,ux
 # The router runs on eight threads, the most a single flow run may take on this machine.
 ROUTE_CORES ?= 8
 
-$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
+# Vt recovery follows (flow/scripts/recover_vt.tcl): SLVT cells off the clock network go back to
+# LVT wherever every path keeps the margin. The slice keeps 80 ps of its own setup, since on release
+# 1.2's slice a margin of 8 ps took its setup from +113.0 to +32.0 ps at sign-off for 267 cells, and
+# the cells of its port paths keep their flavour, because only the top times those paths in full.
+SLICE_VT_SETUP_MARGIN := 80
+SLICE_VT_HOLD_MARGIN := 15
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb $(call content_stamp,uxq_slice/route,\
+		$(UXQ_ROOT)/flow/scripts/recover_vt.tcl,SLICE_VT_SETUP_MARGIN SLICE_VT_HOLD_MARGIN)
 	$(call flow_make,uxq_slice) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call flow_make,uxq_slice) run RUN_SCRIPT=$(UXQ_ROOT)/flow/scripts/recover_vt.tcl RUN_LOG_NAME_STEM=5_5_recover_vt \
+		UXQ_VT_SETUP_MARGIN=$(SLICE_VT_SETUP_MARGIN) UXQ_VT_HOLD_MARGIN=$(SLICE_VT_HOLD_MARGIN) UXQ_VT_KEEP_PORTS=1
 	$(call clock_reports,uxq_slice,5_route)
 
 # SLICE FINISH AND GDS
@@ -239,19 +249,25 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call content_stamp,uxq/gr
 # gap and 4 ps more. Hold repair keeps 35 ps of setup, because the flat timing of the ports counts
 # from the mean over the slices' registers too, which lay about 34 ps later at SS than the top's own
 # in the release. The routed database before the ECO is kept as 5_3_route_before_eco.odb.
+# The Vt recovery then keeps 20 ps of setup at every end and the ECO's hold margin. On release 1.2's
+# top a margin of 8 ps left 266 ends under 20 ps, for 1.46% SLVT against 1.92% at 20 ps.
 ECO_SETUP_MARGIN := 8
 ECO_HOLD_MARGIN := 14
 ECO_HOLD_SETUP_KEEP := 35
 ECO_SKEW_GOAL := 100
 ECO_OUTPUT_SKEW_GOAL := 80
+TOP_VT_SETUP_MARGIN := 20
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call content_stamp,uxq/route,$(UXQ_ROOT)/tools/eco.tcl $(UXQ_ROOT)/flow/scripts/balance_clock.tcl,\
-		ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_SETUP_KEEP ECO_SKEW_GOAL ECO_OUTPUT_SKEW_GOAL)
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call content_stamp,uxq/route,$(UXQ_ROOT)/tools/eco.tcl $(UXQ_ROOT)/flow/scripts/balance_clock.tcl \
+		$(UXQ_ROOT)/flow/scripts/recover_vt.tcl,ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_SETUP_KEEP ECO_SKEW_GOAL \
+		ECO_OUTPUT_SKEW_GOAL TOP_VT_SETUP_MARGIN)
 	$(call flow_make,uxq) NUM_CORES=$(FLOW_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call flow_make,uxq) NUM_CORES=$(FLOW_CORES) run RUN_SCRIPT=$(UXQ_ROOT)/tools/eco.tcl \
 		RUN_LOG_NAME_STEM=5_4_eco UXQ_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) UXQ_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 		UXQ_ECO_HOLD_SETUP_KEEP=$(ECO_HOLD_SETUP_KEEP) UXQ_ECO_SKEW_GOAL=$(ECO_SKEW_GOAL) \
 		UXQ_ECO_OUTPUT_SKEW_GOAL=$(ECO_OUTPUT_SKEW_GOAL)
+	$(call flow_make,uxq) run RUN_SCRIPT=$(UXQ_ROOT)/flow/scripts/recover_vt.tcl RUN_LOG_NAME_STEM=5_5_recover_vt \
+		UXQ_VT_SETUP_MARGIN=$(TOP_VT_SETUP_MARGIN) UXQ_VT_HOLD_MARGIN=$(ECO_HOLD_MARGIN) UXQ_VT_KEEP_PORTS=0
 	$(call clock_reports,uxq,5_route)
 
 .PHONY: uxq-cts uxq-grt uxq-route
