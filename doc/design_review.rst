@@ -282,7 +282,7 @@ Review of functional ECO 1
 --------------------------
 
 The capacity-limit interrupt of release 1.2 (design specification,
-Release 1.2) was reviewed against the requirements and its plan. The
+Capacity-limit interrupt) was reviewed against the requirements and its plan. The
 findings below are fixed in the plan.
 
 .. list-table::

@@ -8,6 +8,14 @@ pins. The port behaviour, registers and reset rules are in the interface
 specification, and the design, floorplan and budgets in the design
 specification.
 
+The capacity-limit interrupt (``apb_irq`` and IRQ_ENABLE) is part of the
+design. Release 1.2 added it by an ECO on release 1.1's routed top, which
+kept the outline, the slices and the place of every released cell, and its
+views are built by ``make signoff`` at commit 8dc616f. From release 1.3
+the interrupt is in the RTL and both levels are built from it, with a clock
+gate at every SRAM (Clock). Each figure below is from the run that it
+names.
+
 
 Placement and pins
 ------------------
@@ -29,7 +37,8 @@ consumer.
      - In the order arrival, receive, result from west to east
    * - ``apb_*``
      - west, near the south
-     -
+     - In release 1.2 ``apb_irq`` is on M4 at y = 8.892 um, the first free
+       track below ``apb_pclk``
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - west, near the south
      -
@@ -85,6 +94,8 @@ Any drop ahead of the feed points belongs to the chip.
 
 Power comes from the testbench's workload, and the SRAMs' share rests on
 Liberty and the specification's estimates, so both drops are estimates.
+Release 1.3 is held to 70 mW for a slice and 300 mW for the block on the
+same workload (design specification, Power).
 
 
 Clock
@@ -135,6 +146,15 @@ of the arrivals without derates.
 - Release 1.0 (307cfdb), with LVT clock trees, had insertion 609.1 ps and
   block skew 98.0 ps at SS, and missed the plan's split (231.5 ps and
   387.0 ps).
+
+From release 1.3 each SRAM clock pin is driven by a clock gate of its own,
+which passes the clock only in the cycles in which the macro makes an access
+(design specification, SRAM port schedule). The gates are placed beside
+their macros before the tree is built, and the tree is balanced through
+them, and the caps above apply to the macros' clock pins as before. Nothing
+changes at the block's pins. The chip still supplies one ``clk`` at the
+southwest corner, and the release 1.3 Liberty views carry the clock latency
+of the new trees. The table above is of release 1.1's layouts.
 
 ``apb_pclk`` (100 MHz) is asynchronous to ``clk`` and needs no balancing.
 Every crossing between the two domains is inside the block, behind a
@@ -275,12 +295,13 @@ APB
 
 The registers occupy a 4 KB window (``apb_paddr[11:0]``). The interface is
 AMBA APB with wait states and PSLVERR, and without byte strobes or
-protection signals. ID and CTRL answer without wait states. A read of a
-core value takes a few ``apb_pclk`` cycles, and ``clk`` must run for it to
-complete. Unmapped or unaligned offsets, and core-value reads while the
-core is in reset, end with PSLVERR. The firmware must also watch for the
-capacity limit and recover from it (Capacity limit and firmware recovery,
-below).
+protection signals. ID, CTRL and IRQ_ENABLE answer without wait states. A
+read of a core value takes a few ``apb_pclk`` cycles, and ``clk`` must run
+for it to complete. Unmapped or unaligned offsets, and core-value reads
+while the core is in reset, end with PSLVERR. The interrupt ``apb_irq``
+comes from a flop in the ``apb_pclk`` domain and keeps the APB budget. The
+firmware must also watch for the capacity limit and recover from it
+(Capacity limit and firmware recovery, below).
 
 
 Scan
@@ -311,7 +332,7 @@ the layout times a change of either against one shift period. No chain
 mixes clocks, and no chain ends on a synchronizer's first stage. The
 chains are stitched by location after placement, at both levels.
 
-.. list-table:: Scan chains of the rebuilt layouts
+.. list-table:: Scan chains of release 1.1's layouts
    :header-rows: 1
    :widths: 14 16 14 56
 
@@ -334,7 +355,14 @@ chains are stitched by location after placement, at both levels.
 
 The netlist trace of the scan shift check (``make scan-shift-uxq``)
 counted these on the final netlists, 29,184 scan flops in all. Every chain
-is non-inverting.
+is non-inverting. The interrupt adds five flops, ``u_cdc.stall`` to a core
+chain and ``u_apb.irq_enable``, the two stages of ``u_cdc.u_stall_sync``
+and ``u_apb.irq`` to chain 8. The chain ports do not change.
+
+In ``shift`` every clock gate passes every edge, the SRAMs' own included,
+so every macro is clocked in each shift cycle and its contents are lost.
+In capture the SRAM gates follow the macros' chip enables as in functional
+operation.
 
 
 Capacity limit and firmware recovery
@@ -386,6 +414,20 @@ the same key while the older match is on its way out.
 The reference model's tests run the whole procedure at full size
 (``test_firmware_recovery_keeps_match_order``) and the race with the rule
 broken (``test_eviction_race_breaks_match_order``).
+
+
+Interrupt handling
+^^^^^^^^^^^^^^^^^^
+
+Firmware sets IRQ_ENABLE.BLOCKED once after each APB reset, because that
+reset clears it. A core reset alone leaves it set. On the interrupt the
+handler reads STATUS, and if a BLOCKED bit is set it runs the recovery
+above from step 2, with the same rule of one eviction at a time. The
+interrupt falls by itself once the state ends. It can stay high for up to
+one ``clk`` cycle and four ``apb_pclk`` cycles after that, so the handler
+re-reads STATUS before each further eviction and returns once BLOCKED is
+clear. While CTRL.ENABLE is 0 the
+interrupt is held low, because no eviction can enter the block then.
 
 
 Flat timing
@@ -556,49 +598,3 @@ its view.
 The set-up script that copies the kit without the 256x128 views (``make
 platform``) stays in the repository, so that the chip can reproduce the
 memory release from the installed kit.
-
-
-Release 1.2
------------
-
-Release 1.2 adds the capacity-limit interrupt ``apb_irq`` (interface
-specification, Release 1.2). It was made by an ECO on release 1.1's routed
-top, so the outline, the place of every released cell, the released pins,
-the slices and their views are release 1.1's. Every note above holds for
-both releases unless it names one.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
-
-   * - Item
-     - Release 1.2
-   * - Pin
-     - ``apb_irq`` on M4 at the west edge, y = 8.892 um, on the first free
-       track below ``apb_pclk`` (the APB group runs from 9.084 um up).
-   * - Budget
-     - The APB output budget, 4 ns of the 10 ns ``apb_pclk`` period, as for
-       every APB output. The pin is driven by a BUFx4 from the output flop
-       ``u_apb.irq``.
-   * - Registers
-     - IRQ_ENABLE at 0x024, reset 0. Offsets from 0x028 up end with PSLVERR.
-   * - Scan
-     - Chain 8 gains four flops (``u_apb.irq_enable``, the two stages of
-       ``u_cdc.u_stall_sync``, ``u_apb.irq``) and one core chain gains
-       ``u_cdc.stall``. The chain ports are unchanged.
-   * - Views
-     - ``make handoff`` writes release 1.2's views of the top beside
-       release 1.1's. The slice's views are release 1.1's.
-
-Interrupt handling
-^^^^^^^^^^^^^^^^^^
-
-Firmware sets IRQ_ENABLE.BLOCKED once after each APB reset, because that
-reset clears it. A core reset alone leaves it set. On the interrupt the
-handler reads STATUS, and if a BLOCKED bit is set it runs the recovery of
-Capacity limit and firmware recovery above from step 2, with the same rule
-of one eviction at a time. The interrupt falls by itself once the state
-ends. It can stay high for up to one ``clk`` cycle and four ``apb_pclk``
-cycles after that, so the handler re-reads STATUS before each further
-eviction and returns once BLOCKED is clear. While CTRL.ENABLE is 0 the
-interrupt is held low, because no eviction can enter the block then.

@@ -163,8 +163,8 @@ Ports
      - out
      - 1
      - ``apb_pclk``
-     - Release 1.2 only. Capacity-limit interrupt, active high, a level from
-       a flop (Release 1.2).
+     - Capacity-limit interrupt, active high, a level from a flop (see
+       Capacity-limit interrupt).
    * - ``scan_en``
      - in
      - 1
@@ -566,7 +566,7 @@ register is 32 bits wide.
      - IRQ_ENABLE
      - RW
      - 0
-     - Release 1.2 only. Bit 0 BLOCKED: enables ``apb_irq`` (Release 1.2).
+     - Bit 0 BLOCKED: enables ``apb_irq`` (see Capacity-limit interrupt).
        Bits 31:1 read 0 and ignore writes.
 
 "RO, core" marks a value held in the core domain. Its reset value is the
@@ -589,7 +589,7 @@ Accesses
      - PSLVERR
      - PRDATA
      - Wait states
-   * - Read or write of ID, CTRL or (release 1.2) IRQ_ENABLE
+   * - Read or write of ID, CTRL or IRQ_ENABLE
      - 0
      - value
      - none
@@ -609,8 +609,8 @@ Accesses
      - 1, or 0 with a value
      - 0 or value
      - up to 7
-   * - Any access to an offset above 0x020 (release 1.1) or above 0x024
-       (release 1.2), or with ``apb_paddr[1:0]`` not 0
+   * - Any access to an offset above 0x024, or with ``apb_paddr[1:0]``
+       not 0
      - 1
      - 0
      - none
@@ -634,10 +634,11 @@ such an access.
 ``apb_prdata`` is 0 in every ``apb_pclk`` cycle except the one that
 completes an access. In that cycle it carries the value of a read (0 with
 PSLVERR 1), and for a write the register as it stood before the write for
-ID and CTRL, and 0 for every other offset. The one exception follows an APB
-reset. The APB logic enters reset two edges after ``apb_presetn`` falls, and
-in those two cycles an access that the master dropped can still complete
-and drive its data. The testbench checks this rule in every run.
+ID, CTRL and IRQ_ENABLE, and 0 for every other offset. The one exception
+follows an APB reset. The APB logic enters reset two edges after
+``apb_presetn`` falls, and in those two cycles an access that the master
+dropped can still complete and drive its data. The testbench checks this
+rule in every run.
 
 ENABLE reaches the core through a two-flop synchronizer. The ready outputs
 follow it at most 4 ``clk`` cycles after the ``apb_pclk`` edge that
@@ -735,26 +736,24 @@ and ``apb_presetn``, bypassing the synchronizers, so that scan capture
 controls them. ``test_mode`` and ``scan_en`` are 0 in functional operation.
 
 
-Release 1.2
------------
+Capacity-limit interrupt
+------------------------
 
-Release 1.2 adds the capacity-limit interrupt. Every rule above holds for
-both releases except where a row names one of them.
+``apb_irq`` reports the blocked state (Capacity limit). Release 1.2 added
+the output and IRQ_ENABLE by an ECO on release 1.1's routed top, and both
+are part of the design from release 1.3.
 
 ``apb_irq`` is 1 while IRQ_ENABLE.BLOCKED and CTRL.ENABLE are 1 and the stall
 term, as the block last synchronized it, is 1. The stall term is 1 when some
 STATUS.BLOCKED bit is 1 and LIVE is at most 15,360, both as the core holds
-them. The design specification (Release 1.2) derives the margin of 1,024
-entries.
+them. The design specification (Capacity-limit interrupt) derives the
+margin of 1,024 entries.
 
 - Timing. ``apb_irq`` changes at the third or fourth rising ``apb_pclk`` edge
   after the stall register changes, and that register follows its inputs at
   the next rising ``clk`` edge. A write of IRQ_ENABLE or CTRL reaches
   ``apb_irq`` at the next ``apb_pclk`` edge after the edge that completes the
   write.
-- IRQ_ENABLE. A write returns the register as it stood before the write in
-  PRDATA, as ID and CTRL do. A read or a write completes with no wait state
-  and PSLVERR 0.
 - APB reset. IRQ_ENABLE returns to 0, and ``apb_irq`` is 0 from the fourth
   ``apb_pclk`` edge after ``apb_presetn`` falls (one edge later when the fall
   meets an edge).

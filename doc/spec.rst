@@ -318,6 +318,48 @@ RTL, the others in the review of the plan.
   after its key, and no pass can commit that slot and read it back that
   soon.
 
+Macro clocks
+^^^^^^^^^^^^
+
+Each SRAM wrapper puts a clock gate of its own between ``clk`` and the
+macro's clock pin. The gate's enable is the signal at the macro's chip
+enable pin (``ce_in``), so the macro is clocked only in the cycles in which
+it makes an access. Its SE pin takes ``scan_en``, as at every other gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Macro
+     - Chip enable
+     - Clocked in the cycle of
+   * - Key bank c, 16 per slice
+     - ``key_enable[c]`` of ``uxq_slice_port``, a decode
+     - an append into column c, and every scan read
+   * - Stamp bank k, 4 per slice
+     - ``stamp_enable[k]`` of ``uxq_slice_port``, a decode
+     - an append into group k, a removal write to bank k (in the claim
+       cycle or from the queue), every scan read and every idle head read
+   * - Descriptor macro m, 8 at the top
+     - ``macro_enable[m]`` of ``uxq_desc_store``, a register
+     - a descriptor write or a result read that its pin registers hold
+       (cycle 268 for the first read of a pass)
+
+In the slice the chip enable is the port schedule's combinational decode,
+and the gate takes that decode itself. It is timed by the gate's own
+clock-gating setup and hold check, against a gate clock that arrives one
+gate delay before the macro's. A register of the decode would lose the
+access of its cycle, because an append in the slice input register in
+cycle t needs the macro clocked at the end of cycle t. Registering every
+macro pin instead would add a cycle to the pass loop, 273 cycles at w = 8
+(33.70 million receives per second), over the 272-cycle bound. At the top
+the chip enable is already a register beside the macro.
+
+Once its idle head reads stop, a slice clocks no macro until the next
+append, pass or removal write, and the descriptor store clocks none without
+a write or a read. The design review keeps the findings on the gates
+(Power recovery review).
+
 
 Post-order commit
 -----------------
@@ -366,6 +408,116 @@ bound is reached (``test_search_bound_is_reached``). The model leaves out
 the slices, the SRAM port schedule and the cycle timing.
 
 
+Capacity-limit interrupt
+------------------------
+
+In the blocked state (Capacity limit in the interface specification) the
+intake stays stalled until firmware evicts the old entries, and without an
+interrupt the stall lasts until firmware next polls STATUS. ``apb_irq`` is a
+level interrupt for that state. Release 1.2 added it by a functional ECO
+on release 1.1's routed top, a netlist patch of 167 cells that left the
+slices and every released cell in place (run record "Functional ECO 1:
+capacity-limit interrupt"). From release 1.3 it is part of the RTL,
+constraints and testbench (RTL freeze).
+
+Function
+^^^^^^^^
+
+- The stall term is a register in the ``clk`` domain (``u_cdc.stall``),
+  cleared by the core reset. Its next value is 1 when some STATUS.BLOCKED bit
+  is 1 and LIVE is at most 15,360.
+- The term crosses to ``apb_pclk`` through ``u_cdc.u_stall_sync``, a two-flop
+  ``uxq_sync``. The synchronizer has no reset. It follows the term, and the
+  output flop does not pass it while IRQ_ENABLE is 0.
+- The output flop ``u_apb.irq`` takes IRQ_ENABLE.BLOCKED AND CTRL.ENABLE AND
+  the synchronized term, and drives ``apb_irq``. CTRL.ENABLE is in the
+  product because no eviction can enter while the engine is disabled, so
+  the state could not end and a level interrupt would call its handler
+  again without end.
+- IRQ_ENABLE is the register at 0x024 (interface specification). It is
+  cleared by the APB reset.
+
+The interrupt is a level. It falls by itself once the state ends, after
+evictions or after an application receive that takes the old entry.
+
+Margin of 1,024 entries
+^^^^^^^^^^^^^^^^^^^^^^^
+
+A slice reads BLOCKED while it is full and holds fewer than 4,096 live
+entries. That also happens in ordinary traffic, so BLOCKED alone cannot
+raise the interrupt. When a full queue drains in arrival order while the
+parser has appends waiting, the oldest entries sit in the four slices' head
+groups, since allocation is round robin. A slice reads BLOCKED from the
+first removal in its head group until the group is empty and the intake has
+seen the head move.
+
+- The four head groups hold 16 entries, so at most 15 are free because of
+  partly emptied head groups.
+- The intake samples the slice heads through a register, and not while the
+  descriptor walk of a pass holds them. The walk lasts until the last
+  descriptor of that pass is read, so at most one pass of P = 8 commits is
+  hidden from the intake.
+- LIVE follows the commits one cycle later through its registered step.
+
+Fewer than 32 entries are therefore free while any slice reads BLOCKED in an
+arrival-order drain. The stall term needs at least 1,024 free entries
+(LIVE at most 16,384 - 1,024 = 15,360), 32 times that bound. More entries
+are free only when receives take entries younger than a slice's head, which
+leaves holes that the head cannot pass. That is the capacity-limit state
+that the interrupt reports. We accept the loss of 1,024 entries, one
+sixteenth of the capacity, before firmware is called, and with a backlog of
+live entries behind a stale one the interrupt rises only once 1,024 entries
+have left. The constant is 0x3C00, so the compare reads LIVE bits 14 to 10
+and a zero test of bits 9 to 0.
+
+Bound
+^^^^^
+
+With IRQ_ENABLE and CTRL.ENABLE at 1, ``apb_irq`` follows a change of the
+term's inputs as follows.
+
+- The stall register takes the term at the next ``clk`` edge.
+- The first synchronizer stage takes it at the first or second
+  ``apb_pclk`` edge after that, the second stage one edge later, and the
+  output flop one edge after that.
+
+``apb_irq`` therefore changes at the third or fourth ``apb_pclk`` edge after
+the stall register changes, at most one ``clk`` cycle and four ``apb_pclk``
+cycles (about 41 ns at the nominal clocks) after its inputs. STATUS.BLOCKED
+and LIVE themselves follow the ports with the lag that the interface
+specification gives. A write of IRQ_ENABLE or CTRL reaches ``apb_irq`` at the
+next ``apb_pclk`` edge after the edge that completes the write. A handler
+re-reads STATUS, because ``apb_irq`` can stay high for the bound after the
+state has ended.
+
+Resets
+^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Reset
+     - Effect on the interrupt
+   * - ``apb_presetn`` alone
+     - IRQ_ENABLE and the output flop are cleared with the rest of the APB
+       logic, so ``apb_irq`` is 0 from the fourth ``apb_pclk`` edge after
+       ``apb_presetn`` falls (one edge later when the fall meets an edge).
+       It stays 0 until firmware sets IRQ_ENABLE again.
+   * - ``rst_n`` alone
+     - The stall register is cleared when the core reset reaches it, at
+       the fourth ``clk`` edge after ``rst_n`` falls (one edge later when the
+       fall meets an edge): two synchronizer stages, the one-cycle delay of
+       the top's core reset tap, and the register. ``apb_irq`` then falls
+       within the bound above. IRQ_ENABLE keeps its value. The queue is
+       empty after the reset, so the term stays 0.
+   * - Both
+     - As ``apb_presetn`` alone, and IRQ_ENABLE reads 0 afterwards.
+
+An access to 0x024 in the first cycle after either reset ends completes as
+any other access does then (interface specification, Resets).
+
+
 Units
 -----
 
@@ -380,8 +532,9 @@ Top:
 - ``uxq_desc_store``: descriptor macros with registered pins and outputs,
   read arbitration.
 - ``uxq_result``: result order, descriptor read requests, result FIFO.
-- ``uxq_apb``: registers in the APB domain.
-- ``uxq_cdc``: request and acknowledge handshake, synchronizers.
+- ``uxq_apb``: registers in the APB domain, interrupt output flop.
+- ``uxq_cdc``: request and acknowledge handshake, synchronizers, the
+  interrupt's stall register.
 
 Slice:
 
@@ -390,9 +543,9 @@ Slice:
 - ``uxq_slice_scan``: row counter, slot bounds.
 - ``uxq_compare``, ``uxq_age_matrix``, ``uxq_row_select``, ``uxq_running``.
 
-Wrappers: ``uxq_sram_256x64``, ``uxq_sram_2048x39``, ``uxq_clock_gate``
-(the kit's ICG cell with SE on ``scan_en``), ``uxq_sync``,
-``uxq_reset_sync``.
+Wrappers: ``uxq_sram_256x64`` and ``uxq_sram_2048x39``, each with its
+macro's clock gate, ``uxq_clock_gate`` (the kit's ICG cell with SE on
+``scan_en``), ``uxq_sync``, ``uxq_reset_sync``.
 
 
 Size
@@ -408,6 +561,9 @@ record of release 1.0 (commit 307cfdb) has 16,894 at the top, 149,110 in
 all. With the SLVT clock trees, whose slice view has a shorter clock
 latency, the run of record at 340a7a8 has 17,474 at the top, 149,647 in all
 (run record "Run of record with SLVT clock trees").
+
+These counts and the tables below are of release 1.1's RTL, before the
+interrupt and the SRAM clock gates were added (RTL freeze).
 
 The counts below are taken from the two netlists of ``make synth`` with
 16,912 cells at the top, ``build/uxq_slice/synth/synth.v`` and ``build/uxq/synth/synth.v``. Both are
@@ -730,23 +886,37 @@ Skew and insertion delay are measured flat on extracted parasitics by a
 script of our own.
 
 As built, the trunk's nets run on M6 and M7 with double width and
-spacing, M7 being vertical only. Inside each slice the clock gates and
-SRAM clock buffers hang on a net of their own from a second buffer beside
-the clock pin, one level below the root, and the registers are balanced to
-them. At the top, the tree builder balances on estimated wires, so the
-routed top gets a clock balance as the first step of its ECO: every leaf
-net whose sinks arrive more than 100 ps before the block's latest sink
-(80 ps for registers that launch outputs) gets buffers after its driver.
+spacing, M7 being vertical only. Inside each slice the clock gates hang on a
+net of their own from a second buffer beside the clock pin, one level below
+the root, and the registers are balanced to them. At the top, the tree
+builder balances on estimated wires, so the routed top gets a clock balance
+as the first step of its ECO: every leaf net whose sinks arrive more than
+100 ps before the block's latest sink (80 ps for registers that launch
+outputs) gets buffers after its driver.
+
+Each SRAM clock pin is driven by its macro's own gate alone (SRAM port
+schedule, Macro clocks). The flow finds the pin by query and places the
+gate beside it before the tree is built, so the tree builder counts the
+gate's delay and balances the macros with the registers through it. Up to
+release 1.2 a clock buffer of the macro's own stood in that place.
+
+In the slice the SRAMs' gates hang on a third net, from a buffer beside the
+gate root. With all 39 gates on the gate root, the data gate's registers
+arrived last, at 229.0 ps at SS against the plan's 220 ps. The slice's
+gates and its three root buffers are SLVT like the rest of its tree, which
+brought the slice's own tree to 219.7 ps (run record "Power recovery").
+
 With LVT clock trees (release 1.0), insertion measured flat at SS was
 609.1 ps, skew 98.0 ps across the block and 28.6 ps in a slice, and the split
 above was missed: the slice's own tree took 231.5 ps and the latest slice pin
 was reached at 387.0 ps (run record "Clock balance and port hold at the
 top"). Both trees are now built from SLVT buffers, and the top's balance
 aims at the block's latest sink, a slice's register or one of the top's own
-pins. Measured flat at SS in the run of record at 340a7a8, insertion is
-547.9 ps, skew 73.0 ps across the block and 36.4 ps in a slice. The slice's
-own tree takes 215.1 ps and the latest slice pin is reached at 341.2 ps, so
-the split is met (run record "Run of record with SLVT clock trees").
+pins. Measured flat at SS in the run of record at 340a7a8 (release 1.1),
+insertion is 547.9 ps, skew 73.0 ps across the block and 36.4 ps in a
+slice. The slice's own tree takes 215.1 ps and the latest slice pin is
+reached at 341.2 ps, so the split is met (run record "Run of record with
+SLVT clock trees").
 
 Port budgets count from the mean clock arrival at this block's registers
 (``at_mean_arrival`` in the SDC). The mean arrival stands for partner blocks
@@ -795,6 +965,38 @@ the power of its own run, and the top configuration does not override it.
 
 .. list-table::
    :header-rows: 1
+   :widths: 50 25 25
+
+   * - Power goal
+     - ``uxq_slice``
+     - ``uxq``
+   * - Sign-off's workload at TT, slices included at the top
+     - at most 70 mW
+     - at most 300 mW
+   * - Release 1.2 on that workload
+     - 110.4 mW
+     - 496.9 mW
+   * - Idle
+     -
+     - at most one fifth of release 1.2's
+
+Idle power is that of the whole block, slices included, with entries in
+the queue, both clocks running and no transfer at any port. A check of our
+own measures it on the final netlists, against release 1.2's idle power as
+the baseline.
+
+The macros' Liberty views charge 1.345 pJ at the clock pin on every rising
+and every falling edge, whether the chip enable is set or not. At 1.15 GHz
+that is 3.1 mW a macro and 272 mW for the 88 macros, with or without
+traffic, more than half of release 1.2's 496.9 mW. Each macro is now
+clocked only in the cycles in which its chip enable is set (SRAM port
+schedule, Macro clocks), so macro clock power follows the chip enable, and
+a block at rest clocks no macro.
+
+Macro power is estimated as follows.
+
+.. list-table::
+   :header-rows: 1
    :widths: 40 20 20 20
 
    * - Macro
@@ -823,6 +1025,12 @@ The gates of the slice's data registers (receive keys and masks, stamps, key
 rows and removal words) keep their functional enable, because those registers
 have no reset and are always loaded before they are read.
 
+The SRAM clock gates take SE from ``scan_en`` too. In ``shift`` every gate
+passes every edge, so the macros are clocked in every cycle with their pins
+driven from flops that are shifting, and their contents are not kept. In
+capture, with ``scan_en`` at 0, each gate follows its macro's chip enable as
+in functional operation (SRAM port schedule, Macro clocks).
+
 - Each slice has eight chains (``scan_in[7:0]``, ``scan_out[7:0]``),
   declared in its RTL and stitched in its layout.
 - Top chain k (0 to 7) runs through slice 0 to slice 3 and then through
@@ -832,6 +1040,11 @@ have no reset and are always loaded before they are read.
   802 ps (run record "Test controls and scan chains in the flow").
 - Chains are stitched by location after placement, at both levels.
 - Chain 8 holds the ``apb_pclk`` domain.
+- The interrupt's flops are scan flops like every other. ``u_cdc.stall``
+  lies in a core chain, and ``u_apb.irq_enable``, the two stages of
+  ``u_cdc.u_stall_sync`` and ``u_apb.irq`` lie in chain 8. No clock gate
+  stands in front of them, so the synchronizer and the output flop take
+  every ``apb_pclk`` edge while the bus is idle.
 - No chain mixes clocks, and no chain ends on a synchronizer's first stage.
 - With ``test_mode`` at 1 the internal resets come straight from ``rst_n``
   and ``apb_presetn``, so that scan capture controls them.
@@ -842,9 +1055,16 @@ Vt mix
 
 Flops are LVT. The clock trees of both levels are built from SLVT buffers,
 which keep the slice's tree within its 220 ps (run record "Slice clock tree
-on SLVT buffers"); they are a few hundred cells a level. Elsewhere SLVT is
-used where timing needs it, at most 35% of the cells at each level. The row select and the running oldest
-update, which is fixed at one cycle, are the expected users.
+on SLVT buffers"), and the slice's clock gates are SLVT too. Repair in the
+flow takes no SLVT cell, neither for slew and load buffers nor for setup at
+placement and after the tree. Only the top's routed ECO swaps cells to SLVT,
+on paths that miss its setup margin, and a recovery step after routing swaps
+SLVT cells back to LVT wherever every path keeps the step's margin (80 ps in
+the slice, 20 ps at the top).
+
+SLVT must be at most 10% of the cells at each level, clock trees included.
+The limit was 35% up to release 1.2, whose top used SLVT in repair and
+ended with 29.75% (run record "Release 1.2").
 
 
 Memory release
@@ -896,149 +1116,23 @@ layouts").
      - 766.91 x 383.13 um
      - no target
 
+Changes after the freeze
+^^^^^^^^^^^^^^^^^^^^^^^^
 
-Release 1.2: capacity-limit interrupt
--------------------------------------
+Release 1.3 changes the RTL twice.
 
-Release 1.1 stalls its intake in the blocked state (Capacity limit in the
-interface specification) until firmware evicts the old entries, and it has
-no interrupt, so the stall lasts as long as the firmware's polling interval.
-Release 1.2 adds a level interrupt for that state, ``apb_irq``. Everything
-else is release 1.1's, and the frozen RTL, testbench and scripts still build
-release 1.1. The change is a patch, ``eco/irq.patch``, which ``make`` applies
-to a copy of the RTL, testbench and constraints under ``build/irq/src``, and
-a netlist patch on the released routed top (ECO below).
+- The capacity-limit interrupt enters the RTL, the constraints and the
+  testbench exactly as release 1.2's patch had them (Capacity-limit
+  interrupt). The SRAM clock gates below rebuild both levels from the RTL,
+  and release 1.2's ECO applies only to release 1.1's routed top, so the
+  interrupt must come from the RTL. Release 1.2 is still built by ``make
+  signoff`` at commit 8dc616f.
+- Every SRAM wrapper gains its own clock gate (SRAM port schedule, Macro
+  clocks), 20 in each slice and 8 at the top, for the power goals (Power).
+  By their Liberty views the macros' clock pins took 272 mW of release
+  1.2's 496.9 mW, whether or not they made an access, against a goal of
+  300 mW for the whole block.
 
-Function
-^^^^^^^^
-
-- The stall term is a register in the ``clk`` domain (``u_cdc.stall``),
-  cleared by the core reset. Its next value is 1 when some STATUS.BLOCKED bit
-  is 1 and LIVE is at most 15,360.
-- The term crosses to ``apb_pclk`` through ``u_cdc.u_stall_sync``, a two-flop
-  ``uxq_sync``. The synchronizer has no reset. It follows the term, and the
-  output flop does not pass it while IRQ_ENABLE is 0.
-- The output flop ``u_apb.irq`` takes IRQ_ENABLE.BLOCKED AND CTRL.ENABLE AND
-  the synchronized term, and drives ``apb_irq`` through a buffer. CTRL.ENABLE
-  is in the product because no eviction can enter while the engine is
-  disabled, so the state could not end and a level interrupt would call its
-  handler again without end.
-- IRQ_ENABLE is a new register at 0x024 (interface specification). It is
-  cleared by the APB reset.
-
-The interrupt is a level. It falls by itself once the state ends, after
-evictions or after an application receive that takes the old entry.
-
-Margin of 1,024 entries
-^^^^^^^^^^^^^^^^^^^^^^^
-
-A slice reads BLOCKED while it is full and holds fewer than 4,096 live
-entries. That also happens in ordinary traffic, so BLOCKED alone cannot
-raise the interrupt. When a full queue drains in arrival order while the
-parser has appends waiting, the oldest entries sit in the four slices' head
-groups, since allocation is round robin. A slice reads BLOCKED from the
-first removal in its head group until the group is empty and the intake has
-seen the head move.
-
-- The four head groups hold 16 entries, so at most 15 are free because of
-  partly emptied head groups.
-- The intake samples the slice heads through a register, and not while the
-  descriptor walk of a pass holds them. The walk lasts until the last
-  descriptor of that pass is read, so at most one pass of P = 8 commits is
-  hidden from the intake.
-- LIVE follows the commits one cycle later through its registered step.
-
-Fewer than 32 entries are therefore free while any slice reads BLOCKED in an
-arrival-order drain. The stall term needs at least 1,024 free entries
-(LIVE at most 16,384 - 1,024 = 15,360), 32 times that bound. More entries
-are free only when receives take entries younger than a slice's head, which
-leaves holes that the head cannot pass. That is the capacity-limit state
-that the interrupt reports. We accept the loss of 1,024 entries, one
-sixteenth of the capacity, before firmware is called, and with a backlog of
-live entries behind a stale one the interrupt rises only once 1,024 entries
-have left. The constant is 0x3C00, so the compare reads LIVE bits 14 to 10
-and a zero test of bits 9 to 0.
-
-Bound
-^^^^^
-
-With IRQ_ENABLE and CTRL.ENABLE at 1, ``apb_irq`` follows a change of the
-term's inputs as follows.
-
-- The stall register takes the term at the next ``clk`` edge.
-- The first synchronizer stage takes it at the first or second
-  ``apb_pclk`` edge after that, the second stage one edge later, and the
-  output flop one edge after that.
-
-``apb_irq`` therefore changes at the third or fourth ``apb_pclk`` edge after
-the stall register changes, at most one ``clk`` cycle and four ``apb_pclk``
-cycles (about 41 ns at the nominal clocks) after its inputs. STATUS.BLOCKED
-and LIVE themselves follow the ports with the lag that the interface
-specification gives. A write of IRQ_ENABLE or CTRL reaches ``apb_irq`` at the
-next ``apb_pclk`` edge after the edge that completes the write. A handler
-re-reads STATUS, because ``apb_irq`` can stay high for the bound after the
-state has ended.
-
-Resets
-^^^^^^
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 76
-
-   * - Reset
-     - Effect on the interrupt
-   * - ``apb_presetn`` alone
-     - IRQ_ENABLE and the output flop are cleared with the rest of the APB
-       logic, so ``apb_irq`` is 0 from the fourth ``apb_pclk`` edge after
-       ``apb_presetn`` falls (one edge later when the fall meets an edge).
-       It stays 0 until firmware sets IRQ_ENABLE again.
-   * - ``rst_n`` alone
-     - The stall register is cleared when the core reset reaches it, at
-       the fourth ``clk`` edge after ``rst_n`` falls (one edge later when the
-       fall meets an edge): two synchronizer stages, the one-cycle delay of
-       the top's core reset tap, and the register. ``apb_irq`` then falls
-       within the bound above. IRQ_ENABLE keeps its value. The queue is
-       empty after the reset, so the term stays 0.
-   * - Both
-     - As ``apb_presetn`` alone, and IRQ_ENABLE reads 0 afterwards.
-
-An access to 0x024 in the first cycle after either reset ends completes as
-any other access does then (interface specification, Resets).
-
-Test
-^^^^
-
-The five new flops are scan flops. ``u_apb.irq_enable``, the two
-synchronizer stages and ``u_apb.irq`` join chain 8 in that order, between
-two APB flops, so no chain ends on the synchronizer's first stage.
-``u_cdc.stall`` joins a core chain. Each new flop is clocked from a leaf of
-its own clock's tree that no clock gate feeds, since a gated leaf runs only
-while its enable is set.
-
-ECO
-^^^
-
-A resynthesis renames and restructures the released logic, so the layout
-change is a netlist patch on the released top and not cells taken from a
-resynthesis. ``flow/irq/patch.py`` builds it from the synthesized patched
-RTL.
-
-- The five new registers and the logic in front of each, back to released
-  registers, ports and named cells, are copied: 147 cells, most of them the
-  LIVE compare and the BLOCKED terms of the stall register.
-- Offset 0x024 in the released response takes seven decode cells and one
-  inserted gate at each released net that changes: an AND at the PSLVERR
-  net (0x024 no longer gives an error) and an OR at the PRDATA[0] net (the
-  read of IRQ_ENABLE).
-- The output has its own buffer, BUFx4.
-
-The layout stage (``flow/irq/layout.tcl``) runs on the released routed top.
-It puts the ``apb_irq`` pin on the first free M4 track beside the APB pins
-on the west edge, creates the cells, takes fill out only in a window around
-their places, legalizes the new cells there with every released cell
-locked, hangs the flops on their leaves and in their chains, repairs slew,
-load and hold on the new nets with released cells and nets kept from repair,
-routes the changed nets incrementally, and fills again. The patched netlist
-is proved equal to the patched RTL. The slices are not changed, and their
-released database and views are used as they are.
+Neither change alters the function of release 1.2. The bench is release
+1.2's, held unchanged for release 1.3, so that the power of the gates is
+judged on the same workload and tests.

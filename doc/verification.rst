@@ -8,6 +8,10 @@ reads no signal inside the design. The design stands once, as ``dut``, with
 no parameter override. The bench builds in Verilator (``--binary
 --timing``) and in the four-state simulator listed in ``tools/README.rst``.
 
+The bench in ``tb/`` is release 1.2's, with the interrupt's cases (Interrupt
+tests). It is held unchanged for release 1.3, so that the power of the SRAM
+clock gates is judged on the same workload and the same tests.
+
 .. list-table::
    :header-rows: 1
    :widths: 28 72
@@ -95,10 +99,10 @@ These hold at every rising ``clk`` edge once the core is out of reset:
   for 20 cycles.
 
 At every rising ``apb_pclk`` edge, ``apb_prdata`` must be 0 unless the
-cycle completes an access. A completing write shows ID or the old CTRL for
-those two offsets and 0 for any other. The two edges after ``apb_presetn``
-falls are not judged, since an access that the master dropped there can
-still complete.
+cycle completes an access. A completing write shows ID, the old CTRL or the
+old IRQ_ENABLE for those three offsets and 0 for any other. The two edges
+after ``apb_presetn`` falls are not judged, since an access that the master
+dropped there can still complete.
 
 In ``test=timing`` and ``test=lap`` the bench also predicts the exact
 latency of receives placed around the end of a pass, from the rule of the
@@ -139,7 +143,7 @@ when it completes:
    * - STATUS.IDLE
      - 0 while a receive stays in the block through the access, 1 when none
        is in it and none arrives
-   * - Offset above 0x020, or ``apb_paddr[1:0]`` not 0
+   * - Offset above 0x024, or ``apb_paddr[1:0]`` not 0
      - No wait state, PSLVERR 1, PRDATA 0, and no effect on CTRL
    * - Any cycle that does not complete an access
      - PSLVERR 0, PRDATA 0
@@ -191,10 +195,11 @@ The top's list (``design.json``) has twelve runs, and the slice's list
 are repeated in ``test=lap``, and adds ``test=lap``, whose lap of a slice
 is too long for the top's list. Cycles are counted on ``clk``, and the
 times are Verilator's wall time for each run on the RTL, four runs at a
-time on a shared machine. They vary by about a third with the load. In
-sign-off's bench check (``--only bench``) the top's list took 32.8 s in all
-and the slice's 37.1 s, under the 40 s that sign-off asks of all runs
-together.
+time on a shared machine. They vary by about a third with the load. The
+cycles and times in the table are those of release 1.1's bench. In
+sign-off's bench check (``--only bench``) its top list took 32.8 s in all
+and its slice list 37.1 s, under the 40 s that sign-off asks of all runs
+together. The interrupt's cases make the runs longer (Interrupt tests).
 
 .. list-table::
    :header-rows: 1
@@ -662,6 +667,11 @@ needs 65,536 events, and the default arm of the core-value select, since the
 APB side sends no index above 6. The slice configuration covers every line
 and branch of ``uxq_slice`` and its submodules.
 
+The table is of release 1.1's RTL and bench. With the interrupt in both,
+release 1.2's run of record covered 98.9% of the top's lines and 98.2% of
+its branches, and caught 26 of 30 mutants and 19 of 20 in control (run
+record "Release 1.2").
+
 Mutants
 ^^^^^^^
 
@@ -866,13 +876,12 @@ The last line is BENCH PASS or BENCH FAIL, and each error is printed with
 its time, cycle and the values seen.
 
 
-Release 1.2 tests
------------------
+Interrupt tests
+---------------
 
-The interrupt's tests are part of ``eco/irq.patch``, which changes
-``tb/uxq_tb.sv`` and ``tb/uxq_reference.sv`` in the copy under
-``build/irq/src``. The twelve runs keep their names, and the new cases sit
-in five of them. Release 1.1's bench is unchanged.
+The interrupt's cases are in ``tb/uxq_tb.sv`` and ``tb/uxq_reference.sv``,
+where release 1.2 put them. The twelve runs keep their names, and the new
+cases sit in five of them.
 
 .. list-table::
    :header-rows: 1
