@@ -82,7 +82,7 @@ load_ff = 5
 [[allow]]
 what = "unread_input"
 names = ["apb_pwdata[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "CTRL.ENABLE in bit 0 is the only writable register bit, so the other write data bits are not stored"
+reason = "CTRL.ENABLE and IRQ_ENABLE.BLOCKED, each in bit 0, are the only writable register bits, so the other write data bits are not stored"
 
 # TEST
 [[inserted]]
@@ -125,6 +125,11 @@ reason = "the request and acknowledge of the four-phase register handshake, each
 scheme = "synchroniser"
 from = ["core_up*"]
 reason = "the core-up flag reaches the APB side through the two-flop synchronizer u_cdc.u_core_up_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.stall*"]
+reason = "the stall term reaches the interrupt through the two-flop synchronizer u_cdc.u_stall_sync"
 
 [[crossing]]
 scheme = "qualified"
