@@ -356,3 +356,59 @@ findings below are fixed in the plan.
      - ``test=full``: ENABLE cleared and set again in the blocked state,
        ``apb_irq`` checked at the next edge
      - pass, bench and ``gatesim`` (cffccfd)
+
+Review of the power recovery
+----------------------------
+
+The power recovery of release 1.3 (design specification, SRAM port
+schedule, Macro clocks) was reviewed against the requirements and the plan,
+for ordinary operation, limits, mode changes and the budgets. The findings
+below are fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 26 18 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Last result
+   * - P1
+     - The gate's enable is a register of the chip enable. In the slice the
+       chip enables are the port schedule's decode, so an append in slice
+       0's input register in cycle t needs its macro clocked at the end of
+       cycle t, while the registered copy is still 0. The edge is gated
+       away and the key is lost, and so are the first removal write and the
+       head row's read in cycle 3. Registering every macro pin instead adds
+       a cycle to the pass loop: 273 cycles at w = 8 and 33.70 million
+       receives per second.
+     - high
+     - Each gate's enable is the signal at its macro's chip enable pin: a
+       register at the top, the decode in the slice. The decode is timed by
+       the gate's clock-gating check, against a gate clock that arrives
+       about one gate delay before the macro's.
+     - The unchanged bench on the RTL and on the final netlists of both
+       levels (a lost append, removal or scan read changes a result), and
+       sign-off's gating setup and hold at every corner
+     - pass: ``bench`` 16 of 16 and 14 of 14 on the RTL, ``gatesim`` 24
+       of 24 on the top's final netlist and 22 of 22 on the slice's,
+       ``slack`` 36 of 36 at both levels with the gates' enables among its
+       ends, run of record of release 1.3 (56da34c)
+   * - P2
+     - With a gate in each macro branch, each macro clock arrives about
+       34 ps later. At the top the latest sink moves from 547.9 to about
+       582 ps, and the top's own skew reaches about 122 ps unless the
+       balance step lifts the early leaves after the gates are placed.
+     - low
+     - The gates are placed at their macros' clock pins before the tree is
+       built, so the tree builder balances through them, and the top's
+       balance step runs after them on the routed top, aimed at the latest
+       sink as in release 1.1.
+     - The own insertion and skew checks per level and flat, and sign-off's
+       clock checks
+     - pass: slice tree 219.7 ps at SS (plan 220), latest slice pin
+       302.0 ps (plan 380), flat insertion 509.9 ps and block skew 66.6 ps
+       at SS, sign-off ``clocks`` 10 of 10 and 16 of 16, run of record of
+       release 1.3 (56da34c)

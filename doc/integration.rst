@@ -82,20 +82,24 @@ Any drop ahead of the feed points belongs to the chip.
      - Power at TT
      - Run
    * - ``uxq_slice``
-     - 0.690%
-     - 0.845%
-     - 110.4 mW
-     - Sign-off at 340a7a8 (run record "Run of record with SLVT clock trees")
+     - 0.698%
+     - 0.699%
+     - 59.2 mW
+     - Sign-off at 56da34c (run record "Run of record of release 1.3")
    * - ``uxq``
-     - 1.873%
-     - 1.710%
-     - 496.9 mW, slices included
-     - Sign-off at 340a7a8 (run record "Run of record with SLVT clock trees")
+     - 1.004%
+     - 0.916%
+     - 267.5 mW, slices included
+     - Sign-off at 56da34c (run record "Run of record of release 1.3")
 
-Power comes from the testbench's workload, and the SRAMs' share rests on
-Liberty and the specification's estimates, so both drops are estimates.
-Release 1.3 is held to 70 mW for a slice and 300 mW for the block on the
-same workload (design specification, Power).
+Power comes from the testbench's workload, which fills the queue before
+its passes, and the SRAMs' share rests on Liberty and the specification's
+estimates, so both drops are estimates. Release 1.3 is held to 70 mW for a
+slice and 300 mW for the block on that workload (design specification,
+Power). Release 1.2 drew 110.4 and 496.9 mW there, with 1.87% of drop on
+``VDD``. At rest with a filled queue the block draws 40.444 mW at TT, of
+which 11.774 mW is leakage, against 314.050 mW for release 1.2
+(``make idle-power``, same run).
 
 
 Clock
@@ -110,12 +114,12 @@ held to 120 ps across the block and to 60 ps within a slice. The block's
 Liberty views give its clock latency, and the chip's tree should be built
 against that figure, not against zero.
 
-``make flat-clock`` measured the figures below in the run of record with
-SLVT clock trees (commit 340a7a8, run record "Run of record with SLVT clock
-trees"), over every register and SRAM clock pin of the block, as the spread
-of the arrivals without derates.
+``make flat-clock`` measured the figures below in the run of record of
+release 1.3 (commit 56da34c, run record "Run of record of release 1.3"),
+over every register and SRAM clock pin of the block, as the spread of the
+arrivals without derates.
 
-.. list-table:: Clock of the layouts with SLVT clock trees
+.. list-table:: Clock of release 1.3
    :header-rows: 1
    :widths: 16 24 20 20
 
@@ -124,27 +128,29 @@ of the arrivals without derates.
      - Skew, block
      - Skew, each slice
    * - SS
-     - 474.8 to 547.9 ps
-     - 73.0 ps
-     - 36.4 ps
+     - 443.3 to 509.9 ps
+     - 66.6 ps
+     - 27.0 ps
    * - TT
-     - 389.8 to 452.2 ps
-     - 62.4 ps
-     - 26.1 ps
+     - 358.6 to 420.4 ps
+     - 61.8 ps
+     - 24.5 ps
    * - FF
-     - 346.2 to 402.9 ps
-     - 56.8 ps
-     - 21.4 ps
+     - 315.1 to 377.9 ps
+     - 62.8 ps
+     - 27.6 ps
 
-- The latest clock pin at every corner is the clock of the descriptor SRAM
-  ``u_desc7``; the latest register is in slice 3, the slice farthest from
-  the clock corner, 0.3 ps earlier at SS.
+- The latest clock pin at every corner is a register of slice 0. The
+  earliest are the top's descriptor pin registers at SS and its receive
+  counters at TT and FF.
 - The plan's split inside the block is met at SS: the slice's own tree takes
-  215.1 ps against 220 ps, and the slices' clock pins are reached at up to
-  341.2 ps against 380 ps (``make check-clock-uxq_slice`` and ``make
+  219.7 ps against 220 ps, and the slices' clock pins are reached at up to
+  302.0 ps against 380 ps (``make check-clock-uxq_slice`` and ``make
   check-clock-uxq``).
-- Release 1.0 (307cfdb), with LVT clock trees, had insertion 609.1 ps and
-  block skew 98.0 ps at SS, and missed the plan's split (231.5 ps and
+- Release 1.1 and 1.2, with SLVT trees and no SRAM gates, had insertion
+  547.9 ps and block skew 73.0 ps at SS (run record "Run of record with
+  SLVT clock trees"). Release 1.0 (307cfdb), with LVT clock trees, had
+  609.1 ps and 98.0 ps, and missed the plan's split (231.5 ps and
   387.0 ps).
 
 From release 1.3 each SRAM clock pin is driven by a clock gate of its own,
@@ -154,7 +160,7 @@ their macros before the tree is built, and the tree is balanced through
 them, and the caps above apply to the macros' clock pins as before. Nothing
 changes at the block's pins. The chip still supplies one ``clk`` at the
 southwest corner, and the release 1.3 Liberty views carry the clock latency
-of the new trees. The table above is of release 1.1's layouts.
+of the new trees.
 
 ``apb_pclk`` (100 MHz) is asynchronous to ``clk`` and needs no balancing.
 Every crossing between the two domains is inside the block, behind a

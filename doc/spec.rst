@@ -1064,7 +1064,14 @@ the slice, 20 ps at the top).
 
 SLVT must be at most 10% of the cells at each level, clock trees included.
 The limit was 35% up to release 1.2, whose top used SLVT in repair and
-ended with 29.75% (run record "Release 1.2").
+ended with 29.75% (run record "Release 1.2"). 10,739 of those SLVT cells
+were BUFx2 and BUFx3, nearly all of them slew, load and setup repair
+buffers, and few lay in the row select or the running oldest, which had
+been named as the expected users. In release 1.3's run of record every
+SLVT cell of both levels is in the clock network: 295 of 50,842 cells in
+the slice (0.58%) and 358 of 46,685 at the top (0.77%), and the recovery
+step found two other SLVT cells at the top and swapped both (run record
+"Run of record of release 1.3").
 
 
 Memory release

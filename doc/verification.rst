@@ -963,3 +963,27 @@ Weaknesses of these tests, as they stand:
   ``test=reset`` goes through its resets with the interrupt low.
 - The runs take 51 s together on the RTL, over the 40 s that the sign-off
   command advises.
+
+
+Release 1.3
+-----------
+
+Release 1.3 keeps release 1.2's bench unchanged, so the SRAM clock gates are
+judged by the tests that exist. A gate whose enable came a cycle late would
+lose an append's key write, a removal write or a scan read, and every run
+would then miss a result against the reference model. In the run of record
+of release 1.3 (56da34c) the bench passed on the RTL at both levels (16 of
+16 and 14 of 14), and on both final netlists in ``gatesim`` (24 of 24 at the
+top, 22 of 22 in the slice), with 271 and 272 cycles and 33.826 million
+receives per second. The top caught 26 of 30 mutants and 19 of 20 in
+control, and the slice 27 of 30 and 16 of 20. The survivors are release
+1.2's, and none lies in the wrappers or their gates.
+
+Weaknesses, as they stand:
+
+- No case drives a gate's enable on its own. A fault that opens a gate in a
+  cycle without an access is invisible to the bench, since the macro then
+  samples a chip enable of 0. Only sign-off's power figure and the idle
+  power check would show it.
+- The bench runs at the RTL clock, so the gates' enable timing is covered by
+  sign-off's setup and hold checks alone.

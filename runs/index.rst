@@ -443,8 +443,159 @@ by cells, taps and macros. Each row names the record that holds its paths and re
      - 0
      - 56.73%
      - release-1.2
+   * - uxq_slice
+     - first build with gated SRAM clocks, all gates on the gate root, tree 229.0 ps against the plan's 220
+     - route
+     - +81.2
+     - 0
+     - +10.4
+     -
+     - 0
+     -
+     - power-recovery
+   * - uxq
+     - same, the pin plan had no place for apb_irq
+     - floorplan
+     -
+     -
+     -
+     -
+     -
+     -
+     - power-recovery
+   * - uxq_slice
+     - SRAM gates on a root of their own, tree 224.2 ps
+     - route
+     - +62.1
+     - 0
+     - +2.8
+     -
+     - 0
+     -
+     - power-recovery
+   * - uxq_slice
+     - SLVT clock gates, tree 225.9 ps
+     - route
+     - +56.4
+     - 0
+     - +10.2
+     -
+     - 0
+     -
+     - power-recovery
+   * - uxq
+     - same slice, the ECO stopped on 380 ps of slew at four slices' done_stamp[2]
+     - route
+     -
+     -
+     -
+     -
+     -
+     -
+     - power-recovery
+   * - uxq_slice
+     - SLVT root buffers, outputs held to 250 ps (9e1c22e), tree 219.7 ps
+     - route
+     - +35.7
+     - 0
+     - +12.2
+     -
+     - 0
+     - 63.34%
+     - power-recovery
+   * - uxq
+     - same, SLVT 0.77%, 9,245 hold buffers
+     - route
+     - +36.2
+     - 0
+     - +14.5
+     -
+     - 0
+     -
+     - power-recovery
+   * - uxq_slice
+     - trial: chains by clock branch at both levels, 5,335 hold buffers
+     - route
+     - +77.9
+     - 0
+     - +11.7
+     -
+     - 0
+     -
+     - power-recovery
+   * - uxq
+     - same trial, latest clock sink 613.1 ps
+     - route
+     - -13.8
+     - -0.32
+     - +14.2
+     -
+     - 0
+     -
+     - power-recovery
+   * - uxq
+     - trial: branch chains in the slice alone
+     - route
+     - +7.4
+     - 0
+     - +14.2
+     -
+     - 0
+     -
+     - power-recovery
+   * - uxq
+     - trial: and slice port buffers at their pins
+     - route
+     - -18.2
+     - -1.36
+     - +14.1
+     -
+     - 0
+     -
+     - power-recovery
+   * - uxq
+     - trial: and SLVT in the top's repair after the tree and global routing
+     - route
+     - -9.4
+     - -0.02
+     - +14.2
+     -
+     - 0
+     -
+     - power-recovery
+   * - uxq
+     - trial: branch chains and pin buffers in the slice, SLVT after the tree only
+     - route
+     - +6.4
+     - 0
+     - +8.3
+     -
+     - 0
+     -
+     - power-recovery
+   * - uxq
+     - first run of record at 4b4db7e, slice SIGNOFF PASS, top stopped on crossings (u_cdc.stall not listed)
+     - sign-off
+     - +53.3 (slice)
+     - 0
+     - +8.3 (slice)
+     -
+     - 0
+     - 63.34%
+     - run-of-record-1.3
+   * - both
+     - run of record of release 1.3, make signoff at 56da34c, SIGNOFF PASS at both levels, 20 of 20 steps
+     - sign-off
+     - +53.3 / +54.1
+     - 0
+     - +8.3 / +6.9
+     -
+     - 0
+     - 63.34%
+     - run-of-record-1.3
 
-Every routed figure comes from the RTL of commit ef5b0da, which is the frozen RTL. The CI layout
+Every routed figure comes from the RTL of commit ef5b0da, which is the frozen RTL, up to release 1.2. The
+rows of the power recovery come from the RTL of 625e9a2, with the gated SRAM clocks. The CI layout
 target rebuilt both levels from clean clones and repeated the routed slack of the layouts in the
 records. The two sign-off rows at the end are the frozen layouts (``final-signoff``), and the top's
 drop on its new grid is in ``top-grid``.
@@ -477,3 +628,5 @@ Records
    release-1.1
    eco-irq
    release-1.2
+   power-recovery
+   run-of-record-1.3
