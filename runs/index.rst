@@ -593,6 +593,26 @@ by cells, taps and macros. Each row names the record that holds its paths and re
      - 0
      - 63.34%
      - run-of-record-1.3
+   * - uxq_slice
+     - release run (--release) of release 1.3 on the run of record's build, SIGNOFF PASS, record equal
+     - sign-off
+     - +53.3
+     - 0
+     - +8.3
+     -
+     - 0
+     - 63.34%
+     - release-1.3
+   * - uxq
+     - same, the top
+     - sign-off
+     - +54.1
+     - 0
+     - +6.9
+     -
+     - 0
+     - 56.61%
+     - release-1.3
 
 Every routed figure comes from the RTL of commit ef5b0da, which is the frozen RTL, up to release 1.2. The
 rows of the power recovery come from the RTL of 625e9a2, with the gated SRAM clocks. The CI layout
@@ -630,3 +650,4 @@ Records
    release-1.2
    power-recovery
    run-of-record-1.3
+   release-1.3

@@ -114,7 +114,7 @@ the queue before its passes, so its power includes the fill's appends.
 What was not run or not met
 ---------------------------
 
-- The release runs (``--release``) are recorded in ``runs/release-1.3.rst`` once run.
+- The release runs are in ``runs/release-1.3.rst``.
 - The hold buffers of the scan hops remain. The chain order that keeps each clock branch together
   halved the slice's but moved the top's setup by tens of ps, and did not land (run record "Power
   recovery").

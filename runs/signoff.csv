@@ -16,23 +16,6 @@ uxq,setup_slack_ns,0.054055
 uxq,synth_cells,16958
 uxq,timed_endpoints,36352
 uxq,wire_length_um,1.56333e+06
-uxq_irq,bench_latency_cycles,271
-uxq_irq,bench_pass_cycles,272
-uxq_irq,bench_receive_rate_mps,33.826
-uxq_irq,bench_shared_rate_mps,4.324
-uxq_irq,cell_area_um2,6348.85
-uxq_irq,core_area_um2,144946
-uxq_irq,die_area_um2,295069
-uxq_irq,excepted_endpoints,1836
-uxq_irq,exceptions,12
-uxq_irq,hold_slack_ns,0.004791
-uxq_irq,max_delays_ns,10.8695
-uxq_irq,period_ns,0.8695
-uxq_irq,power_mw,496.881
-uxq_irq,setup_slack_ns,0.026042
-uxq_irq,synth_cells,16956
-uxq_irq,timed_endpoints,36336
-uxq_irq,wire_length_um,1.58024e+06
 uxq_slice,bench_latency_cycles,271
 uxq_slice,bench_pass_cycles,272
 uxq_slice,bench_receive_rate_mps,33.826
