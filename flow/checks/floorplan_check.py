@@ -21,6 +21,7 @@ SCAN_ENABLE = "scan_en"
 DATA_ORDER = ("arr_", "rcv_", "res_")
 WEST_PORTS = ("apb_", "scan_en", "test_mode", "scan_in", "scan_out")
 REPEATERS = ("BUF", "HB", "INV", "CKINV")                  # one input A, one output Y
+LOCKUP_LATCH = "DLL"                                         # transparent while CLK is low
 
 
 class Layout:
@@ -221,7 +222,7 @@ def main():
                 faults.append(f"{len(crowded)} cells stand in the channel at x {west[3]:.1f}")
 
     # SCAN
-    plain = [name for name, box in cells.items() if re.match(r"(DFF|DHL|DLL)", box[0])]
+    plain = [name for name, box in cells.items() if re.match(r"(DFF|DHL)", box[0])]
     if plain:
         faults.append(f"{len(plain)} storage cells are no scan flops, {plain[0]} first")
     by_instance = defaultdict(list)
@@ -252,20 +253,22 @@ def main():
         faults.append(f"{len(astray)} scan flops have SE off the scan_en tree, {astray[0]} first")
 
     # CHAINS
-    # Each chain runs from its scan_in port through flops (SI to QN), buffers, inverters and slices
-    # (scan_in to scan_out of the same chain) to its scan_out port.
+    # Each chain runs from its scan_in port through flops (SI to QN), lockup latches (D to Q), buffers,
+    # inverters and slices (scan_in to scan_out of the same chain) to its scan_out port.
     net_of = {(instance, pin): net for net, pins in layout.nets.items() for instance, pin in pins}
     chained = {}
+    latched = {}
     ports = sorted((int(re.search(r"\[(\d+)\]", name).group(1)), name) for name in signals
                    if name.startswith("scan_in["))
     if not ports:
         faults.append("no scan_in ports")
     for index, port in ports:
         net = net_of.get(("PIN", port))
-        flops, last, seen, ended = 0, None, set(), False
+        flops, latches, last, latch, seen, ended = 0, 0, None, None, set(), False
         while net and net not in seen:
             seen.add(net)
             stops = []
+            others = []
             frontier, visited = [net], set()
             while frontier:
                 current = frontier.pop()
@@ -278,17 +281,43 @@ def main():
                         stops.append(("end", None))
                     elif pin == "SI" and master.startswith("SDF"):
                         stops.append(("flop", instance))
+                    elif pin == "D" and master.startswith(LOCKUP_LATCH):
+                        stops.append(("latch", instance))
                     elif pin == f"scan_in[{index}]" and master == "uxq_slice":
                         stops.append(("slice", instance))
                     elif pin == "A" and master.startswith(REPEATERS):
                         frontier += [other for other, other_pin in by_instance[instance] if other_pin == "Y"]
+                    elif (instance, pin) != (latch, "Q") and not (pin == "Y" and master.startswith(REPEATERS)):
+                        others.append(f"{instance}/{pin}")
+            if latch and others:
+                faults.append(f"latch {latch} on chain {index} also drives {', '.join(others[:4])}")
             if len(stops) != 1:
                 faults.append(f"chain {index} forks or stops after {flops} flops ({len(stops)} ways on)")
                 break
             kind, instance = stops[0]
+            if latch and kind not in ("flop", "latch"):
+                faults.append(f"latch {latch} on chain {index} ends its hop on a {'port' if kind == 'end' else 'slice'}")
             if kind == "end":
                 ended = True
                 break
+
+            # A lockup latch stands in a hop between two scan flops, launched from the first one's
+            # QN and clocked on the same net as that flop.
+            if kind == "latch":
+                if instance in latched:
+                    faults.append(f"latch {instance} is on chains {latched[instance]} and {index}")
+                latched[instance] = index
+                launcher = last if not latch else None
+                if launcher is None:
+                    faults.append(f"latch {instance} on chain {index} is not launched by a scan flop")
+                elif net_of.get((instance, "CLK")) != net_of.get((launcher, "CLK")):
+                    faults.append(f"latch {instance} is clocked on {net_of.get((instance, 'CLK'))}, its launching "
+                                  f"flop {launcher} on {net_of.get((launcher, 'CLK'))}")
+                latches += 1
+                latch = instance
+                net = net_of.get((instance, "Q"))
+                continue
+            latch = None
             if kind == "flop":
                 if instance in chained:
                     faults.append(f"flop {instance} is on chains {chained[instance]} and {index}")
@@ -303,10 +332,15 @@ def main():
             faults.append(f"chain {index} does not reach scan_out[{index}]")
         elif last and "stage1" in last:
             faults.append(f"chain {index} ends on the synchronizer stage {last}")
-        notes.append(f"chain {index} {flops} flops")
+        notes.append(f"chain {index} {flops} flops and {latches} latch{'' if latches == 1 else 'es'}")
     unchained = [name for name in scan if name not in chained]
     if unchained:
         faults.append(f"{len(unchained)} scan flops are on no chain, {unchained[0]} first")
+    latch_cells = [name for name, box in cells.items() if box[0].startswith(LOCKUP_LATCH)]
+    stray = [name for name in latch_cells if name not in latched]
+    if stray:
+        faults.append(f"{len(stray)} of {len(latch_cells)} latches stand in no scan hop, {stray[0]} first")
+    notes.append(f"{len(latched)} lockup latches")
 
     for fault in faults[:40]:
         print(f"FAIL {fault}")

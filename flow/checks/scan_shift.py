@@ -11,6 +11,7 @@ from pathlib import Path
 import netlist as nl
 
 SCAN_FLOP = "SDF"
+LATCH = "DLL"                    # lockup latch, transparent while CLK is low
 CLOCKS = ("clk", "apb_pclk")
 HELD_HIGH = {"scan_en", "test_mode", "rst_n", "apb_presetn"}
 WALK = 32                        # length of the walking one and of the walking zero
@@ -47,8 +48,9 @@ class Nets:
             self.parent[first] = second
 
 
-def scan_stops(nets, module, blocks, net, parity):
-    """Scan inputs, block scan inputs and scan_out ports that a net reaches through repeaters."""
+def scan_stops(nets, module, blocks, net, parity, others=None):
+    """Scan inputs, latch inputs, block scan inputs and scan_out ports that a net reaches through
+    repeaters. Every other load and output port is added to others where it is given."""
     stops = []
     frontier = [(net, parity)]
     seen = set()
@@ -60,33 +62,46 @@ def scan_stops(nets, module, blocks, net, parity):
         port = nets.ports.get(current)
         if port and port.startswith("scan_out["):
             stops.append(("end", port, inverted))
+        elif port and others is not None:
+            others.append(port)
         for name, pin in nets.loads.get(current, []):
             master = module.instances[name][0]
             if pin == "SI" and master.startswith(SCAN_FLOP):
                 stops.append(("flop", name, inverted))
+            elif pin == "D" and master.startswith(LATCH):
+                stops.append(("latch", name, inverted))
             elif blocks and master in blocks and pin.startswith("scan_in["):
                 stops.append(("block", (name, pin), inverted))
             elif pin == "A" and master.startswith(nl.REPEATERS) and (name, "Y") in nets.driven:
                 frontier.append((nets.driven[(name, "Y")], inverted ^ master.startswith(nl.INVERTING)))
+            elif others is not None:
+                others.append(f"{name}/{pin}")
     return stops
 
 
 def trace(module, outputs, blocks=None):
-    """Each chain from scan_in[k] through flops, repeaters and blocks to scan_out[k]."""
+    """Each chain from scan_in[k] through flops, lockup latches, repeaters and blocks to scan_out[k]."""
     nets = Nets(module, outputs)
     width = module.port_width("scan_in")
     chains = []
     chained = {}
+    latched = {}
     faults = []
     block_use = defaultdict(list)
     for index in range(width):
-        chain = {"index": index, "flops": 0, "parity": 0, "blocks": [], "complete": False, "fault": None}
+        chain = {"index": index, "flops": 0, "latches": 0, "parity": 0, "blocks": [], "complete": False,
+                 "fault": None}
         chains.append(chain)
         net = nets.find(f"scan_in[{index}]")
         parity = 0
+        latch = None
         while True:
-            stops = scan_stops(nets, module, blocks, net, parity)
+            others = [] if latch else None
+            stops = scan_stops(nets, module, blocks, net, parity, others)
             where = f"after {chain['flops']} flops"
+            if others:
+                chain["fault"] = f"passes latch {latch}, whose Q also drives {', '.join(others[:4])}, {where}"
+                break
             if not stops:
                 chain["fault"] = f"stops {where}: net {net} reaches no scan input and no scan_out port"
                 break
@@ -95,6 +110,25 @@ def trace(module, outputs, blocks=None):
                 chain["fault"] = f"forks {where} into {names}"
                 break
             kind, target, parity = stops[0]
+
+            # A lockup latch is part of the hop that it stands in. Its Q must reach exactly one scan
+            # input, block scan input or scan_out port, and nothing else.
+            if kind == "latch":
+                if latch:
+                    chain["fault"] = f"passes latch {latch} into latch {target} {where}"
+                    break
+                if target in latched:
+                    chain["fault"] = f"meets latch {target} of chain {latched[target]} again {where}"
+                    break
+                latched[target] = index
+                latch = target
+                chain["latches"] += 1
+                net = nets.driven.get((target, "Q"))
+                if net is None:
+                    chain["fault"] = f"latch {target} drives nothing from Q {where}"
+                    break
+                continue
+            latch = None
             if kind == "end":
                 if target != f"scan_out[{index}]":
                     chain["fault"] = f"ends on {target} {where}"
@@ -125,6 +159,7 @@ def trace(module, outputs, blocks=None):
             block_use[name].append(index)
             chain["blocks"].append(name)
             chain["flops"] += inner["flops"]
+            chain["latches"] += inner["latches"]
             parity ^= inner["parity"]
             net = nets.driven.get((name, f"scan_out[{index}]"))
             if net is None:
@@ -141,6 +176,8 @@ def trace(module, outputs, blocks=None):
     for name in off:
         net = nets.driven.get((name, "QN"))
         stops = scan_stops(nets, module, blocks, net, 0) if net else []
+        if len(stops) == 1 and stops[0][0] == "latch" and (stops[0][1], "Q") in nets.driven:
+            stops = scan_stops(nets, module, blocks, nets.driven[(stops[0][1], "Q")], 0)
         if len(stops) == 1 and stops[0][0] == "flop":
             following[name] = stops[0][1]
     looped = set()
@@ -158,6 +195,14 @@ def trace(module, outputs, blocks=None):
     if loose:
         faults.append(f"{len(loose)} of {len(flops)} scan flops are on no chain, {loose[0]} first")
 
+    # LOCKUP LATCHES
+    # A latch that no chain passes is no lockup latch: its D is not on a hop, or its hop forks or
+    # stops before or after it.
+    latches = sorted(name for name, (master, _) in module.instances.items() if master.startswith(LATCH))
+    astray = [name for name in latches if name not in latched]
+    if astray:
+        faults.append(f"{len(astray)} of {len(latches)} latches stand in no scan hop, {astray[0]} first")
+
     # BLOCK ORDER
     # Every chain of every block is used once, by the chain of the same index, and the blocks are passed
     # in the order of their instance names.
@@ -170,7 +215,7 @@ def trace(module, outputs, blocks=None):
         for chain in chains:
             if chain["complete"] and chain["blocks"] != sorted(chain["blocks"]):
                 faults.append(f"chain {chain['index']} passes its blocks in the order {', '.join(chain['blocks'])}")
-    return chains, faults, len(flops)
+    return chains, faults, len(flops), len(latches)
 
 
 def reference(path):
@@ -215,11 +260,11 @@ def prepare(args):
         block_modules[block_name] = block
         netlists.append(block_netlist)
         directions[block_name] = {port for direction, port, *_ in block.ports if direction == "output"}
-        inner, block_faults, _ = trace(block, outputs)
+        inner, block_faults, _, _ = trace(block, outputs)
         blocks[block_name] = inner
         block_faults = [f"{block_name}: {fault}" for fault in block_faults]
         block_faults += [f"{block_name} chain {chain['index']} {chain['fault']}" for chain in inner if chain["fault"]]
-    chains, faults, flop_count = trace(top, outputs, blocks)
+    chains, faults, flop_count, latch_count = trace(top, outputs, blocks)
 
     # STIMULUS
     total = flop_count + sum(sum(chain["flops"] for chain in blocks[master]) for master, _ in top.instances.values()
@@ -239,16 +284,23 @@ def prepare(args):
     drives = "\n".join(f"    {name} = {levels[name]};" for name in inputs if name not in clocks and name != "scan_in")
     connections = ",\n".join(f"    .{name}({name})" for _, name, *_ in top.ports)
 
-    # Every scan flop must hold a known value once the patterns have been shifted in, which a flop
-    # off every chain never does.
-    paths = [(name,) for name, (master, _) in top.instances.items() if master.startswith(SCAN_FLOP)]
-    for instance, (master, _) in top.instances.items():
-        if master in block_modules:
-            paths += [(instance, name) for name, (inner, _) in block_modules[master].instances.items()
-                      if inner.startswith(SCAN_FLOP)]
+    # Every scan flop and lockup latch must hold a known value once the patterns have been shifted
+    # in, which a flop off every chain never does.
+    def storage(prefix):
+        paths = [(name,) for name, (master, _) in top.instances.items() if master.startswith(prefix)]
+        for instance, (master, _) in top.instances.items():
+            if master in block_modules:
+                paths += [(instance, name) for name, (inner, _) in block_modules[master].instances.items()
+                          if inner.startswith(prefix)]
+        return sorted(paths)
+
+    paths = storage(SCAN_FLOP)
+    latch_paths = storage(LATCH)
     flop_checks = "\n".join(
-        f'    if ($isunknown({reference(("dut",) + path)}.QN)) $display("unknown flop %s", "{quoted(path)}");'
-        for path in sorted(paths))
+        [f'    if ($isunknown({reference(("dut",) + path)}.QN)) $display("unknown flop %s", "{quoted(path)}");'
+         for path in paths] +
+        [f'    if ($isunknown({reference(("dut",) + path)}.Q)) $display("unknown latch %s", "{quoted(path)}");'
+         for path in latch_paths])
     patterns_text = "\n".join(
         f"  localparam logic [{length - 1}:0] PATTERN_{index} = {length}'h{int(''.join(map(str, reversed(bits))), 2):x};"
         for index, bits in enumerate(patterns))
@@ -259,16 +311,18 @@ def prepare(args):
         "DECLARATIONS": declarations, "DRIVES": drives, "PATTERNS": patterns_text, "SCAN_BITS": scan_bits,
         "CONNECTIONS": connections, "CLOCKS_LOW": " ".join(f"{name} = 0;" for name in clocks),
         "CLOCKS_HIGH": " ".join(f"{name} = 1;" for name in clocks), "FLOPS": flop_checks,
-        "FLOP_COUNT": str(len(paths)),
+        "FLOP_COUNT": str(len(paths)), "LATCH_COUNT": str(len(latch_paths)),
     }
     for key, value in values.items():
         text = text.replace(f"@{key}@", value)
     (out / "scan_shift_tb.sv").write_text(text)
     nl.write_simulation(out, args.models, args.sram, netlists, modules, "scan_shift_tb.sv")
     expected = {"top": args.top, "length": length, "faults": block_faults + faults, "chains": chains,
-                "patterns": ["".join(map(str, bits)) for bits in patterns], "flops": flop_count}
+                "patterns": ["".join(map(str, bits)) for bits in patterns], "flops": flop_count,
+                "latches": latch_count, "all_latches": len(latch_paths)}
     (out / "expected.json").write_text(json.dumps(expected, indent=1))
-    print(f"{args.top}: {flop_count} scan flops of its own, {len(chains)} chains, {length} shift cycles")
+    print(f"{args.top}: {flop_count} scan flops and {latch_count} latches of its own, {len(chains)} chains, "
+          f"{length} shift cycles")
 
 
 def follow(observed, patterns, own):
@@ -302,7 +356,9 @@ def judge(args):
     lines = Path(args.log).read_text(errors="replace").splitlines()
     streams = {chain["index"]: ["?"] * length for chain in chains}
     unknown_flops = []
+    unknown_latches = []
     checked = None
+    latches_checked = None
     done = False
     for line in lines:
         match = re.match(r"^scan_out (\d+) (\d+) ([01xzXZ]+)$", line.strip())
@@ -314,8 +370,12 @@ def judge(args):
             streams[index][first:first + len(bits)] = reversed(bits)
         elif line.startswith("unknown flop "):
             unknown_flops.append(line.split(" ", 2)[2].strip())
+        elif line.startswith("unknown latch "):
+            unknown_latches.append(line.split(" ", 2)[2].strip())
         elif line.startswith("flops checked "):
             checked = int(line.split()[2])
+        elif line.startswith("latches checked "):
+            latches_checked = int(line.split()[2])
         elif line.strip() == "scan shift done":
             done = True
     if args.status != 0:
@@ -324,6 +384,7 @@ def judge(args):
         faults.append("the testbench did not reach its end")
 
     # CHAINS
+    # A lockup latch holds its bit for the high phase only, so a chain's delay counts its flops alone.
     for chain in chains:
         index = chain["index"]
         observed = "".join(streams[index])
@@ -331,7 +392,8 @@ def judge(args):
             faults.append(f"chain {index}: scan_out[{index}] was not printed in full")
             print(f"chain {index}: no result")
             continue
-        traced = f"{chain['flops']} flops, {'inverting' if chain['parity'] else 'non-inverting'}"
+        latches = f"{chain['latches']} latch{'' if chain['latches'] == 1 else 'es'}"
+        traced = f"{chain['flops']} flops, {latches}, {'inverting' if chain['parity'] else 'non-inverting'}"
         netlist_text = f"netlist {traced}" if chain["complete"] else "netlist broken"
         source, delay, parity, start = follow(observed, patterns, index)
         if observed[-1] not in "01":
@@ -359,10 +421,19 @@ def judge(args):
         print(f"flops: {checked - len(unknown_flops)} of {checked} hold known values after the shift")
         if unknown_flops:
             faults.append(f"{len(unknown_flops)} scan flops hold unknown values after the shift, {unknown_flops[0]} first")
+    if latches_checked is None:
+        faults.append("the latches were not checked after the shift")
+    else:
+        print(f"latches: {latches_checked - len(unknown_latches)} of {latches_checked} hold known values after the shift")
+        if unknown_latches:
+            faults.append(f"{len(unknown_latches)} latches hold unknown values after the shift, "
+                          f"{unknown_latches[0]} first")
 
     lengths = [chain["flops"] for chain in chains if chain["complete"]]
     if lengths:
         print(f"chains: {min(lengths)} to {max(lengths)} flops, {expected['flops']} scan flops in {expected['top']} itself")
+    print(f"lockup latches: {sum(chain['latches'] for chain in chains)} on the chains, "
+          f"{expected['latches']} latches in {expected['top']} itself")
     for fault in faults:
         print(f"fault: {fault}")
     print("FAIL" if faults else "PASS")

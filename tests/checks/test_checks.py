@@ -1,9 +1,11 @@
+import os
 import subprocess
 from pathlib import Path
 
 import pytest
 
 ROOT = Path(__file__).resolve().parents[2]
+BUILD = Path(os.environ.get("UXQ_BUILD", ROOT / "build"))
 
 
 def run(target):
@@ -17,6 +19,7 @@ def run(target):
 # Each check passes on a correct input, so the faults below come from the inputs alone.
 @pytest.mark.parametrize("target", [
     "scan-shift-case-scan_good",
+    "scan-shift-case-scan_latch",
     "reset-unknowns-case-reset_good",
     "utilization-case-on_target",
 ])
@@ -43,7 +46,17 @@ def test_good_input_passes(target):
         "2 scan flops hold unknown values after the shift",
     ]),
     ("scan-shift-case-scan_enable_tied", [
-        "chain 0: netlist 3 flops, non-inverting; simulation scan_out[0] follows no scan_in",
+        "chain 0: netlist 3 flops, 0 latches, non-inverting; simulation scan_out[0] follows no scan_in",
+    ]),
+    ("scan-shift-case-scan_latch_stray", [
+        "1 of 3 latches stand in no scan hop, data_latch first",
+    ]),
+    ("scan-shift-case-scan_latch_fork", [
+        "chain 0 forks after 2 flops into flop_",
+        "2 of 8 scan flops are on no chain",
+    ]),
+    ("scan-shift-case-scan_latch_load", [
+        "chain 1 passes latch scan_lockup_1_0, whose Q also drives logic1/B, after 2 flops",
     ]),
     ("reset-unknowns-case-reset_cut", [
         "busy is unknown in 72 of 72 samples",
@@ -65,6 +78,60 @@ def test_bad_input_fails(target, faults):
 
 def test_good_scan_chains_are_measured():
     status, _, output = run("scan-shift-case-scan_good")
-    assert "chain 0: netlist 3 flops, non-inverting; simulation 3 cycles, non-inverting" in output
-    assert "chain 1: netlist 4 flops, inverting; simulation 4 cycles, inverting" in output
+    assert "chain 0: netlist 3 flops, 0 latches, non-inverting; simulation 3 cycles, non-inverting" in output
+    assert "chain 1: netlist 4 flops, 0 latches, inverting; simulation 4 cycles, inverting" in output
     assert "flops: 7 of 7 hold known values after the shift" in output
+
+
+# LOCKUP LATCHES
+# A latch adds no shift cycle, and the simulation runs on the kit's model of the latch.
+def test_latched_scan_chains_are_measured():
+    status, _, output = run("scan-shift-case-scan_latch")
+    assert status == 0, output
+    assert "chain 0: netlist 3 flops, 1 latch, non-inverting; simulation 3 cycles, non-inverting" in output
+    assert "chain 1: netlist 4 flops, 1 latch, inverting; simulation 4 cycles, inverting" in output
+    assert "latches: 2 of 2 hold known values after the shift" in output
+    assert "lockup latches: 2 on the chains, 2 latches in scan_case itself" in output
+    folder = BUILD / "checks" / "cases" / "scan_latch"
+    cells = folder / "cells.v"
+    assert f"{cells.resolve()}\n" in (folder / "files.f").read_text()
+    assert "module DLLx1_ASAP7_75t_L (Q, D, CLK);" in cells.read_text()
+
+
+# The testbench changes scan_in and samples scan_out in the low phase, when the latches are open, so a
+# latch behind scan_in or ahead of scan_out adds no cycle either.
+def test_latches_at_chain_ends_are_measured():
+    status, last, output = run("scan-shift-case-scan_latch_ends")
+    assert status == 0 and last == "PASS", output
+    assert "chain 0: netlist 3 flops, 1 latch, non-inverting; simulation 3 cycles, non-inverting" in output
+    assert "chain 1: netlist 4 flops, 1 latch, non-inverting; simulation 4 cycles, non-inverting" in output
+
+
+def run_layout(case):
+    return subprocess.run(["make", "--no-print-directory", "-f", "tools/checks.mk", f"floorplan-case-{case}"],
+                          cwd=ROOT, capture_output=True, text=True, timeout=600)
+
+
+def test_latched_layout_passes():
+    result = run_layout("scan_latch")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "chain 0 3 flops and 1 latch, chain 1 4 flops and 1 latch, 2 lockup latches" in result.stdout
+    assert result.stdout.splitlines()[-1] == "floorplan check of uxq_slice passed"
+
+
+@pytest.mark.parametrize("case, faults", [
+    ("scan_latch_ends", ["FAIL latch scan_lockup_0_0 on chain 0 is not launched by a scan flop",
+                         "FAIL latch scan_lockup_1_0 on chain 1 ends its hop on a port"]),
+    ("scan_latch_stray", ["FAIL 1 of 3 latches stand in no scan hop, data_latch first"]),
+    ("scan_latch_fork", ["FAIL chain 0 forks or stops after 2 flops (2 ways on)",
+                         "FAIL 2 scan flops are on no chain"]),
+    ("scan_latch_load", ["FAIL latch scan_lockup_1_0 on chain 1 also drives logic1/B"]),
+    ("scan_latch_clock", ["FAIL latch scan_lockup_0_0 is clocked on clk_b, its launching flop flop_a1 on clk_a"]),
+    ("scan_latch_high", ["FAIL 1 storage cells are no scan flops, data_latch first"]),
+])
+def test_bad_latch_layout_fails(case, faults):
+    result = run_layout(case)
+    assert result.returncode != 0, result.stdout
+    assert "floorplan check of uxq_slice failed" in result.stderr, result.stderr
+    for fault in faults:
+        assert fault in result.stdout, result.stdout
