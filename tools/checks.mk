@@ -90,7 +90,8 @@ vt-share-uxq_slice vt-share-uxq: vt-share-%: $$(call check_results,$$*)/6_final.
 # CHECKS ON BAD INPUTS
 # Small netlists and layouts under tests/cases/checks, each run like a level. The tests expect the
 # faulty ones to fail.
-CHECK_SCAN_CASES := $(addprefix scan-shift-case-,scan_good scan_swapped scan_cut scan_loop scan_enable_tied)
+CHECK_SCAN_CASES := $(addprefix scan-shift-case-,scan_good scan_swapped scan_cut scan_loop scan_enable_tied \
+  scan_latch scan_latch_ends scan_latch_stray scan_latch_fork scan_latch_load)
 .PHONY: $(CHECK_SCAN_CASES)
 $(CHECK_SCAN_CASES): scan-shift-case-%: $(CHECK_CASES)/%.v $(CHECK_PLATFORM)
 	$(call check_simulate,scan_shift,$(CHECKS_BUILD)/cases/$*,scan_shift_tb,--top scan_case --netlist $<)
@@ -107,6 +108,14 @@ $(CHECK_UTILIZATION_CASES): utilization-case-%: $(CHECK_CASES)/%.def $(CHECK_PLA
 	$(call check_core,$<,$(CHECKS_BUILD)/cases/$*/core.txt,CHECK_LEFS="$(CHECK_LEFS)")
 	$(PYTHON) $(UXQ_ROOT)/flow/checks/utilization.py uxq_slice --def $< --lef $(CHECK_LEFS) \
 	  --core $(CHECKS_BUILD)/cases/$*/core.txt
+
+# The scan layouts carry their flow settings and outline in one file each, and are checked as slices.
+CHECK_FLOORPLAN_CASES := $(addprefix floorplan-case-,scan_latch scan_latch_ends scan_latch_stray scan_latch_fork \
+  scan_latch_load scan_latch_clock scan_latch_high)
+.PHONY: $(CHECK_FLOORPLAN_CASES)
+$(CHECK_FLOORPLAN_CASES): floorplan-case-%: $(CHECK_CASES)/%.def $(CHECK_CASES)/%.mk $(CHECK_PLATFORM)
+	$(PYTHON) $(UXQ_ROOT)/flow/checks/floorplan_check.py uxq_slice --def $< --config $(CHECK_CASES)/$*.mk \
+	  --outline $(CHECK_CASES)/$*.mk --lef $(CHECK_LEFS)
 
 CHECK_VT_CASES := vt-share-case-slvt_heavy
 .PHONY: $(CHECK_VT_CASES)
