@@ -53,7 +53,7 @@ mutants_lane() {
 # The sign-off steps start together, before either level is finished, because a sign-off run also
 # converts its level's final DEF where one exists, and could read it while the flow writes it.
 bench_lane() {
-  step tests python3 -m pytest -q tests
+  step tests python3 -m pytest -q tests tools/tests
   step bench-uxq signoff run signoff/uxq.toml -j 1 --only lock,design,bench --out "$LOGS/signoff-uxq-bench" &
   step bench-uxq_slice signoff run signoff/uxq_slice.toml -j 1 --only lock,design,bench \
     --out "$LOGS/signoff-uxq_slice-bench" &

@@ -140,3 +140,8 @@ reason = "the register index is held while the request is high, and the core cap
 scheme = "qualified"
 from = ["u_cdc.value*"]
 reason = "the core value is held while the request is high, and the APB side reads it after the synchronized acknowledge"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches stand in the scan hops between two clock-gate groups, clocked from the launching flop's leaf, so that a hop needs no hold buffer; they carry only the scan path"

@@ -82,3 +82,8 @@ reason = "scan flops are swapped in after the floorplan and chained by location 
 what = "unread_input"
 names = ["test_mode"]
 reason = "the slice's reset arrives synchronized from the top, whose own synchronizer is bypassed in test mode, so the port is kept only to match the partition's port list"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches stand in the scan hops between two clock-gate groups, clocked from the launching flop's leaf, so that a hop needs no hold buffer; they carry only the scan path"

@@ -16,3 +16,8 @@ set core_timing [at_mean_arrival clk]
 source $constraints/partition.sdc
 source $constraints/scan.sdc
 source $constraints/test_controls.sdc
+
+# PORT HOLD
+# The inputs lose about 6 ps of hold from the flow's extraction to sign-off, 1 ps more than the
+# internal ends, so the flow times them 1 ps harder (design specification, Hold margins).
+set_input_delay {*}$core_timing -min -1 $slice_inputs

@@ -9,6 +9,10 @@ set_routing_layers -signal M2-M6 -clock M5-M6
 # before repair.
 set ::env(DONT_USE_CELLS) [lsearch -all -inline -not -exact $::env(DONT_USE_CELLS) *_ASAP7_75t_SL]
 
+# LOCKUP LATCHES
+source $::env(UXQ_ROOT)/flow/scripts/lockup_clocks.tcl
+lockup_detach [ord::get_db_block]
+
 # PORT BUFFER
 # The port's driver would otherwise pull a long wire to the root of the tree, 60 to 90 ps at SS. A strong
 # buffer at the port drives the trunk instead, locked so that the tree builder neither moves nor

@@ -9,6 +9,10 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 # before repair.
 set ::env(DONT_USE_CELLS) [lsearch -all -inline -not -exact $::env(DONT_USE_CELLS) *_ASAP7_75t_SL]
 
+# LOCKUP LATCHES
+source $::env(UXQ_ROOT)/flow/scripts/lockup_clocks.tcl
+lockup_detach [ord::get_db_block]
+
 # PORT BUFFER
 # The core clock enters at the southwest corner. A locked BUFx24 beside the port drives the trunk, so
 # that the tree builder neither moves nor copies the root.

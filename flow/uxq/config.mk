@@ -7,8 +7,9 @@ export SYNTH_NETLIST_FILES = $(UXQ_NETLIST)
 export SDC_FILE = $(UXQ_BUILD)/uxq/floorplan/constraints.sdc
 
 # LIBRARIES
-# LVT comes first, so flops and clock buffers are LVT. Scan twins and clock gates are placed by
-# script, never by repair, and DFFHQx4 has no scan twin. The platform sets its own list after this
+# LVT comes first, so flops are LVT, and the clock trees take SLVT buffers by name (CTS_ARGS in
+# tools/flow.mk). Scan twins, clock gates and lockup latches are placed by script, never by repair,
+# and DFFHQx4 has no scan twin. The platform sets its own list after this
 # file is read, so ours is an override.
 # Repair takes no SLVT cell, since slew and load buffers gain nothing from it and a top repaired
 # with both flavours ended with 29.8% SLVT (release 1.2). The clock tree takes its SLVT buffers by
@@ -55,9 +56,12 @@ export POST_CTS_TCL = $(UXQ_ROOT)/flow/scripts/post_cts.tcl
 export UXQ_FLOW_SDC = $(UXQ_SDC)
 export SETUP_SLACK_MARGIN = 0
 
-# Hold on the receive inputs at FF lost 14 ps from global route to the extracted wires (-4.2 ps routed
-# with a 10 ps margin), so hold is repaired with 20 ps in hand.
-export HOLD_SLACK_MARGIN = 20
+# The routed ECO (tools/flow.mk) is the top's last hold repair, on the extracted wires with the
+# margins by class, so the repairs after the tree and on global routes keep 10 ps in hand.
+export HOLD_SLACK_MARGIN = 10
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(UXQ_ROOT)/flow/scripts/pre_grt_top.tcl
+# Repair on the global routes runs in the stage's last hook, so that each repair's cells are recorded.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(UXQ_ROOT)/flow/scripts/post_grt.tcl

@@ -7,8 +7,9 @@ export SYNTH_NETLIST_FILES = $(UXQ_SLICE_NETLIST)
 export SDC_FILE = $(UXQ_BUILD)/uxq_slice/floorplan/constraints.sdc
 
 # LIBRARIES
-# LVT comes first, so flops and clock buffers are LVT. Scan twins and clock gates are placed by
-# script, never by repair, and DFFHQx4 has no scan twin. The platform sets its own list after this
+# LVT comes first, so flops are LVT, and the clock trees take SLVT buffers by name (CTS_ARGS in
+# tools/flow.mk). Scan twins, clock gates and lockup latches are placed by script, never by repair,
+# and DFFHQx4 has no scan twin. The platform sets its own list after this
 # file is read, so ours is an override.
 # Repair takes no SLVT cell, since slew and load buffers gain nothing from it and a top repaired
 # with both flavours ended with 29.8% SLVT (release 1.2). The clock tree takes its SLVT buffers by
@@ -54,9 +55,13 @@ export POST_CTS_TCL = $(UXQ_ROOT)/flow/scripts/post_cts.tcl
 export UXQ_FLOW_SDC = $(UXQ_SLICE_SDC)
 export SETUP_SLACK_MARGIN = 0
 
-# Hold into the port registers at FF lost about 7 ps from global route to the extracted wires, and
-# flat timing reads hold inside the slice 4 to 6 ps worse, so hold is repaired with 15 ps in hand.
-export HOLD_SLACK_MARGIN = 15
+# The routed hold repair (tools/flow.mk) is the slice's last, so the repairs after the tree and on
+# global routes keep only what ends near the margin lose from global route to the extracted wires,
+# about 3 ps at the 95th percentile, and 4 ps more (design specification, Hold margins).
+export HOLD_SLACK_MARGIN = 7
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(UXQ_ROOT)/flow/scripts/pre_grt.tcl
+# Repair on the global routes runs in the stage's last hook, so that each repair's cells are recorded.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(UXQ_ROOT)/flow/scripts/post_grt.tcl
