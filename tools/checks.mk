@@ -121,3 +121,39 @@ CHECK_VT_CASES := vt-share-case-slvt_heavy
 .PHONY: $(CHECK_VT_CASES)
 $(CHECK_VT_CASES): vt-share-case-%: $(CHECK_CASES)/%.v
 	$(PYTHON) $(UXQ_ROOT)/flow/checks/vt_share.py vt_case --netlist final=$<
+
+# HOLD BUFFERS
+# Hold buffers still in the final netlist, taken from the records of each repair that the flow framed.
+# The bars are half of release 1.3's counts (8,577 in the slice and 9,245 at the top).
+HOLD_CELLS_MAX_uxq_slice := 4288
+HOLD_CELLS_MAX_uxq := 4622
+
+.PHONY: hold-cells-uxq_slice hold-cells-uxq
+hold-cells-uxq_slice hold-cells-uxq: hold-cells-%: $$(call check_results,$$*)/6_final.v
+	$(PYTHON) $(UXQ_ROOT)/tools/hold_cells.py $* $(call check_results,$*) $(UXQ_BUILD)/$*/logs/asap7/$*/base \
+	  $(call check_results,$*)/6_final.v --max $(HOLD_CELLS_MAX_$*) --report $(UXQ_BUILD)/$*/hold_cells.rpt \
+	  --list $(UXQ_BUILD)/$*/hold_cells.txt
+
+# HOLD BUFFER TRACE
+# Each counted hold buffer is traced to the worst hold path through it at FF, in both modes, on the
+# hand-off's fast parasitics where they exist and on the router's extraction otherwise.
+TRACE_NLDM = $(UXQ_BUILD)/platform/asap7/lib/NLDM
+TRACE_CELL_LIBS = $(wildcard $(TRACE_NLDM)/asap7sc7p5t_*_LVT_FF_nldm_2*) \
+	$(wildcard $(TRACE_NLDM)/asap7sc7p5t_*_SLVT_FF_nldm_2*)
+TRACE_LIBS_uxq_slice = $(TRACE_CELL_LIBS) $(TRACE_NLDM)/fakeram_256x64.lib
+TRACE_LIBS_uxq = $(TRACE_CELL_LIBS) $(TRACE_NLDM)/fakeram7_2048x39.lib $(UXQ_BUILD)/uxq_slice/views/uxq_slice_fast.lib
+
+.PHONY: hold-trace-uxq_slice hold-trace-uxq
+hold-trace-uxq_slice hold-trace-uxq: hold-trace-%: $$(call check_results,$$*)/6_final.def $(CHECK_PLATFORM)
+	@test -s $(UXQ_BUILD)/$*/hold_cells.txt || { echo "no list of hold buffers: make hold-cells-$* writes it"; exit 1; }
+	mkdir -p $(UXQ_BUILD)/$*/hold_trace
+	for mode in shift func; do \
+	  TRACE_LEVEL=$* TRACE_MODE=$$mode TRACE_OUT=$(UXQ_BUILD)/$*/hold_trace \
+	  TRACE_DB=$(call check_results,$*)/6_final.odb \
+	  TRACE_LIBS='$(TRACE_LIBS_$*)' TRACE_SPEF='$(wildcard $(UXQ_BUILD)/handoff/$*/$*_fast.spef)' \
+	  TRACE_RCX=$(UXQ_BUILD)/platform/asap7/rcx_patterns.rules TRACE_SDC=$(UXQ_ROOT)/constraints/$*/$$mode.sdc \
+	  TRACE_CELLS=$(UXQ_BUILD)/$*/hold_cells.txt $(LAYPNR) -no_init -no_splash -threads $(CHECK_THREADS) -exit \
+	    $(UXQ_ROOT)/tools/hold_trace.tcl > $(UXQ_BUILD)/$*/hold_trace/$$mode.log 2>&1 || \
+	    { tail -n 20 $(UXQ_BUILD)/$*/hold_trace/$$mode.log; exit 1; }; \
+	done
+	$(PYTHON) $(UXQ_ROOT)/tools/hold_trace.py $* $(UXQ_BUILD)/$*/hold_trace --report $(UXQ_BUILD)/$*/hold_trace.rpt

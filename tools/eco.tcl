@@ -5,7 +5,9 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_3_route_before_eco.odb
 
-source $::env(UXQ_ROOT)/flow/scripts/balance_clock.tcl
+if {$::env(UXQ_ECO_BALANCE)} {
+  source $::env(UXQ_ROOT)/flow/scripts/balance_clock.tcl
+}
 
 # PARASITICS
 # Hold is judged on the extracted wires of the routed block, which sign-off reads too.
@@ -15,9 +17,11 @@ extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 # Ends that miss the setup margin on the extracted wires are mended by swapping cells of their paths
 # to SLVT. A swap keeps the footprint, the pins and every wire. This is the only repair that may take
 # SLVT cells, so the bar is lifted for it alone.
-unset_dont_use *_ASAP7_75t_SL
-repair_timing -setup -setup_margin $::env(UXQ_ECO_SETUP_MARGIN) -sequence vt_swap -verbose
-set_dont_use $::env(DONT_USE_CELLS)
+if {$::env(UXQ_ECO_SETUP_MARGIN) ne ""} {
+  unset_dont_use *_ASAP7_75t_SL
+  repair_timing -setup -setup_margin $::env(UXQ_ECO_SETUP_MARGIN) -sequence vt_swap -verbose
+  set_dont_use $::env(DONT_USE_CELLS)
+}
 
 # SLEW AND HOLD REPAIR
 # Repair before the tree and at global route holds every endpoint with margin on estimated wires,
@@ -42,8 +46,15 @@ foreach inst [$block getInsts] {
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
+source $::env(UXQ_ROOT)/flow/scripts/record_cells.tcl
+record_cells_begin design
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+record_cells_end 5_4_eco design design
+unset_dont_use HB*_ASAP7_75t_L
+record_cells_begin hold
 repair_timing -hold -hold_margin $margin -setup_margin $::env(UXQ_ECO_HOLD_SETUP_KEEP) -hold_missed_only -hold_beyond 0 -verbose
+record_cells_end 5_4_eco hold hold
+set_dont_use HB*_ASAP7_75t_L
 detailed_placement
 
 set added {}

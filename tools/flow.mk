@@ -54,6 +54,7 @@ SLICE_RESULTS := $(call flow_results,uxq_slice)
 TOP_RESULTS := $(call flow_results,uxq)
 HOOKS := $(addprefix $(UXQ_ROOT)/flow/scripts/,floorplan_data.tcl pins.tcl macros.tcl tapcell.tcl regions.tcl \
 	scan_swap.tcl scan_stitch.tcl repair_place.tcl pdn_slice.tcl pdn_top.tcl set_rc.tcl)
+RECORD_SCRIPTS := $(addprefix $(UXQ_ROOT)/flow/scripts/,record_cells.tcl lockup_clocks.tcl)
 PLATFORM_LEFS = $(wildcard $(UXQ_PLATFORM)/lef/*.lef)
 
 # FLOORPLAN DATA
@@ -123,12 +124,13 @@ define clock_reports
 endef
 
 $(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(call content_stamp,uxq_slice/cts,$(UXQ_ROOT)/flow/scripts/pre_cts.tcl \
-		$(UXQ_ROOT)/flow/scripts/post_cts.tcl $(UXQ_ROOT)/flow/scripts/attach_sram_clocks.tcl \
+		$(UXQ_ROOT)/flow/scripts/post_cts.tcl $(UXQ_ROOT)/flow/scripts/attach_sram_clocks.tcl $(RECORD_SCRIPTS) \
 		$(UXQ_ROOT)/flow/scripts/report_clock.tcl,SLICE_CTS_ARGS)
 	$(call flow_make,uxq_slice) do-cts CTS_ARGS='$(SLICE_CTS_ARGS)'
 	$(call clock_reports,uxq_slice,4_cts)
 
-$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(call content_stamp,uxq_slice/grt,$(UXQ_ROOT)/flow/scripts/pre_grt.tcl)
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(call content_stamp,uxq_slice/grt,$(UXQ_ROOT)/flow/scripts/pre_grt.tcl \
+		$(UXQ_ROOT)/flow/scripts/post_grt.tcl $(RECORD_SCRIPTS))
 	$(call flow_make,uxq_slice) do-5_1_grt
 	$(call clock_reports,uxq_slice,5_1_grt)
 
@@ -143,9 +145,18 @@ ROUTE_CORES ?= 8
 SLICE_VT_SETUP_MARGIN := 80
 SLICE_VT_HOLD_MARGIN := 15
 
-$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb $(call content_stamp,uxq_slice/route,\
-		$(UXQ_ROOT)/flow/scripts/recover_vt.tcl,SLICE_VT_SETUP_MARGIN SLICE_VT_HOLD_MARGIN)
+# The routed slice then gets the top's hold repair on its extracted wires (TOP ECO below), without
+# the clock balance and the threshold swaps.
+SLICE_ECO_HOLD_MARGIN := 9
+SLICE_ECO_HOLD_SETUP_KEEP := 35
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb $(call content_stamp,uxq_slice/route,$(UXQ_ROOT)/tools/eco.tcl \
+		$(UXQ_ROOT)/flow/scripts/recover_vt.tcl $(RECORD_SCRIPTS),SLICE_VT_SETUP_MARGIN SLICE_VT_HOLD_MARGIN \
+		SLICE_ECO_HOLD_MARGIN SLICE_ECO_HOLD_SETUP_KEEP)
 	$(call flow_make,uxq_slice) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call flow_make,uxq_slice) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(UXQ_ROOT)/tools/eco.tcl \
+		RUN_LOG_NAME_STEM=5_4_eco UXQ_ECO_BALANCE=0 UXQ_ECO_SETUP_MARGIN= UXQ_ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) \
+		UXQ_ECO_HOLD_SETUP_KEEP=$(SLICE_ECO_HOLD_SETUP_KEEP)
 	$(call flow_make,uxq_slice) run RUN_SCRIPT=$(UXQ_ROOT)/flow/scripts/recover_vt.tcl RUN_LOG_NAME_STEM=5_5_recover_vt \
 		UXQ_VT_SETUP_MARGIN=$(SLICE_VT_SETUP_MARGIN) UXQ_VT_HOLD_MARGIN=$(SLICE_VT_HOLD_MARGIN) UXQ_VT_KEEP_PORTS=1
 	$(call clock_reports,uxq_slice,5_route)
@@ -228,12 +239,13 @@ TOP_CTS_ARGS := -buf_list {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP
 	-sink_clustering_size 40 -max_slew 55 -max_skew 40 -no_gate_clones -repair_clock_nets -apply_ndr none
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(call content_stamp,uxq/cts,$(UXQ_ROOT)/flow/scripts/pre_cts_top.tcl \
-		$(UXQ_ROOT)/flow/scripts/post_cts.tcl $(UXQ_ROOT)/flow/scripts/attach_sram_clocks.tcl \
+		$(UXQ_ROOT)/flow/scripts/post_cts.tcl $(UXQ_ROOT)/flow/scripts/attach_sram_clocks.tcl $(RECORD_SCRIPTS) \
 		$(UXQ_ROOT)/flow/scripts/report_clock.tcl,TOP_CTS_ARGS)
 	$(call flow_make,uxq) do-cts CTS_ARGS='$(TOP_CTS_ARGS)'
 	$(call clock_reports,uxq,4_cts)
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call content_stamp,uxq/grt,$(UXQ_ROOT)/flow/scripts/pre_grt_top.tcl)
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call content_stamp,uxq/grt,$(UXQ_ROOT)/flow/scripts/pre_grt_top.tcl \
+		$(UXQ_ROOT)/flow/scripts/post_grt.tcl $(RECORD_SCRIPTS))
 	$(call flow_make,uxq) do-5_1_grt
 	$(call clock_reports,uxq,5_1_grt)
 
@@ -259,11 +271,11 @@ ECO_OUTPUT_SKEW_GOAL := 80
 TOP_VT_SETUP_MARGIN := 20
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call content_stamp,uxq/route,$(UXQ_ROOT)/tools/eco.tcl $(UXQ_ROOT)/flow/scripts/balance_clock.tcl \
-		$(UXQ_ROOT)/flow/scripts/recover_vt.tcl,ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_SETUP_KEEP ECO_SKEW_GOAL \
+		$(UXQ_ROOT)/flow/scripts/recover_vt.tcl $(RECORD_SCRIPTS),ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_SETUP_KEEP ECO_SKEW_GOAL \
 		ECO_OUTPUT_SKEW_GOAL TOP_VT_SETUP_MARGIN)
 	$(call flow_make,uxq) NUM_CORES=$(FLOW_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call flow_make,uxq) NUM_CORES=$(FLOW_CORES) run RUN_SCRIPT=$(UXQ_ROOT)/tools/eco.tcl \
-		RUN_LOG_NAME_STEM=5_4_eco UXQ_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) UXQ_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		RUN_LOG_NAME_STEM=5_4_eco UXQ_ECO_BALANCE=1 UXQ_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) UXQ_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 		UXQ_ECO_HOLD_SETUP_KEEP=$(ECO_HOLD_SETUP_KEEP) UXQ_ECO_SKEW_GOAL=$(ECO_SKEW_GOAL) \
 		UXQ_ECO_OUTPUT_SKEW_GOAL=$(ECO_OUTPUT_SKEW_GOAL)
 	$(call flow_make,uxq) run RUN_SCRIPT=$(UXQ_ROOT)/flow/scripts/recover_vt.tcl RUN_LOG_NAME_STEM=5_5_recover_vt \
