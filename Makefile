@@ -44,10 +44,11 @@ PLACED = $(call flow_results,$(1))/3_place.odb
 PLACED_DEF = $(UXQ_BUILD)/$(1)/place/$(1).def
 
 # SLICE OUTLINE
-# The outline is frozen with the RTL. The slice is sized for 63% utilization on the cell area of the
-# routed slice, 6,490 um2 at commit a6db9cb, where the generator's estimate from the netlist gives
-# 6,145 um2 and a routed 64.1%.
-UXQ_SLICE_CELL_AREA ?= 6490
+# The slice is sized for 63% utilization on the cell area of the routed slice. Release 1.4 takes
+# 6,137 um2, the standard cells of the slice routed at commit 7114241 on release 1.3's outline, where
+# the scan order by clock-gate group and the margins by class had removed most hold buffers. Release
+# 1.3 took 6,490 um2 from commit a6db9cb, at the RTL freeze.
+UXQ_SLICE_CELL_AREA ?= 6137
 
 # PLATFORM
 .PHONY: platform
@@ -124,7 +125,7 @@ ci-layout: equivalence-uxq_slice equivalence-uxq check-uxq_slice check-uxq check
 
 ci-final-uxq_slice ci-final-uxq: ci-final-%: $$(call flow_results,$$*)/6_final.odb
 	$(MAKE) --no-print-directory -o $< route-check-$* equivalence-routed-$* \
-		scan-shift-$* reset-unknowns-$* utilization-$* vt-share-$*
+		scan-shift-$* reset-unknowns-$* utilization-$* vt-share-$* hold-cells-$*
 
 ci-flat: $(SLICE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory flat-timing flat-clock

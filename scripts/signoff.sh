@@ -51,6 +51,7 @@ for level in uxq_slice uxq; do
   step "reset-unknowns-$level" make "reset-unknowns-$level"
   step "utilization-$level" make "utilization-$level"
   step "vt-share-$level" make "vt-share-$level"
+  step "hold-cells-$level" make "hold-cells-$level"
 done
 step flat-timing make flat-timing
 step flat-clock make flat-clock
