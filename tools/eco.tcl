@@ -94,7 +94,15 @@ global_connect
 check_placement
 
 # RESULT
+# The slew buffers and the wires laid again can cost setup on paths that the swaps had mended (a slice
+# output at the top lost 32 ps to two slew buffers at its pin), so the swaps run once more on the
+# final wires. They keep every wire.
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+if {$::env(UXQ_ECO_SETUP_MARGIN) ne ""} {
+  unset_dont_use *_ASAP7_75t_SL
+  repair_timing -setup -setup_margin $::env(UXQ_ECO_SETUP_MARGIN) -sequence vt_swap -verbose
+  set_dont_use $::env(DONT_USE_CELLS)
+}
 report_worst_slack -min
 report_worst_slack -max
 if {![design_is_routed]} {

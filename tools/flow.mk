@@ -255,20 +255,21 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call content_stamp,uxq/gr
 # registers that launch outputs, get buffers after their driver (flow/scripts/balance_clock.tcl).
 # Then ends that miss the setup margin get SLVT cells on their paths, which keeps every wire. Nets
 # over the slew or load limit get buffers, and ends that miss the hold margin get delay buffers,
-# whose nets alone are routed again. A pin still over a limit after the ECO stops the flow. Sign-off read
-# setup up to 4.0 ps and hold up to 9.4 ps worse than the flow on the same database (run record
-# "Clock balance and port hold at the top", Sign-off gap and ECO margins), so each margin is that
-# gap and 4 ps more. Hold repair keeps 35 ps of setup, because the flat timing of the ports counts
-# from the mean over the slices' registers too, which lay about 34 ps later at SS than the top's own
-# in the release. The routed database before the ECO is kept as 5_3_route_before_eco.odb.
-# The Vt recovery then keeps 20 ps of setup at every end and the ECO's hold margin. On release 1.2's
-# top a margin of 8 ps left 266 ends under 20 ps, for 1.46% SLVT against 1.92% at 20 ps.
-ECO_SETUP_MARGIN := 8
+# whose nets alone are routed again, and the swaps run once more on the final wires. A pin still over
+# a limit after the ECO stops the flow. On release 1.4's narrower top sign-off read setup 17.1 ps
+# worse than the flow on a slice's append input (u_slice0/app_key[31]), against 4.0 ps in release
+# 1.3, so the swaps aim that gap and the former 8 ps more. The hold margin is the largest that a class
+# of ends needs (design specification, Hold margins). Hold repair keeps 35 ps of setup, because the
+# flat timing of the ports counts from the mean over the slices' registers too, which lay about 34 ps
+# later at SS than the top's own in release 1.1. The routed database before the ECO is kept as
+# 5_3_route_before_eco.odb. The Vt recovery then keeps the swaps' margin at every end and the ECO's
+# hold margin.
+ECO_SETUP_MARGIN := 25
 ECO_HOLD_MARGIN := 14
 ECO_HOLD_SETUP_KEEP := 35
 ECO_SKEW_GOAL := 100
 ECO_OUTPUT_SKEW_GOAL := 80
-TOP_VT_SETUP_MARGIN := 20
+TOP_VT_SETUP_MARGIN := 25
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call content_stamp,uxq/route,$(UXQ_ROOT)/tools/eco.tcl $(UXQ_ROOT)/flow/scripts/balance_clock.tcl \
 		$(UXQ_ROOT)/flow/scripts/recover_vt.tcl $(RECORD_SCRIPTS),ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_SETUP_KEEP ECO_SKEW_GOAL \

@@ -30,12 +30,12 @@ def existing(path):
 
 
 # SESSIONS
-def libraries(build, level, signoff):
+def libraries(build, level, signoff, reports):
     folder = build / "platform/asap7/lib/NLDM"
     sequential = folder
     if signoff:
         # Sign-off reads its own copy of the flop library, without the conditions on the clock gates' checks.
-        sequential = existing(build / f"signoff/{level}/liberty") / str(folder).lstrip("/")
+        sequential = existing(reports / f"{level}-ror/liberty") / str(folder.resolve()).lstrip("/")
     found = []
     for vt in ("LVT", "SLVT"):
         found += [folder / f"asap7sc7p5t_AO_{vt}_FF_nldm_211120.lib.gz",
@@ -94,7 +94,7 @@ def run_session(build, reports, work, level, name, threads, detail):
         "UXQ_HOLD_WIRES": wires,
         "UXQ_HOLD_SETTINGS": settings,
         "UXQ_HOLD_MODE": mode,
-        "UXQ_HOLD_LIBS": " ".join(str(path) for path in libraries(build, level, settings == "signoff")),
+        "UXQ_HOLD_LIBS": " ".join(str(path) for path in libraries(build, level, settings == "signoff", reports)),
         "UXQ_HOLD_GUIDES": str(results / "route.guide"),
         "UXQ_HOLD_OUT": str(work / level / name),
         "UXQ_HOLD_DETAIL": str(detail) if detail else "",
