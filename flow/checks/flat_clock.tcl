@@ -3,9 +3,21 @@ set clock [get_clocks $::env(FLAT_CLOCK)]
 if {![llength $clock]} {
   error "no clock $::env(FLAT_CLOCK) in $::env(FLAT_SDC)"
 }
-if {[llength [all_registers -fall_clock $clock]]} {
-  error "registers on the falling edge of [get_full_name $clock], which this check does not measure"
+# Lockup latches are open while the clock is low, so they count as registers of the falling edge. Each
+# hangs on its launching flop's leaf, which is measured, and is left out here.
+set falling {}
+set latches 0
+foreach register [all_registers -fall_clock $clock] {
+  if {[string match DLL* [get_property $register ref_name]] && [string match *scan_lockup_* [get_full_name $register]]} {
+    incr latches
+  } else {
+    lappend falling [get_full_name $register]
+  }
 }
+if {[llength $falling]} {
+  error "[llength $falling] registers on the falling edge of [get_full_name $clock], which this check does not measure, [lindex $falling 0] first"
+}
+puts "lockup latches left out: $latches"
 
 # CLOCK PINS
 # Clock gates have no clock-to-output arc, so they are no registers here. Every SRAM's clock pin must
