@@ -33,7 +33,7 @@ define eqcheck_level
 	gatesyn ref --top $(1) $(addprefix --lib ,$(EQCHECK_LIBERTY)) $(EQCHECK_BOXES_$(1)) --remove-port scan_out \
 	  --findings $(UXQ_BUILD)/$(1)/eqcheck$(2)/in/ref.found -o $(UXQ_BUILD)/$(1)/eqcheck$(2)/in/ref.v $(call design_files,$(EQCHECK_DESIGN_$(1))) \
 	  > $(UXQ_BUILD)/$(1)/eqcheck$(2)/ref.log 2>&1 || (tail -n 20 $(UXQ_BUILD)/$(1)/eqcheck$(2)/ref.log; exit 1)
-	python3 tools/strip_ports.py $(if $(2),$(EQCHECK_ROUTED_$(1)),$(EQCHECK_NETLIST_$(1))) $(UXQ_BUILD)/$(1)/eqcheck$(2)/in/net.v --top $(1) --port scan_out
+	python3 tools/strip_ports.py $(if $(2),$(EQCHECK_ROUTED_$(1)),$(EQCHECK_NETLIST_$(1))) $(UXQ_BUILD)/$(1)/eqcheck$(2)/in/net.v --top $(1) --port scan_out --bypass "scan_lockup_[0-9]+_[0-9]+"
 	cp -r $(UXQ_BUILD)/$(1)/synth/stages $(UXQ_BUILD)/$(1)/eqcheck$(2)/in/stages
 	golden_x=free; if grep -qE '^(x|undriven|full_case|parallel_case) ' $(UXQ_BUILD)/$(1)/eqcheck$(2)/in/ref.found; then golden_x=dont_care; fi; \
 	sed -e "s|@TOP@|$(1)|g" -e "s|@CLOCKS@|$(EQCHECK_CLOCKS_$(1))|" -e "s|@CONTROL_RULE@|$(EQCHECK_CONTROL_RULE_$(1))|" \
