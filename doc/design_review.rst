@@ -412,3 +412,104 @@ below are fixed in the plan.
        302.0 ps (plan 380), flat insertion 509.9 ps and block skew 66.6 ps
        at SS, sign-off ``clocks`` 10 of 10 and 16 of 16, run of record of
        release 1.3 (56da34c)
+
+Review of the area recovery
+---------------------------
+
+The area recovery of release 1.4 (design specification, Test, Hold
+margins and Floorplan) was reviewed against the requirements and the plan,
+at limits, errors and mode changes: shift, functional and capture, chain
+ends, hops between levels, latch paths at SS and FF, margins by class, and
+the outline against the floorplan's fixed parts. The review found the
+lockup latch's timing sound in both modes (half of the 10 ns shift period,
+435 ps in ``func``, and at least half a cycle of hold at FF), and capture
+and the return to shift sound through latches on gated leaves. R1, R2, R4
+and R5 are fixed in the plan, and R3 is not a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 26 18 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Last result
+   * - R1
+     - The receive inputs lose 9.4 ps of hold from the routed flow to
+       sign-off. Repaired to their loss alone, and every other end to the
+       extraction gap plus an unstated few ps, they read about 0 ps of hold
+       in sign-off at the top, or less where the loss was measured at an
+       earlier stage.
+     - medium
+     - A repair's margin is the largest measured loss of its classes from
+       the repair's timing to sign-off, plus 4 ps: 7 ps and 9 ps in the
+       slice (inputs 10 ps by a flow-only offset), 10 ps and 14 ps at the
+       top. The top's routed ECO stays its last hold repair, and the slice
+       gets a routed hold repair of its own.
+     - Sign-off hold at SS and FF in ``func`` and ``shift`` at both levels,
+       ``make flat-timing``, and the table of loss and margin by class in
+       run record "Area recovery"
+     - Sign-off hold +5.9 ps and
+       +8.1 ps, flat +8.0 ps, run of
+       record of release 1.4 (cf80844). Development runs: slice +5.9 ps
+       (49cc87d), top +8.1 ps (e0203ae)
+   * - R2
+     - Top chain k runs through slices 0 to 3 and then the top's segment.
+       On the hop from slice n into slice n + 1 the launching flop and its
+       leaf are inside the slice, so the top cannot clock a lockup latch
+       from that leaf. A latch on a top leaf that arrives 20 ps after
+       slice n's leaf, within the 120 ps skew cap, fails hold at its own
+       input.
+     - medium
+     - The 32 hops between levels have no latch and keep hold buffers at
+       the top where they need them. The specification gives the chain
+       order as built.
+     - Sign-off hold in ``shift`` at the top, ``make flat-timing`` in
+       ``shift`` at FF, ``make scan-shift-uxq``, and the hop table in run
+       record "Area recovery"
+     - Top hold in ``shift`` +35.4 ps, +8.1 ps, flat
+       +8.0 ps, scan shift
+       PASS, 29,189 flops and 447 latches on 9 chains, run of record (cf80844). Hops
+       between levels and at the scan ports: 50, 9 buffered, worst
+       +17.3 ps in ``shift`` at FF (49cc87d)
+   * - R3
+     - The SLVT cap is a share of cells, so removing hold buffers raises
+       the share with the same SLVT cells. The review took the top to
+       have about 25,000 cells.
+     - none
+     - Not a fault. Release 1.3's top has 46,685 placed cells with 0.77%
+       SLVT and the slice 50,842 with 0.58%, so the cut takes the shares
+       to about 0.9% and 0.6%, against 10%.
+     - ``make vt-share-uxq_slice`` and ``make vt-share-uxq``
+     - 0.68% and 4.24%, run of record (cf80844). The top's share rose
+       from 0.77% because its routed ECO swaps to SLVT every path under
+       25 ps (design specification, Vt mix)
+   * - R4
+     - The outline joined the locked limits at the RTL freeze. A smaller
+       die could fail a locked outline, and the locked files cannot be
+       changed.
+     - low
+     - The locked die-area goals are ceilings (release 1.3's outlines), so
+       a smaller die meets them. The new outline is frozen with the cell
+       area and commit it comes from (6,137 um2, 7114241). The hold-buffer
+       bar is the project's own check, not a locked entry.
+     - Sign-off's ``die_area_um2`` goal at both levels, and
+       ``make utilization-uxq_slice``
+     - Dies 32,669 and 278,873 um2 against 33,242 and 295,070 um2,
+       sign-off goals PASS at both levels, slice
+       utilization 62.76%, run of record (cf80844)
+   * - R5
+     - The estimate did not net the latches' area out of the saving. The
+       review also took the top's height to be fixed by the slice and the
+       strip, but the least height is about 367 um, under the 2:1 height,
+       so the height follows the width.
+     - low
+     - Estimates corrected: about 310 um2 saved in a slice after the
+       latches, 495 um2 of core, 2.7 um of slice width, 11 um of top width,
+       and about 286,500 um2 for the top.
+     - The outline generator's figures, and the outline tables of the
+       specification and the README
+     - The generator at 49cc87d: slice 5.29 um narrower and 2.16 um taller
+       (one step of the macro grid), top 21.17 um narrower, 278,873 um2

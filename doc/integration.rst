@@ -20,10 +20,12 @@ names.
 Placement and pins
 ------------------
 
-The block is a rectangle of 767.99 x 384.21 um, frozen with the RTL
-(design specification, RTL freeze). It should be placed with its south edge
-facing the packet parser, the receive-command engine and the result
-consumer.
+From release 1.4 the block is a rectangle of 746.82 x 373.41 um, derived
+from the slice's smaller cell area after the area recovery (design
+specification, Floorplan and RTL freeze). Up to release 1.3 it was 767.99 x
+384.21 um. Pins keep their edges and order. It should be placed with its
+south edge facing the packet parser, the receive-command engine and the
+result consumer.
 
 .. list-table::
    :header-rows: 1
@@ -335,35 +337,114 @@ scan port has 4 ns outside the block in each direction. ``scan_en`` and
 ``test_mode`` change only at the 10 ns shift clock, with the same 4 ns
 outside the block. The mode constraints hold them by case analysis, and
 the layout times a change of either against one shift period. No chain
-mixes clocks, and no chain ends on a synchronizer's first stage. The
-chains are stitched by location after placement, at both levels.
+mixes clocks, and no chain ends on a synchronizer's first stage.
 
-.. list-table:: Scan chains of release 1.1's layouts
+The chains are stitched before the clock tree, by clock-gate group: the
+flops behind one gate, or on the ungated tree, follow each other in the
+order of their places (design specification, Test). Where a hop inside a
+level passes from one group to another, a lockup latch (``DLLx1``,
+transparent while its clock is low) stands in the hop, beside the
+launching flop and on that flop's own clock leaf. A latch adds no shift
+cycle, and no latch stands anywhere but in a scan hop.
+
+.. list-table:: Scan chains of release 1.4's layouts
    :header-rows: 1
-   :widths: 14 16 14 56
+   :widths: 10 12 13 13 13 13 26
 
    * - Chain
      - Clock
-     - Flops
+     - Flops in a slice
+     - Latches in a slice
+     - Flops in the top
+     - Latches in the top
      - Order
-   * - 0 to 6
+   * - 0
      - ``clk``
-     - 3,646
-     - 716 in each slice from slice 0 to slice 3, then 782 in the top
+     - 716
+     - 9
+     - 782
+     - 25
+     - Slice 0 to slice 3, then the top
+   * - 1
+     - ``clk``
+     - 716
+     - 6
+     - 782
+     - 25
+     - same
+   * - 2
+     - ``clk``
+     - 716
+     - 2
+     - 782
+     - 20
+     - same
+   * - 3
+     - ``clk``
+     - 716
+     - 8
+     - 782
+     - 20
+     - same
+   * - 4
+     - ``clk``
+     - 716
+     - 15
+     - 782
+     - 19
+     - same
+   * - 5
+     - ``clk``
+     - 716
+     - 18
+     - 782
+     - 17
+     - same
+   * - 6
+     - ``clk``
+     - 716
+     - 12
+     - 782
+     - 16
+     - same
    * - 7
      - ``clk``
-     - 3,616
-     - 710 in each slice, then 776 in the top
+     - 710
+     - 2
+     - 777
+     - 17
+     - same
    * - 8
      - ``apb_pclk``
-     - 46
+     -
+     -
+     - 50
+     - 0
      - The top only
 
 The netlist trace of the scan shift check (``make scan-shift-uxq``)
-counted these on the final netlists, 29,184 scan flops in all. Every chain
-is non-inverting. The interrupt adds five flops, ``u_cdc.stall`` to a core
-chain and ``u_apb.irq_enable``, the two stages of ``u_cdc.u_stall_sync``
-and ``u_apb.irq`` to chain 8. The chain ports do not change.
+counted these on the final netlists, 29,189 scan flops
+in all, with 72 latches in each slice and
+159 at the top. A core chain shifts through four
+slices and the top's segment, so its length in shift cycles is four times
+its flops in a slice plus its flops in the top. Every flop inverts and a
+latch does not, so chain 7, with 3,617 flops, inverts, and the others do
+not.
+
+The 32 hops between levels, from each slice into the next and from slice 3
+into the top's segment, have no latch, because their launching flop and its
+clock leaf lie inside a slice. They keep hold buffers at the top where they
+need them, and their hold in ``shift`` is timed flat as well (Flat timing).
+In a development run of the new outline the worst of these hops and of
+those at the scan ports had +17.3 ps of hold in ``shift`` at FF (run
+record "Area recovery").
+
+Up to release 1.3 the chains were stitched by location after placement,
+without latches. Release 1.3's chains held 716 flops in each slice for
+chains 0 to 6 and 710 for chain 7, 782 and 777 in the top, and 50 in
+chain 8. The interrupt added five flops, ``u_cdc.stall`` to a core chain
+and ``u_apb.irq_enable``, the two stages of ``u_cdc.u_stall_sync`` and
+``u_apb.irq`` to chain 8. The chain ports do not change.
 
 In ``shift`` every clock gate passes every edge, the SRAMs' own included,
 so every macro is clocked in each shift cycle and its contents are lost.

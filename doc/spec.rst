@@ -705,9 +705,11 @@ unit, and the netlist was not kept.
 Floorplan
 ---------
 
-The outlines are frozen with the RTL (RTL freeze, below). The slice's
-figures are those of its floorplan generator at that commit, and the top
-is derived from the slice outline and its own cells.
+The slice's outline is derived by its floorplan generator from the cell
+area of a routed slice at 63% utilization, and the top follows from the
+slice's width. Release 1.4 derives both again from the cell area left
+after the area recovery and freezes them at commit 49cc87d (RTL freeze,
+below). Release 1.3's outlines came from the RTL freeze.
 
 Slice
 ^^^^^
@@ -735,23 +737,31 @@ the key banks").
      - Value
    * - Macros, 20 x 16.72 x 42.0 um2
      - 14,045 um2
-   * - Standard cells of the routed slice at commit a6db9cb, 33,054
-       synthesized, with scan flops, port, hold and repair buffers and the
-       clock tree
-     - 6,490 um2
-   * - Taps
-     - 132 um2
+   * - Standard cells of the slice routed at commit 7114241 on release
+       1.3's outline, with scan flops, lockup latches, port, hold and
+       repair buffers and the clock tree
+     - 6,137 um2
+   * - Taps, the generator's estimate
+     - about 155 um2
    * - Core at 63% utilization
-     - 32,800 um2
+     - 32,280 um2
    * - Height: key column 4 x 42.0 um and three 0.58 um gaps, plus the
-       10.3 um south band
-     - 180.0 um core
-   * - Width: 32,800 / 180.0, with the channels rounded to the site
-     - 182.5 um core
-   * - Channels, 182.5 - 6 x 16.72 = 82.2 um
-     - west and east 23.9 um, centre 34.5 um
+       12.42 um south band
+     - 182.15 um core
+   * - Width: 32,280 / 182.15, with the channels rounded to the site
+     - 177.22 um core
+   * - Channels, 177.22 - 6 x 16.72 = 76.90 um
+     - west and east 22.41 um, centre 32.08 um
    * - Outline with the die margins of 0.54 um
-     - 183.59 x 181.07 um
+     - 178.30 x 183.23 um
+
+The south band holds the port registers and buffers at the slice's mean
+cell density, and the macros start on a grid of 2.16 um, where the rows
+meet the M4 tracks. The narrower and sparser slice needs a little more
+band, which takes it one step of that grid above release 1.3's 10.26 um.
+The slice is therefore 5.29 um narrower and 2.16 um taller than release
+1.3's 183.59 x 181.07 um, which came from 6,490 um2 of cells at commit
+a6db9cb, and its die is 32,669 um2 against 33,242 um2.
 
 Utilization is standard cells, taps and macros over the core, measured on
 the routed slice. Slices route on M1 to M6 with supply pins on M6.
@@ -784,21 +794,28 @@ the strip (run record "Congestion below the slices").
 
    * - Item
      - Value
-   * - Slice row, 4 x 183.59 + 3 x 10.81 um
-     - 766.8 um, 768.0 um with the edge margins
+   * - Slice row, 4 x 178.30 + 3 x 10.82 um
+     - 745.66 um, 746.82 um with the edge margins
    * - Height, half the width, on the row grid
-     - 384.2 um
+     - 373.41 um
    * - Outline
-     - 768.0 x 384.2 um
+     - 746.82 x 373.41 um
    * - Descriptor macros, 8 x 20.33 x 166.6 um2
      - 27,100 um2
-   * - Band between the macros and the slices, from 168.8 um to the
-       slices' south edge at 202.6 um
-     - 33.8 um
-   * - Top cells, 16,900 synthesized, with the estimated growth to routing
+   * - Band between the macros and the slices, from 168.76 um to the
+       slices' south edge at 189.64 um
+     - 20.88 um
+   * - Top cells, the generator's estimate
      - about 3,600 um2
-   * - Strip utilization, (27,100 + 3,600) / (768.0 x 202.6)
-     - about 20%, sparse
+   * - Strip utilization, (27,100 + 3,600) / (746.82 x 189.64)
+     - about 22%, sparse
+
+The top is 278,873 um2 against release 1.3's 295,070 um2 (767.99 x
+384.21 um). Its band under the slices is 20.88 um against 33.84 um, and
+the pass bus crosses it to every slice. On the narrower top that bus to
+slice 0 read -152 ps of setup at global route in a development run, and
+the routed top needed a second Vt swap in its ECO and a larger swap
+margin (Vt mix, and run record "Area recovery").
 
 The least height for a tapped row band under the slices is 369 um, so the
 2:1 outline sets the height. The top routes up to M7, and M8 and M9 carry
@@ -851,6 +868,83 @@ slice and the top").
    * - ``scan_in``, ``scan_out`` in ``shift``
      - both
      - 40% of 10 ns
+
+
+Hold margins
+------------
+
+Hold is repaired at each level after the clock tree, on the global routes
+and once more on the extracted wires after detailed routing: the slice's
+routed hold repair and the top's routed ECO. Each repair times its ends
+with the flow's own parasitics and port model, and sign-off reads some of
+them worse. A repair's margin is therefore the largest loss that a class
+of its ends shows from the repair's timing to sign-off, plus 4 ps, the
+allowance that set the top's routed ECO margin in release 1.3. The routed
+repairs are the last at each level, so the repairs before routing need
+cover only the loss up to the extracted wires.
+
+Hold repair may take the kit's delay cells (HB1xp67 to HB4xp67), which the
+platform otherwise keeps out of use. One HB4xp67 gives about 30 ps at FF,
+as much as three BUFx2, in 0.102 um2 against 0.073 um2 for one BUFx2.
+
+The classes are scan hops, register to register, input ports and SRAM
+pins. The loss of a class is measured by ``tools/hold_classes.py`` on one
+routed database, at FF in both modes: the worst difference between the
+flow's slack at the repair and sign-off's slack at the same end, over the
+ends with less than 30 ps of slack in the flow. Nearly all of the loss
+arises in the flow's extraction, which leaves out the resistance that
+sign-off gives every via cut, and at the ports in the reference register
+of the mean clock arrival, which sign-off picks 4.0 ps (top) and 3.2 ps
+(slice) earlier (run record "Area recovery").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 15 15
+
+   * - Repair
+     - Measured loss, largest class
+     - Need
+     - Margin
+   * - Slice, after the tree and on global routes
+     - About 3 ps from global route to the extracted wires, at the 95th
+       percentile of the ends near the margin (release 1.3)
+     - 7 ps
+     - 7 ps
+   * - Slice, routed repair
+     - Registers 4.7 ps, inputs 6.0 ps (release 1.3, routed slice)
+     - 8.7 ps, inputs 10.0 ps
+     - 9 ps, inputs 10 ps
+   * - Top, after the tree and on global routes
+     - Not measured
+     -
+     - 10 ps
+   * - Top, routed ECO
+     - SRAM pins 10.5 ps (development top at commit e0203ae)
+     - 14.5 ps
+     - 14 ps
+
+One repair call takes one margin for every end that it times, so where
+the classes of a call differ, the largest need serves them all, and the
+other classes are repaired beyond their own need:
+
+- In the slice's routed repair the scan hops need 8.1 ps and the SRAM
+  pins 8.0 ps, and both get 9 ps. The inputs get 1 ps more than the rest
+  from an input delay 1 ps lower in the slice's flow constraints alone,
+  which sign-off does not read.
+- In the top's ECO the registers need 11.1 ps, the inputs 9.7 ps and the
+  scan hops 7.9 ps, and all get 14 ps. The SRAM pins' worst end
+  (``u_desc_store.u_desc4`` ``wd_in[10]``) needs 14.5 ps, 0.5 ps more than
+  the margin, and sign-off's hold check covers it.
+- The top's repairs before routing keep 10 ps without a measurement,
+  because the ECO repairs every end again on the extracted wires.
+
+Release 1.3's top lost 12.2 ps on its registers and 10.4 ps on its scan
+hops, gathered on ends behind the clocks of ``u_desc_store`` and the
+``done_*`` capture flops, which arrive 17 to 29 ps later on sign-off's
+wires. The new top loses 7.1 ps on its registers, and its margin follows
+the database that it repairs. Sign-off must read no negative hold slack
+in either mode at SS and FF at either level, and the flat timing must
+read none either, which covers a class that loses more in a later build.
 
 
 Clocks
@@ -1038,8 +1132,7 @@ in functional operation (SRAM port schedule, Macro clocks).
   the scan ports on the west edge, and with the top's segment first the
   path from slice 3 to ``scan_out`` missed its functional-mode budget by
   802 ps (run record "Test controls and scan chains in the flow").
-- Chains are stitched by location after placement, at both levels.
-- Chain 8 holds the ``apb_pclk`` domain.
+- Chain 8 holds the ``apb_pclk`` domain and lies in the top alone.
 - The interrupt's flops are scan flops like every other. ``u_cdc.stall``
   lies in a core chain, and ``u_apb.irq_enable``, the two stages of
   ``u_cdc.u_stall_sync`` and ``u_apb.irq`` lie in chain 8. No clock gate
@@ -1049,6 +1142,81 @@ in functional operation (SRAM port schedule, Macro clocks).
 - With ``test_mode`` at 1 the internal resets come straight from ``rst_n``
   and ``apb_presetn``, so that scan capture controls them.
 
+Chain order
+^^^^^^^^^^^
+
+The chains are stitched after global placement and before the clock tree
+is built, at both levels. The flops of each clock are cut into wedges of
+equal length around the mean of the chains' end points, one wedge a
+chain, so that each chain stays in one region of its level. Inside a wedge
+the flops are grouped by their clock net before the tree: one group for
+each clock gate and one for the ungated tree. Each group is ordered along
+a Hilbert curve over the core (a grid of 1,024 by 1,024), so that
+neighbours in the chain tend to share a leaf of the tree. From the
+chain's start (``scan_in[k]`` in the slice, ``u_slice3/scan_out[k]`` at
+the top) the groups are joined nearest end first. The group that holds
+the flop nearest the chain's output port comes last, turned so that this
+flop ends the chain, because the scan outputs are timed against the core
+clock in ``func`` too. A group is split only where a wedge ends. Up to
+release 1.3 the chains were stitched by location alone, and many hops
+joined two branches that part high in the tree.
+
+Lockup latches
+^^^^^^^^^^^^^^
+
+Where a hop inside a level joins two clock-gate groups, a lockup latch
+(``DLLx1_ASAP7_75t_L``, named ``scan_lockup_CHAIN_N``) stands in the hop.
+Its D pin takes the launching flop's QN net and its Q drives the next
+flop's SI. It is transparent while its clock is low, so it holds the
+launched bit for the half cycle after the launching edge. The hop then
+needs no hold buffer, and the chain keeps its length in shift cycles.
+
+The latch is placed beside the launching flop and clocked from that
+flop's own leaf net, so that it sees the launch clock itself. A latch on
+another leaf could fail hold at its own input by the skew between the
+two leaves. The tree builder would cluster a latch with whatever sinks lie
+near it, so the latch's clock pin is left open while the tree is built and
+is then connected to the launching flop's leaf. Repair does not touch the
+latches. A latch may stand only in a scan hop, launched by a scan flop on
+its own clock net and driving nothing but the next scan input. The
+floorplan check and the scan shift trace fail on any other latch, and the
+scan shift simulation runs through every chain with its latches.
+
+The hops between levels have no latch. There are 32 of them: slice n
+into slice n + 1 and slice 3 into the top's segment, for each of the
+eight core chains. Their launching flop and its leaf are inside a slice,
+so the top cannot clock a latch from that leaf. These hops keep hold
+buffers at the top where they need them (design review R2), and so do
+the hops from the scan input ports and into the scan output ports.
+
+.. list-table:: Chains of release 1.4
+   :header-rows: 1
+   :widths: 18 22 30 30
+
+   * - Level
+     - Chains
+     - Flops a chain
+     - Lockup latches
+   * - ``uxq_slice``
+     - 0 to 7, ``clk``
+     - 716 and 710
+     - 72
+   * - ``uxq``
+     - 0 to 7, ``clk``
+     - 782 and 777
+     - 159
+   * - ``uxq``
+     - 8, ``apb_pclk``
+     - 50
+     - none
+
+As built, top chain k runs from ``scan_in[k]`` through ``u_slice0`` to
+``u_slice3`` and then through the top's own segment to ``scan_out[k]``,
+so it shifts through four slice chains and one top chain
+(3,646 cycles). The integration
+notes give each chain's counts. The latches follow placement: the
+development run at commit 7114241 placed 77 in the slice and 166 at the
+top, and the run of the new outline at 49cc87d placed 72 and 159.
 
 Vt mix
 ------
@@ -1058,9 +1226,18 @@ which keep the slice's tree within its 220 ps (run record "Slice clock tree
 on SLVT buffers"), and the slice's clock gates are SLVT too. Repair in the
 flow takes no SLVT cell, neither for slew and load buffers nor for setup at
 placement and after the tree. Only the top's routed ECO swaps cells to SLVT,
-on paths that miss its setup margin, and a recovery step after routing swaps
-SLVT cells back to LVT wherever every path keeps the step's margin (80 ps in
-the slice, 20 ps at the top).
+on paths that miss its setup margin of 25 ps, and it swaps once more on the
+final wires, after its slew and hold repair. A recovery step after routing
+then swaps SLVT cells back to LVT wherever every path keeps the step's
+margin (80 ps in the slice, 25 ps at the top). The lockup latches are LVT.
+
+On release 1.4's narrower top, slew buffers that the ECO placed at a slice
+output after its swaps took a path to -24.7 ps, which the second swap
+repaired. Sign-off then read setup 17.1 ps worse than the flow on a slice's
+append input (-9.6 ps), so the swaps aim 25 ps instead of 8 ps and the
+recovery keeps 25 ps instead of 20 ps. In the development run at commit
+e0203ae this left 4.24% SLVT at the top, with sign-off setup +12.6 ps (run
+record "Area recovery").
 
 SLVT must be at most 10% of the cells at each level, clock trees included.
 The limit was 35% up to release 1.2, whose top used SLVT in repair and
@@ -1071,7 +1248,9 @@ been named as the expected users. In release 1.3's run of record every
 SLVT cell of both levels is in the clock network: 295 of 50,842 cells in
 the slice (0.58%) and 358 of 46,685 at the top (0.77%), and the recovery
 step found two other SLVT cells at the top and swapped both (run record
-"Run of record of release 1.3").
+"Run of record of release 1.3"). In release 1.4's run of record the share
+is 0.68% in the slice and 4.24% at the
+top.
 
 
 Memory release
@@ -1102,23 +1281,39 @@ and the testbench. A later change to ``rtl/`` needs a reason from a report,
 a review finding or a failing test, named in its commit message, and
 repeats the runs that the change touches.
 
-The outlines are frozen with it. Utilization is measured on the routed
-slice rebuilt from the frozen scripts (run record "Sign-off of the frozen
-layouts").
+The outlines were frozen with it (run record "Sign-off of the frozen
+layouts"), and release 1.4 freezes new ones at
+commit 49cc87d, derived from 6,137 um2 of standard cells in the slice
+routed at commit 7114241 (Floorplan). Utilization is measured on the
+routed slice. The locked die-area goals are release 1.3's outlines, as
+ceilings.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 16 12 24 24 24
 
    * - Level
+     - Release
      - Die
      - Core
      - Utilization
    * - ``uxq_slice``
+     - 1.4
+     - 178.30 x 183.23 um
+     - 177.22 x 182.15 um
+     - 63% (62.76% routed)
+   * - ``uxq``
+     - 1.4
+     - 746.82 x 373.41 um
+     - 745.74 x 372.33 um
+     - no target
+   * - ``uxq_slice``
+     - 1.0 to 1.3
      - 183.59 x 181.07 um
      - 182.51 x 179.99 um
-     - 63% (63.05% routed)
+     - 63% (63.05% routed at the freeze, 63.34% in release 1.3)
    * - ``uxq``
+     - 1.0 to 1.3
      - 767.99 x 384.21 um
      - 766.91 x 383.13 um
      - no target
@@ -1143,3 +1338,7 @@ Release 1.3 changes the RTL twice.
 Neither change alters the function of release 1.2. The bench is release
 1.2's, held unchanged for release 1.3, so that the power of the gates is
 judged on the same workload and tests.
+
+Release 1.4 changes no RTL. It changes the layout alone: the chain order,
+the lockup latches, the hold margins and the outlines (Test, Hold margins,
+Floorplan), with the bench still locked.

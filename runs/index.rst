@@ -622,6 +622,116 @@ drop on its new grid is in ``top-grid``.
 
 Records
 -------
+   * - uxq_slice
+     - scan chains by clock-gate group, 77 lockup latches, margins as release 1.3 (7114241 before delay cells), 5,950 hold buffers
+     - route
+     - +70.6
+     - 0
+     - +11.6
+     -
+     - 0
+     - 63%
+     - area-recovery
+   * - uxq_slice
+     - same, repairs before routing at 9 ps, 4,950 hold buffers, 1,130 input ends padded
+     - route
+     - +51.3
+     - 0
+     - +9.1
+     -
+     - 0
+     - 63%
+     - area-recovery
+   * - uxq_slice
+     - delay cells for hold repair, 7 ps before routing, routed repair at 9 ps, inputs 1 ps more (7114241), 3,043 hold buffers; sign-off setup +71.7, hold +8.8
+     - route
+     - +65.2
+     - 0
+     - +9.0
+     -
+     - 0
+     - 61.90%
+     - area-recovery
+   * - uxq
+     - same, top repairs before routing at 10 ps, 166 latches, 3,149 to 3,833 hold buffers; sign-off setup +38.0, hold +8.9
+     - route
+     - +39.1
+     - 0
+     - +14.0
+     -
+     - 0
+     -
+     - area-recovery
+   * - uxq_slice
+     - new outline from 6,137 um2 (49cc87d), 72 latches, 2,763 to 2,834 hold buffers; sign-off setup +61.0, hold +5.9
+     - route
+     - +58.7
+     - 0
+     - +9.1
+     -
+     - 0
+     - 62.76%
+     - area-recovery
+   * - uxq
+     - new outline 746.82 x 373.41 um, global route -152 ps on the pass bus to slice 0
+     - global route
+     - -152.1
+     - -27.0
+     - +9.3
+     -
+     -
+     -
+     - area-recovery
+   * - uxq
+     - same, routed: two slew buffers of the ECO at u_slice3/done_stamp[18]
+     - route
+     - -24.7
+     - -0.02
+     - +14.0
+     -
+     - 0
+     -
+     - area-recovery
+   * - uxq
+     - Vt swaps again on the final wires; sign-off -9.6 ps at u_slice0/app_key[31]
+     - route
+     - +7.5
+     - 0
+     - +14.0
+     -
+     - 0
+     -
+     - area-recovery
+   * - uxq
+     - swaps aim 25 ps (e0203ae); sign-off setup +12.6, hold +8.1, SLVT 4.24%
+     - route
+     - +24.2
+     - 0
+     - +14.0
+     -
+     - 0
+     -
+     - area-recovery
+   * - both
+     - first run of record at e0203ae, slice SIGNOFF PASS, top failed drop (feed point past the east edge), routed equivalence and flat clock failed on the latches
+     - sign-off
+     - +61.0 / +12.6
+     - 0
+     - +5.9 / +8.1
+     -
+     - 0
+     - 62.76%
+     - run-of-record-1.4
+   * - both
+     - run of record of release 1.4, make signoff at cf80844, SIGNOFF PASS at both levels, 22 of 22 steps, hold buffers 2,763 to 2,834 and 3,954 to 4,352
+     - sign-off
+     - +61.0 / +12.6
+     - 0
+     - +5.9 / +8.1
+     -
+     - 0
+     - 62.76%
+     - run-of-record-1.4
 
 .. toctree::
    :maxdepth: 1
@@ -651,3 +761,5 @@ Records
    power-recovery
    run-of-record-1.3
    release-1.3
+   area-recovery
+   run-of-record-1.4
