@@ -987,3 +987,29 @@ Weaknesses, as they stand:
   power check would show it.
 - The bench runs at the RTL clock, so the gates' enable timing is covered by
   sign-off's setup and hold checks alone.
+
+Release 1.4
+-----------
+
+Release 1.4 changes no RTL and keeps the locked bench, so its checks are on
+the layout. In the run of record of release 1.4 (cf80844) the bench passed
+on the RTL at both levels (16 of 16 and 14 of 14) and on both final
+netlists in ``gatesim`` (24 of 24 at the top, 22 of 22 in the slice), with
+the same figures as release 1.3. The mutant scores are release 1.3's (top
+26 of 30 and 19 of 20, slice 27 of 30 and 16 of 20).
+
+The lockup latches are the only new cells with state. The scan shift check
+shifts every chain through its latches in simulation and checks that each
+latch ends with a known value (447 in the block), and the floorplan check
+and the scan shift trace fail on a latch outside a scan hop, as their
+bad-input cases show. The equivalence proofs hold ``scan_en`` at 0 and pass
+each latch's D to Q in their netlist copy, so they do not cover the latches
+themselves.
+
+Weaknesses, as they stand:
+
+- Capture followed by a return to shift through a latch on a gated leaf is
+  not simulated. The scan shift check runs shift alone.
+- The hold-buffer count tells a setup call's own buffers from its hold pass
+  only by the log's counts, so where both are present it gives a range and
+  judges its upper end.
