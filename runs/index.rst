@@ -732,6 +732,26 @@ Records
      - 0
      - 62.76%
      - run-of-record-1.4
+   * - uxq_slice
+     - release run (--release) of release 1.4 on the run of record's build, SIGNOFF PASS, record 18 of 18 equal
+     - sign-off
+     - +61.0
+     - 0
+     - +5.9
+     -
+     - 0
+     - 62.76%
+     - release-1.4
+   * - uxq
+     - release run (--release) of release 1.4, SIGNOFF PASS, record 19 of 19 equal
+     - sign-off
+     - +12.6
+     - 0
+     - +8.1
+     -
+     - 0
+     -
+     - release-1.4
 
 .. toctree::
    :maxdepth: 1
@@ -763,3 +783,4 @@ Records
    release-1.3
    area-recovery
    run-of-record-1.4
+   release-1.4
