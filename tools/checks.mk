@@ -102,6 +102,12 @@ $(CHECK_RESET_CASES): reset-unknowns-case-%: $(CHECK_CASES)/%.v $(CHECK_PLATFORM
 	$(call check_simulate,reset_unknowns,$(CHECKS_BUILD)/cases/$*,reset_unknowns_tb,\
 	  --top reset_case --netlist $< --outputs ready$(check_comma)busy)
 
+# These cases are named uxq and judged on the top's own list of control outputs.
+CHECK_RESET_TOP_CASES := $(addprefix reset-unknowns-case-,reset_irq_good reset_irq_unknown)
+.PHONY: $(CHECK_RESET_TOP_CASES)
+$(CHECK_RESET_TOP_CASES): reset-unknowns-case-%: $(CHECK_CASES)/%.v $(CHECK_PLATFORM)
+	$(call check_simulate,reset_unknowns,$(CHECKS_BUILD)/cases/$*,reset_unknowns_tb,--top uxq --netlist $<)
+
 CHECK_UTILIZATION_CASES := $(addprefix utilization-case-,on_target sparse)
 .PHONY: $(CHECK_UTILIZATION_CASES)
 $(CHECK_UTILIZATION_CASES): utilization-case-%: $(CHECK_CASES)/%.def $(CHECK_PLATFORM)
