@@ -12,7 +12,7 @@ import netlist as nl
 # and so may scan_out. APB read data is judged only in a completed read.
 CONTROL = {
     "uxq_slice": ["done_valid", "done_hit", "ready", "head_group"],
-    "uxq": ["arr_ready", "rcv_ready", "res_valid", "apb_pready", "apb_pslverr"],
+    "uxq": ["arr_ready", "rcv_ready", "res_valid", "apb_pready", "apb_pslverr", "apb_irq"],
 }
 READ_DATA = "apb_prdata"
 APB_OUTPUTS = ("apb_",)

@@ -21,6 +21,7 @@ def run(target):
     "scan-shift-case-scan_good",
     "scan-shift-case-scan_latch",
     "reset-unknowns-case-reset_good",
+    "reset-unknowns-case-reset_irq_good",
     "utilization-case-on_target",
 ])
 def test_good_input_passes(target):
@@ -60,6 +61,9 @@ def test_good_input_passes(target):
     ]),
     ("reset-unknowns-case-reset_cut", [
         "busy is unknown in 72 of 72 samples",
+    ]),
+    ("reset-unknowns-case-reset_irq_unknown", [
+        "apb_irq is unknown in",
     ]),
     ("utilization-case-sparse", [
         "utilization: 27.20%",
