@@ -57,10 +57,17 @@ platform: $(PLATFORM_STAMP)
 $(PLATFORM_STAMP):
 	$(PYTHON) flow/setup/make_platform.py --out $(@D)
 
-RELEASE_FILES += $(foreach level,$(LEVELS),$(call PLACED_DEF,$(level)))
+# MEMORY RELEASE
+# Every netlist and layout that is built or handed off: synthesized, placed and final netlists and
+# DEFs, the GDS of each level and of the slice's view, and every file of the hand-off folder once it
+# exists. The hand-off folder is listed when make starts, so it is read as an earlier make left it.
+RELEASE_GDS := $(foreach level,$(LEVELS),$(call flow_results,$(level))/6_final.gds) $(UXQ_SLICE_VIEWS)/uxq_slice.gds
+RELEASE_FILES += $(foreach level,$(LEVELS),$(call PLACED_DEF,$(level)) \
+	$(call flow_results,$(level))/6_final.v $(call flow_results,$(level))/6_final.def) $(RELEASE_GDS)
+RELEASE_HANDOFF = $(sort $(shell test -d $(HANDOFF) && find $(HANDOFF) -type f))
 .PHONY: check-release
-check-release: $(foreach level,$(LEVELS),$(call PLACED,$(level)))
-	$(PYTHON) flow/setup/check_release.py --copy $(UXQ_BUILD)/platform/asap7 $(RELEASE_FILES)
+check-release: $(foreach level,$(LEVELS),$(call PLACED,$(level))) $(RELEASE_GDS)
+	$(PYTHON) flow/setup/check_release.py --copy $(UXQ_BUILD)/platform/asap7 $(RELEASE_FILES) $(RELEASE_HANDOFF)
 
 # LAYOUT
 .PHONY: layout

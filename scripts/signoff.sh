@@ -43,7 +43,6 @@ step signoff-uxq_slice signoff_level uxq_slice ${SIGNOFF_RECORD:+--record}
 step signoff-uxq signoff_level uxq ${SIGNOFF_RECORD:+--record}
 
 # own checks
-step release make check-release
 step equivalence make equivalence-routed
 for level in uxq_slice uxq; do
   step "clock-$level" make "check-clock-$level" CLOCK_CHECK_STAGE=6_final
@@ -57,8 +56,10 @@ step flat-timing make flat-timing
 step flat-clock make flat-clock
 step idle-power make -j 4 idle-power
 
-# hand-off views, listed with their size and commit in the last lines
+# hand-off views, listed with their size and commit in the last lines, then the memory release
+# check, which reads them with every other netlist and layout
 step handoff make handoff
+step release make check-release
 
 make --no-print-directory handoff-list || { failed=$((failed + 1)); failures+=("handoff-list"); }
 echo "$passed passed, $failed failed"
