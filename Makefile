@@ -35,6 +35,7 @@ include tools/checks.mk
 include tools/flat.mk
 include tools/handoff.mk
 include tools/idle_power.mk
+include tools/bench_sizes.mk
 
 .DEFAULT_GOAL := layout
 .DELETE_ON_ERROR:

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 LOGS=build/check
 mkdir -p "$LOGS"
 rm -f "$LOGS"/*.status
-STEPS=(platform tests bench-uxq bench-uxq_slice coverage-uxq coverage-uxq_slice mutants-uxq layout)
+STEPS=(platform tests bench-sizes bench-uxq bench-uxq_slice coverage-uxq coverage-uxq_slice mutants-uxq layout)
 
 # Steps run side by side, so each one leaves its exit status in a file for the count at the end, and
 # prints its report whole under a lock.
@@ -36,7 +36,8 @@ step platform make platform
 # sign-off steps read only the RTL and the testbench, so they need nothing from the layout.
 #   layout    4   one flow stage on 2 threads beside one check on 2 (make -j 2)
 #   mutants   6
-#   bench     5   the tests, then five sign-off steps on one thread each
+#   bench     5   the tests, the re-search test at 4 and 8 receives a pass on two threads each,
+#                 then five sign-off steps on one thread each
 
 # layout of both levels and its checks
 layout_lane() {
@@ -54,6 +55,7 @@ mutants_lane() {
 # converts its level's final DEF where one exists, and could read it while the flow writes it.
 bench_lane() {
   step tests python3 -m pytest -q tests tools/tests
+  step bench-sizes make -j 2 bench-sizes
   step bench-uxq signoff run signoff/uxq.toml -j 1 --only lock,design,bench --out "$LOGS/signoff-uxq-bench" &
   step bench-uxq_slice signoff run signoff/uxq_slice.toml -j 1 --only lock,design,bench \
     --out "$LOGS/signoff-uxq_slice-bench" &

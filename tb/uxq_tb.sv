@@ -1224,6 +1224,7 @@ module uxq_tb;
       "models": run_models();
       "timing": run_timing();
       "lap": run_lap();
+      "research_wait": run_research_wait();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -3830,6 +3831,7 @@ module uxq_tb;
   task automatic run_timing();
     watchdog_cycles = 60000;
     quiet_traffic();
+    research_wait_passes();
     for (int s = 0; s < SLICES; s++)
       timing_head_read(s);
     timing_writes(3, 6, 0, 1'b1);
@@ -3838,6 +3840,99 @@ module uxq_tb;
       timing_writes(i % SLICES, 3 + (5 * i) % 6, i % 3);
     timing_writes(1, P, 0);
     timing_writes(2, P, 1);
+  endtask
+
+  // RE-SEARCH AHEAD OF WAITING RECEIVES
+  function automatic longint edge_or_none(ref longint edges [int], input bit [15:0] id);
+    return edges.exists(int'(id)) ? edges[int'(id)] : -1;
+  endfunction
+
+  // Entry A is the only entry and sits in the first slot of a group, so no
+  // slice reads a head row. Receive 0 misses and runs alone in pass 1.
+  // Receives 1 to P follow back to back and form pass 2, in which receives 1
+  // and 2 both find A, so receive 2 searches again. Receives P + 1 and P + 2
+  // arrive while pass 2 runs, and pass 3 must hold receive 2 and both of them.
+  task automatic research_wait_passes();
+    logic [63:0] shared_key;
+    bit [15:0] ids [$];
+    longint first;
+    longint pass_result [3];
+    longint expected [$];
+    longint researches_start;
+    string edges;
+
+    square_tails("re-search wait set-up");
+    shared_key = unique_key(69);
+    append_now(shared_key, "re-search wait set-up");
+    wait_cycles(40);
+    read_researches(researches_start);
+
+    // passes 1 and 2
+    ids.push_back(post_tracked_receive(unique_key(69), EXACT));
+    for (int i = 1; i <= P; i++)
+      ids.push_back(post_tracked_receive(i <= 2 ? shared_key : unique_key(69), EXACT));
+    for (int waited = 0; waited < 200 && !accept_edge.exists(int'(ids[P])); waited++)
+      @(negedge clk);
+    first = edge_or_none(accept_edge, ids[0]);
+    if (first < 0)
+      fail("re-search wait: receive 0 not taken");
+    for (int i = 1; i <= P; i++)
+      if (edge_or_none(accept_edge, ids[i]) != first + i)
+        fail($sformatf("re-search wait: receive %0d taken %0d edges after receive 0, %0d expected", i,
+                       edge_or_none(accept_edge, ids[i]) - first, i));
+
+    // two receives while pass 2 runs
+    while (cycle < first + 266)
+      @(negedge clk);
+    if (cycle != first + 266)
+      fail($sformatf("re-search wait: edge %0d passed before the waiting receives were posted", first + 266));
+    ids.push_back(post_tracked_receive(unique_key(69), EXACT));
+    ids.push_back(post_tracked_receive(unique_key(69), EXACT));
+    wait_results(3000, "re-search wait");
+    for (int i = P + 1; i <= P + 2; i++)
+      if (edge_or_none(accept_edge, ids[i]) != first + 267 + i - P)
+        fail($sformatf("re-search wait: receive %0d taken %0d edges after receive 0, %0d expected", i,
+                       edge_or_none(accept_edge, ids[i]) - first, 267 + i - P));
+
+    // expected result edges
+    // Pass 1 starts in an idle engine, and its result leaves 271 edges after
+    // receive 0 (interface specification, Latency). Each later pass waited for
+    // the one before and reaches the slices in that pass's claim, four edges
+    // before its first result. Pass 1 has no winner and pass 2 one, so every
+    // slice is free two cycles after the claim, and the next result leaves 268
+    // edges after that first row read (interface specification, Start of a
+    // pass). Receive 2 leads pass 3 ahead of every newer receive (interface
+    // specification, Result order), and both waiting receives join it, because
+    // the intake holds P receives besides the running pass (design
+    // specification, Pass period). A pass's results leave on consecutive edges
+    // in commit order (design specification, Pass pipeline and Post-order
+    // commit).
+    pass_result[0] = first + 271;
+    for (int p = 1; p < 3; p++)
+      pass_result[p] = pass_result[p - 1] - 4 + 2 + 268;
+    expected.push_back(pass_result[0]);
+    expected.push_back(pass_result[1]);
+    expected.push_back(pass_result[2]);
+    for (int i = 3; i <= P; i++)
+      expected.push_back(pass_result[1] + i - 2);
+    expected.push_back(pass_result[2] + 1);
+    expected.push_back(pass_result[2] + 2);
+
+    edges = "";
+    foreach (ids[i]) begin
+      edges = {edges, $sformatf(" %0d", edge_or_none(result_edge, ids[i]) - first)};
+      if (edge_or_none(result_edge, ids[i]) != expected[i])
+        fail($sformatf("re-search wait: receive %0d left %0d edges after receive 0, %0d expected", i,
+                       edge_or_none(result_edge, ids[i]) - first, expected[i] - first));
+    end
+    $display("research_wait: results of receives 0 to %0d at edges%s after receive 0", P + 2, edges);
+    expect_researches(researches_start, 1, "re-search wait");
+  endtask
+
+  task automatic run_research_wait();
+    watchdog_cycles = 30000;
+    quiet_traffic();
+    research_wait_passes();
   endtask
 
   // LAP OF SLICE 0
