@@ -212,33 +212,12 @@ input ``res_ready``). The block assumes that a ``BUFx4_ASAP7_75t_L`` drives
 each input and that each output sees 5 fF. A partner that is farther away
 or more heavily loaded must add a register stage on its own side.
 
-The port budgets count from the mean arrival over the top's own
-registers, which the table gives for ``clk`` as ``make flat-clock``
-measured it on the rebuilt layouts, with the mean over every register of
-the block, the slices' included, beside it. The ``apb_pclk`` figures come
-from the whole sign-off run of the frozen top. The means move with the
-clock tree.
-
-.. list-table:: Mean clock arrival
-   :header-rows: 1
-   :widths: 25 25 25 25
-
-   * - Clock
-     - SS
-     - TT
-     - FF
-   * - ``clk``, top's own registers
-     - 547.4 ps
-     - 428.5 ps
-     - 361.2 ps
-   * - ``clk``, every register
-     - 555.3 ps
-     - 437.2 ps
-     - 370.2 ps
-   * - ``apb_pclk``
-     - 171.7 ps
-     - 138.5 ps
-     - 118.9 ps
+The port budgets count from the mean clock arrival over the top's own
+registers, which moves with the clock tree. The hand-off run measures it on
+the extracted layout at the slow, typical and fast corners, and the top's
+hand-off constraints carry the figures, one line for ``clk`` and one for
+``apb_pclk``, in the comment under ``PORT BUDGETS`` in
+``build/handoff/uxq/uxq_func.sdc``.
 
 For a partner block whose registers are clocked at this mean arrival, the
 budgets work out as follows:
@@ -250,8 +229,7 @@ budgets work out as follows:
   time after the edge.
 
 In the hand-off SDC each budget names a reference pin, the register clock
-pin nearest the mean at all three corners, and a comment beside it gives
-the mean that the hand-off run found at each corner. A timer that reads
+pin nearest the mean at all three corners. A timer that reads
 the block's netlist and SPEF counts from that pin. The block's Liberty
 views do not show the pin, and a chip that times the block by them needs
 no budget, because the views hold the block's own part of every port path.

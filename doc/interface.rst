@@ -7,7 +7,8 @@ was posted. The packet parser appends a header (a 64-bit match key and a
 matching header out of the queue and returns its descriptor, or a miss. The
 queue holds 16,384 entries. Three valid/ready interfaces run on the core
 clock ``clk``, and the registers sit on an APB interface clocked by
-``apb_pclk``, which is asynchronous to ``clk``.
+``apb_pclk``, which is asynchronous to ``clk``. The block is specified at
+the nominal clock frequencies.
 
 A number that depends on the sizing parameter is given for the built value,
 P = 8 receives per pass (``RECEIVES_PER_PASS`` in ``uxq_pkg``).
@@ -283,8 +284,10 @@ section Post-order commit). The following holds for result order:
 - The oldest receive of every pass commits, so every receive commits within
   P passes of its first.
 
-Any other order is free. The testbench must match results to receives by
-``res_id`` (it uses unique IDs for this), not by position.
+Results leave in the order that the commit rule (design specification,
+Post-order commit) gives for passes formed as in Start of a pass. The
+testbench must match results to receives by ``res_id`` (it uses unique IDs
+for this), not by position.
 
 
 Requests that meet
@@ -372,9 +375,10 @@ The block can also hold ``arr_ready`` at 0 for a cycle after an accepted
 append. It sustains one append every two cycles while the slice in turn
 has room, and it can take appends back to back. The full check uses the
 head as the top last saw it, which can lag the reference, so ``arr_ready``
-can be 0 for a few cycles after room appears. The reverse never happens. An
-append accepted while the reference model reports the slice in turn full is
-an error.
+can be 0 after room appears, for at most 7 ``clk`` cycles after the result
+of the receive that empties the slice's head group has left. The reverse
+never happens. An append accepted while the reference model reports the
+slice in turn full is an error.
 
 ``rcv_ready`` is 0 while the core is in reset and until every slice has
 left reset, while ``CTRL.ENABLE`` is 0, and while the receive intake is
@@ -403,13 +407,20 @@ the new one run.
   first row in each slice three cycles after the receive's transfer. A
   receive that arrives while the previous pass is still running waits for
   it, and its pass reaches the slices in the claim cycle of that pass.
+- The next pass holds the receives of the running pass that search again
+  and, oldest first, as many waiting receives as bring it to P. A receive
+  accepted two or more edges before the claim of the running pass joins the
+  next pass if it fits. One accepted later waits for that pass, or, when
+  none was loaded at the claim, starts a pass as a receive that finds no
+  pass running.
 - The claim of a pass comes four edges before the pass's first result.
   From the claim, each slice is busy for two cycles, or for its removal
   writes if there are more, one cycle for each stamp word that holds a
   winner of the pass in that slice.
 - After that, a slice whose head group is not its tail group reads its
   head row, which keeps it busy for three more cycles. It skips the read
-  when the next pass has already reached it. The head group is the group
+  when the read would start after cycle 2 of the next pass, counted from
+  the transfer of the receive that starts it. The head group is the group
   of four slots that holds the slice's oldest live entry, or the tail group
   when the slice is empty. The tail group is the group of the slot that the
   slice's next append takes.
@@ -570,13 +581,15 @@ register is 32 bits wide.
        Bits 31:1 read 0 and ignore writes.
 
 "RO, core" marks a value held in the core domain. Its reset value is the
-value after a core reset, and a core reset alone sets it back. LIVE counts
-an entry once it is written in its slice and uncounts it once its receive
-commits. LIVE, FULL and BLOCKED follow the ports with a delay and can lag
-the reference while traffic flows. When the arrival and receive ports have
-had no transfer for 8,192 ``clk`` cycles and IDLE is 1, they equal the
-reference model. That wait covers an idle slice reading one group of four
-per four cycles across all 1,024 groups, twice over.
+value after a core reset, and a core reset alone sets it back. IDLE follows
+the receive and result transfers without lag. LIVE counts an append from the
+second ``clk`` edge after its transfer and uncounts an entry before the
+first result of the pass that removes it leaves. LIVE, FULL and BLOCKED
+follow the ports with a delay and can lag the reference while traffic flows.
+When the arrival and receive ports have had no transfer for 8,192 ``clk``
+cycles and IDLE is 1, they equal the reference model. That wait covers an
+idle slice reading one group of four per four cycles across all 1,024
+groups, twice over.
 
 Accesses
 ^^^^^^^^
@@ -620,16 +633,16 @@ nothing.
 
 A read of a core value crosses to ``clk`` by a four-phase request and
 acknowledge handshake, with the value held in the core domain while the
-request is high. The request rises at the first ``apb_pclk`` edge of the
-access phase at which the handshake of the previous access has returned to
-zero, and the core takes all 32 bits at the third rising ``clk`` edge after
-that request edge. At the nominal clocks the read then completes exactly
-four ``apb_pclk`` cycles after the request edge. A counter read counts every
-transfer made at least one ``clk`` cycle before the request edge and none
-made more than three ``clk`` cycles after it. With ``clk`` at 1.15 GHz the
-access phase lasts 2 to 8 ``apb_pclk`` cycles, the longer figure when the
-previous handshake has not yet returned to zero. ``clk`` must run during
-such an access.
+request is high. The request rises at the first ``apb_pclk`` edge at which
+``apb_psel`` and ``apb_penable`` are both 1 and the handshake of the
+previous access has returned to zero, and the core takes all 32 bits at the
+third rising ``clk`` edge after that request edge. Each counter steps one
+``clk`` edge after its transfer, so the value counts the transfers up to the
+first ``clk`` edge after the request edge and none later. At the nominal
+clocks the read completes exactly four ``apb_pclk`` cycles after the request
+edge, and its access phase lasts 5 ``apb_pclk`` cycles, with no wait for the
+previous handshake. ``clk`` must run during such an access. ``apb_pclk`` may
+stop between accesses, and ``apb_irq`` then keeps its value.
 
 ``apb_prdata`` is 0 in every ``apb_pclk`` cycle except the one that
 completes an access. In that cycle it carries the value of a read (0 with
@@ -660,13 +673,13 @@ and counts as delivered.
 Core reset
 ^^^^^^^^^^
 
-- Assertion. ``arr_ready``, ``rcv_ready`` and ``res_valid`` are 0 from at
-  most the fourth rising ``clk`` edge after ``rst_n`` falls: two
-  synchronizer stages, one edge of sampling uncertainty and the output
-  register, which resets first. Outputs never change within a cycle
-  because of the reset. Transfers on the three edges before can still
-  complete, and the appends and receives among them are lost with the rest
-  of the queue.
+- Assertion. ``arr_ready``, ``rcv_ready`` and ``res_valid`` are 0 as sampled
+  at the fourth rising ``clk`` edge after ``rst_n`` falls (one edge later
+  when the fall meets an edge). The two synchronizer stages and the output
+  register, which resets first, take one edge each. Outputs never change
+  within a cycle because of the reset. Transfers on the three edges before
+  can still complete, and the appends and receives among them are lost with
+  the rest of the queue.
 - During reset every core flop is cleared. The queue becomes empty, the
   stamp counter and the round-robin pointer return to 0 (the next append
   goes to slice 0), the counters and LIVE read 0, and STATUS reads
@@ -720,16 +733,16 @@ One domain alone
        core-value read ends with PSLVERR 1 and PRDATA 0 while the core is
        in reset. A read in progress when ``rst_n`` falls ends with PSLVERR
        1, unless its value had already crossed, in which case it returns
-       that value (the order is free in that window). A core-value read that
-       starts within 4 ``apb_pclk`` cycles after ``rst_n`` rises returns
-       either a value or PSLVERR 1. Later reads return values.
+       that value (the order is free in that window). A core-value read whose
+       request edge (Accesses) comes within 4 ``apb_pclk`` cycles after
+       ``rst_n`` rises returns either a value or PSLVERR 1. Later reads
+       return values.
    * - ``apb_presetn`` alone
      - The core's traffic goes on, and its counters and status keep
        counting. The only effect is that ENABLE returns to 1. A core-value
        read in progress is abandoned with the APB master's own reset, and
        the core side of the handshake returns to zero by itself. The first
-       core-value read after the reset completes normally within its 8
-       cycles.
+       core-value read after the reset completes normally.
 
 With ``test_mode`` at 1 the internal resets come straight from ``rst_n``
 and ``apb_presetn``, bypassing the synchronizers, so that scan capture

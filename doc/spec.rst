@@ -168,6 +168,12 @@ returned when its result leaves or its receive searches again. The top
 sends the keys, masks and horizons of the pass to all four slices on one
 parallel bus.
 
+Receives that search again keep their lanes of the pass buffer, and the
+waiting receives take the lanes left free in age order, the n-th oldest
+the n-th free lane counted from lane 0. A waiting receive therefore enters
+only with every older waiting one, and a pass is full whenever at least P
+receives are undecided.
+
 Cycles are counted from the receive's handshake at cycle 0. A step given
 for cycle n is the logic of that cycle, and its result is held in a
 register from cycle n + 1.
