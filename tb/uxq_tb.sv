@@ -3832,6 +3832,7 @@ module uxq_tb;
     watchdog_cycles = 60000;
     quiet_traffic();
     research_wait_passes();
+    research_overflow_passes();
     for (int s = 0; s < SLICES; s++)
       timing_head_read(s);
     timing_writes(3, 6, 0, 1'b1);
@@ -3929,10 +3930,97 @@ module uxq_tb;
     expect_researches(researches_start, 1, "re-search wait");
   endtask
 
+  // Two entries, each in the first slot of its group, and the older one goes
+  // in first. Receives 1 and 2 ask for the newer entry and receives 3 and 4
+  // for the older one. Receive 3 commits ahead of receive 2 only because its
+  // entry is older than the one receive 2 lost (design specification,
+  // Post-order commit), so receives 2 and 4 search again. P receives then
+  // wait behind pass 2, two more than pass 3 has lanes for.
+  task automatic research_overflow_passes();
+    logic [63:0] older_key;
+    logic [63:0] newer_key;
+    bit [15:0] ids [$];
+    longint first;
+    longint pass_result [4];
+    longint expected [int];
+    longint researches_start;
+    int position;
+    string edges;
+
+    square_tails("re-search overflow set-up");
+    older_key = unique_key(70);
+    newer_key = unique_key(70);
+    append_now(older_key, "re-search overflow set-up");
+    append_now(newer_key, "re-search overflow set-up");
+    wait_cycles(40);
+    read_researches(researches_start);
+
+    // passes 1 and 2
+    ids.push_back(post_tracked_receive(unique_key(70), EXACT));
+    for (int i = 1; i <= P; i++)
+      ids.push_back(post_tracked_receive(i <= 2 ? newer_key : i <= 4 ? older_key : unique_key(70), EXACT));
+    for (int waited = 0; waited < 200 && !accept_edge.exists(int'(ids[P])); waited++)
+      @(negedge clk);
+    first = edge_or_none(accept_edge, ids[0]);
+    if (first < 0)
+      fail("re-search overflow: receive 0 not taken");
+    for (int i = 1; i <= P; i++)
+      if (edge_or_none(accept_edge, ids[i]) != first + i)
+        fail($sformatf("re-search overflow: receive %0d taken %0d edges after receive 0, %0d expected", i,
+                       edge_or_none(accept_edge, ids[i]) - first, i));
+
+    // P receives while pass 2 runs
+    while (cycle < first + 266)
+      @(negedge clk);
+    if (cycle != first + 266)
+      fail($sformatf("re-search overflow: edge %0d passed before the waiting receives were posted", first + 266));
+    for (int j = 0; j < P; j++)
+      ids.push_back(post_tracked_receive(unique_key(70), EXACT));
+    wait_results(4000, "re-search overflow");
+    for (int i = P + 1; i <= 2 * P; i++)
+      if (edge_or_none(accept_edge, ids[i]) != first + 267 + i - P)
+        fail($sformatf("re-search overflow: receive %0d taken %0d edges after receive 0, %0d expected", i,
+                       edge_or_none(accept_edge, ids[i]) - first, 267 + i - P));
+
+    // expected result edges
+    // Pass timing is that of the single re-search above. Pass 2 has one
+    // removal write in each of two slices, and both slices are empty after
+    // it, so no slice reads a head row and every pass starts two cycles after
+    // the previous claim (interface specification, Start of a pass). Pass 3
+    // takes receives 2 and 4 first, then the P - 2 oldest waiting receives,
+    // and the last two wait for pass 4 (interface specification, Start of a
+    // pass and Result order). The intake holds all P waiting receives
+    // (design specification, Pass period).
+    pass_result[0] = first + 271;
+    for (int p = 1; p < 4; p++)
+      pass_result[p] = pass_result[p - 1] - 4 + 2 + 268;
+    expected[0] = pass_result[0];
+    position = 0;
+    for (int i = 1; i <= P; i++)
+      if (i != 2 && i != 4)
+        expected[i] = pass_result[1] + position++;
+    expected[2] = pass_result[2];
+    expected[4] = pass_result[2] + 1;
+    for (int j = 0; j < P; j++)
+      expected[P + 1 + j] = j < P - 2 ? pass_result[2] + 2 + j : pass_result[3] + j - (P - 2);
+
+    edges = "";
+    foreach (ids[i]) begin
+      edges = {edges, $sformatf(" %0d", edge_or_none(result_edge, ids[i]) - first)};
+      if (edge_or_none(result_edge, ids[i]) != expected[i])
+        fail($sformatf("re-search overflow: receive %0d left %0d edges after receive 0, %0d expected", i,
+                       edge_or_none(result_edge, ids[i]) - first, expected[i] - first));
+    end
+    $display("research_wait: two kept lanes and %0d waiting, results of receives 0 to %0d at edges%s after receive 0",
+             P, 2 * P, edges);
+    expect_researches(researches_start, 2, "re-search overflow");
+  endtask
+
   task automatic run_research_wait();
     watchdog_cycles = 30000;
     quiet_traffic();
     research_wait_passes();
+    research_overflow_passes();
   endtask
 
   // LAP OF SLICE 0
