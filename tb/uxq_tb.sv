@@ -2371,6 +2371,69 @@ module uxq_tb;
       fail($sformatf("fill after the reset: reference STATUS %h", reference.status()));
     settle_registers("fill after the reset");
     append_gap = 2;
+
+    // core resets at each edge of a back-to-back stream
+    reset_in_append_stream();
+  endtask
+
+  // The appends on the three edges after rst_n falls are lost, but one of
+  // them can leave a step of its slice's live count behind. That count shows
+  // only in BLOCKED, once the slice is full, so every reset is followed by a
+  // fill without a hole, which must read FULL in every slice and BLOCKED in
+  // none. Four phases of the round robin put each slice on each of the three
+  // edges.
+  task automatic reset_in_append_stream();
+    bit covered [3][SLICES];
+    longint lead;
+    longint number;
+    string what;
+
+    append_gap = 1;
+    for (int phase = 0; phase < SLICES; phase++) begin
+      lead = 8 + phase;
+      what = $sformatf("reset after %0d streamed appends", lead);
+
+      // empty queue, next append to slice 0
+      assert_core_reset();
+      release_core_reset();
+      expect_ready_after_reset(what);
+
+      // fall once lead appends are in, with the stream still offered
+      for (int i = 0; i < lead + 8; i++)
+        post_append(unique_key(64), make_desc(unique_tag));
+      for (int waited = 0; waited < 2000 && reference.appends < lead; waited++)
+        @(negedge clk);
+      if (reference.appends != lead)
+        fail($sformatf("%s: %0d appends taken instead", what, reference.appends));
+      assert_core_reset();
+
+      // transfers at the three edges after the fall
+      number = reference.appends;
+      for (int k = 0; k < 3; k++) begin
+        if (arr_valid === 1'b1 && arr_ready === 1'b1) begin
+          covered[k][int'(number % SLICES)] = 1'b1;
+          number++;
+        end
+        @(negedge clk);
+      end
+      release_core_reset();
+      expect_ready_after_reset(what);
+
+      // fill and compare
+      wait_appends(2000, what);
+      for (longint n = reference.appends; n < QUEUE_ENTRIES; n++)
+        post_append(unique_key(64), make_desc(unique_tag));
+      wait_appends(2 * QUEUE_ENTRIES, what);
+      if (reference.status() !== 32'h0000_00F1)
+        fail($sformatf("%s: reference STATUS %h after the fill", what, reference.status()));
+      settle_registers({what, ", then a fill"});
+    end
+    append_gap = 2;
+
+    for (int k = 0; k < 3; k++)
+      for (int s = 0; s < SLICES; s++)
+        if (!covered[k][s])
+          fail($sformatf("no append to slice %0d was taken at edge %0d after rst_n fell", s, k + 1));
   endtask
 
   // RESETS DURING A CORE-VALUE READ
