@@ -12,6 +12,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 source $::env(UXQ_ROOT)/flow/scripts/record_cells.tcl
+record_cells_clear 4_1_cts
 record_cells_begin setup
 repair_timing_helper -setup
 record_cells_end 4_1_cts setup setup

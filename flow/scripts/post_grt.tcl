@@ -2,6 +2,7 @@
 # The stock stage's repair is switched off (SKIP_INCREMENTAL_REPAIR) and run here in the same order,
 # each repair framed by a record of the cells that it adds.
 source $::env(UXQ_ROOT)/flow/scripts/record_cells.tcl
+record_cells_clear 5_1_grt
 
 record_cells_begin design
 repair_design_helper

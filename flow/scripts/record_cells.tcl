@@ -2,6 +2,14 @@
 # Each repair that may add cells is framed by these two procedures. The cells that stand after the
 # repair but not before it are written to hold_cells/STAGE.STEP.txt beside the stage's database, and
 # the log gets a line at each end of the frame, so that the repair's own messages can be found.
+# A stage first deletes its records of an earlier run, so that a step that a later version of the
+# stage no longer has leaves no record behind.
+proc record_cells_clear {stage} {
+  foreach path [glob -nocomplain $::env(RESULTS_DIR)/hold_cells/$stage.*.txt] {
+    file delete $path
+  }
+}
+
 proc record_cells_begin {step} {
   set ::record_cells_before [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
