@@ -13,14 +13,23 @@ if {$::env(UXQ_ECO_BALANCE)} {
 # Hold is judged on the extracted wires of the routed block, which sign-off reads too.
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 
-# SETUP REPAIR BY THRESHOLD SWAP
+# SETUP REPAIR ON THE ROUTED WIRES
 # Ends that miss the setup margin on the extracted wires are mended by swapping cells of their paths
-# to SLVT. A swap keeps the footprint, the pins and every wire. This is the only repair that may take
-# SLVT cells, so the bar is lifted for it alone.
+# to SLVT, which keeps the footprint, the pins and every wire, and by laying late long nets again on
+# faster layers. laypnr's routed repair routes and extracts after each round and undoes a round that
+# loses. Swaps alone stopped short of the margin on the long nets to the end slices, where each
+# relayered net let later rounds swap more. This is the only repair that may take SLVT cells, so the
+# bar is lifted for it alone. It adds no cell.
+source $::env(UXQ_ROOT)/flow/scripts/record_cells.tcl
+record_cells_clear 5_4_eco
 if {$::env(UXQ_ECO_SETUP_MARGIN) ne ""} {
   unset_dont_use *_ASAP7_75t_SL
-  repair_timing -setup -setup_margin $::env(UXQ_ECO_SETUP_MARGIN) -sequence vt_swap -verbose
+  record_cells_begin setup
+  repair_routed_timing -setup_margin $::env(UXQ_ECO_SETUP_MARGIN) -skip_hold -skip_design \
+    -extract_args [list -ext_model_file $::env(RCX_RULES)] -repair_args {-sequence vt_swap -verbose}
+  record_cells_end 5_4_eco setup setup
   set_dont_use $::env(DONT_USE_CELLS)
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 }
 
 # SLEW AND HOLD REPAIR
@@ -94,15 +103,7 @@ global_connect
 check_placement
 
 # RESULT
-# The slew buffers and the wires laid again can cost setup on paths that the swaps had mended (a slice
-# output at the top lost 32 ps to two slew buffers at its pin), so the swaps run once more on the
-# final wires. They keep every wire.
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
-if {$::env(UXQ_ECO_SETUP_MARGIN) ne ""} {
-  unset_dont_use *_ASAP7_75t_SL
-  repair_timing -setup -setup_margin $::env(UXQ_ECO_SETUP_MARGIN) -sequence vt_swap -verbose
-  set_dont_use $::env(DONT_USE_CELLS)
-}
 report_worst_slack -min
 report_worst_slack -max
 if {![design_is_routed]} {

@@ -253,27 +253,29 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call content_stamp,uxq/gr
 # The routed top is timed once more on its extracted wires. First the clock is balanced, and leaf nets
 # whose sinks arrive more than 100 ps before the latest register of the block, or 80 ps for the
 # registers that launch outputs, get buffers after their driver (flow/scripts/balance_clock.tcl).
-# Then ends that miss the setup margin get SLVT cells on their paths, which keeps every wire. Nets
-# over the slew or load limit get buffers, and ends that miss the hold margin get delay buffers,
-# whose nets alone are routed again, and the swaps run once more on the final wires. A pin still over
-# a limit after the ECO stops the flow. On release 1.4's narrower top sign-off read setup 17.1 ps
-# worse than the flow on a slice's append input (u_slice0/app_key[31]), against 4.0 ps in release
-# 1.3, so the swaps aim that gap and the former 8 ps more. The hold margin is the largest that a class
-# of ends needs (design specification, Hold margins). Hold repair keeps 35 ps of setup, because the
-# flat timing of the ports counts from the mean over the slices' registers too, which lay about 34 ps
-# later at SS than the top's own in release 1.1. The routed database before the ECO is kept as
-# 5_3_route_before_eco.odb. The Vt recovery then keeps the swaps' margin at every end and the ECO's
-# hold margin.
-ECO_SETUP_MARGIN := 25
+# Then ends that miss the setup margin are mended on the routed wires by laypnr's routed repair,
+# which swaps cells of their paths to SLVT and lays late long nets again on faster layers, routing and
+# extracting after each round; swaps alone, which keep every wire, stopped short of the margin on the
+# long nets to the end slices. Nets over the slew or load limit get buffers, and ends that miss the
+# hold margin get delay buffers, whose nets alone are routed again. A pin still over a limit after the
+# ECO stops the flow. Sign-off reads the long nets slower than the flow's extraction: 17.1 ps on
+# u_slice0/app_key[31] in release 1.4, and 30.5 ps on u_slice0/app_key[24] with the pass buffer of
+# release 1.5, where the swaps' 25 ps left that input at -4.1 ps. The repair therefore aims 35 ps.
+# The hold margin is the largest that a class of ends needs (design specification, Hold margins).
+# Hold repair keeps 35 ps of setup, because the flat timing of the ports counts from the mean over
+# the slices' registers too, which lay about 34 ps later at SS than the top's own in release 1.1. The
+# routed database before the ECO is kept as 5_3_route_before_eco.odb. The Vt recovery then keeps the
+# repair's setup margin at every end and the ECO's hold margin.
+ECO_SETUP_MARGIN := 35
 ECO_HOLD_MARGIN := 14
 ECO_HOLD_SETUP_KEEP := 35
 ECO_SKEW_GOAL := 100
 ECO_OUTPUT_SKEW_GOAL := 80
-TOP_VT_SETUP_MARGIN := 25
+TOP_VT_SETUP_MARGIN := 35
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call content_stamp,uxq/route,$(UXQ_ROOT)/tools/eco.tcl $(UXQ_ROOT)/flow/scripts/balance_clock.tcl \
-		$(UXQ_ROOT)/flow/scripts/recover_vt.tcl $(RECORD_SCRIPTS),ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_SETUP_KEEP ECO_SKEW_GOAL \
-		ECO_OUTPUT_SKEW_GOAL TOP_VT_SETUP_MARGIN)
+		$(UXQ_ROOT)/flow/scripts/recover_vt.tcl $(RECORD_SCRIPTS),ECO_SETUP_MARGIN ECO_HOLD_MARGIN \
+		ECO_HOLD_SETUP_KEEP ECO_SKEW_GOAL ECO_OUTPUT_SKEW_GOAL TOP_VT_SETUP_MARGIN)
 	$(call flow_make,uxq) NUM_CORES=$(FLOW_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call flow_make,uxq) NUM_CORES=$(FLOW_CORES) run RUN_SCRIPT=$(UXQ_ROOT)/tools/eco.tcl \
 		RUN_LOG_NAME_STEM=5_4_eco UXQ_ECO_BALANCE=1 UXQ_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) UXQ_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
