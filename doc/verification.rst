@@ -743,9 +743,9 @@ the request edge catches the capture that is no longer held by the
 acknowledge (top mutant 2, first in ``test=random``). ``test=timing``
 catches the three mutants that stop the head reads of one slice (top
 mutant 24 and controls 98 and 101), and ``test=lap`` the wrapped-group
-clear (slice mutant 0). The crossing sweep, now at the start of
-``test=reset``, catches the lost reset of the per-slice live step (top
-control 93).
+clear (slice mutant 0). The resets at each edge of a back-to-back append
+stream, at the end of ``test=reset``, catch the lost reset of the per-slice
+live step (top control 93).
 
 Most remaining survivors cannot change any output, for one of these
 reasons:
@@ -821,8 +821,12 @@ Not covered:
 
 - Scan: ``scan_en`` stays 0, and ``test_mode`` is set only with both resets
   high. The scan shift simulation covers the chains.
-- Any P other than 8. The bench takes P from ``uxq_pkg`` and its expected
-  figures follow it, but only P = 8 was run.
+- Any P other than 8, except for the two re-search sequences of
+  ``test=research_wait``, which ``make bench-sizes`` runs at P = 4 and 8.
+  The bench takes P from ``uxq_pkg`` and its expected figures follow it,
+  but its other runs were run at P = 8 alone; ``test=timing`` fails at
+  P = 4 (7 errors), since its removal-write cases need up to eight winners
+  in one pass.
 - The pass rate with appends arriving during the passes.
 - Receives that share an ID, which the interface allows. The bench keeps
   IDs unique to match results.
@@ -1013,3 +1017,55 @@ Weaknesses, as they stand:
 - The hold-buffer count tells a setup call's own buffers from its hold pass
   only by the log's counts, so where both are present it gives a range and
   judges its upper end.
+
+Release 1.5
+-----------
+
+Release 1.5 changes the pass buffer, so that waiting receives enter any lane
+that the decision leaves free, in age order (design specification, Pass
+pipeline). The bench had no check of which pass a waiting receive joins:
+outcomes were right either way, and only the result edges showed that
+receives behind a receive that searches again went one pass late. Two
+sequences now check every transfer and result edge from the rules of the
+interface specification (Latency, Start of a pass, Result order) and the
+design specification (Pass period, Pass pipeline):
+
+- ``research_wait_passes``: one receive that searches again in a full
+  pass, and two receives that arrive while that pass runs, which must join
+  the next pass behind it.
+- ``research_overflow_passes``: two receives that search again, and P
+  receives that arrive while the pass runs, more than the P - 2 lanes left
+  free: the next pass holds both and the P - 2 oldest, the pass after it the
+  last two, and RESEARCHES rises by 2.
+
+``test=research_wait`` runs both, and ``test=timing`` runs both first, so
+sign-off's bench covers them at P = 8 within its twelve runs. ``make
+bench-sizes`` runs ``test=research_wait`` at P = 4 and 8 on a copy of the
+RTL with the package changed, and CI runs it. On the RTL of release 1.4 both
+sequences fail at P = 4, 8 and 10 (the waiting receives leave a pass late),
+and on release 1.5's RTL both pass at all three sizes.
+
+With the new pass buffer, control mutant 93 (the lost reset of slice 3's
+live step) survived the mutant check: it shows only as a false BLOCKED bit
+once the slice is full, and only when an append is taken at the second edge
+after ``rst_n`` falls, which ``test=reset`` reached by chance.
+``reset_in_append_stream`` now puts each slice on each of the three edges
+after the fall, fills the queue and compares STATUS and LIVE, and catches
+it for every slice and any random start. It adds about 66,000 cycles to
+``test=reset``.
+
+The reset check of the final netlists samples ``apb_irq`` with the other
+APB outputs, and fails on a case whose interrupt flop has no reset
+(``reset_irq_unknown``), which the list of release 1.4 passed. The release
+check reads every netlist and layout built or handed off, and fails on a
+netlist and a packed file that name the withdrawn macro.
+
+Weaknesses, as they stand:
+
+- The re-search sequences cover one arrangement each: the kept lanes are
+  always those of receives 2 and 4, with no append in flight, ``res_ready``
+  at 1, one seed, and waiting receives from edge 268 on. The random runs
+  check outcomes only.
+- The bench runs take about 66 s together in Verilator, over the 40 s that
+  the sign-off command advises, which slows its netlist simulation and
+  mutant check.
