@@ -318,6 +318,11 @@ Each case names the testbench runs that check it.
        would get in sequence. Outcomes are those of the reference, and only
        the order of results changes.
      - ``test=review``, ``test=models``, ``test=commit``
+   * - A receive that searches again, and receives that arrive while its
+       pass runs
+     - The next pass holds the receives that search again and, oldest
+       first, as many waiting receives as bring it to P (Start of a pass).
+     - ``test=research_wait``, ``test=timing``
    * - A removal and an append in the same group of four slots, also when
        the append's write and the removal's write fall in the same cycle
      - Both take effect. The removed entry is gone and the appended one

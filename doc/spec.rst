@@ -569,7 +569,10 @@ latency, the run of record at 340a7a8 has 17,474 at the top, 149,647 in all
 (run record "Run of record with SLVT clock trees").
 
 These counts and the tables below are of release 1.1's RTL, before the
-interrupt and the SRAM clock gates were added (RTL freeze).
+interrupt and the SRAM clock gates were added (RTL freeze). The pass buffer
+of release 1.5 routes each waiting receive into any free lane, a one-hot
+select of eight intake registers for each of the 1,272 lane bits, and the
+top's synthesis grows to 22,850 cells (run record "Pass admission").
 
 The counts below are taken from the two netlists of ``make synth`` with
 16,912 cells at the top, ``build/uxq_slice/synth/synth.v`` and ``build/uxq/synth/synth.v``. Both are
@@ -820,8 +823,8 @@ The top is 278,873 um2 against release 1.3's 295,070 um2 (767.99 x
 384.21 um). Its band under the slices is 20.88 um against 33.84 um, and
 the pass bus crosses it to every slice. On the narrower top that bus to
 slice 0 read -152 ps of setup at global route in a development run, and
-the routed top needed a second Vt swap in its ECO and a larger swap
-margin (Vt mix, and run record "Area recovery").
+the routed top needs a routed setup repair in its ECO with a larger margin
+(Vt mix, and run records "Area recovery" and "Pass admission").
 
 The least height for a tapped row band under the slices is 369 um, so the
 2:1 outline sets the height. The top routes up to M7, and M8 and M9 carry
@@ -1232,18 +1235,18 @@ which keep the slice's tree within its 220 ps (run record "Slice clock tree
 on SLVT buffers"), and the slice's clock gates are SLVT too. Repair in the
 flow takes no SLVT cell, neither for slew and load buffers nor for setup at
 placement and after the tree. Only the top's routed ECO swaps cells to SLVT,
-on paths that miss its setup margin of 25 ps, and it swaps once more on the
-final wires, after its slew and hold repair. A recovery step after routing
-then swaps SLVT cells back to LVT wherever every path keeps the step's
-margin (80 ps in the slice, 25 ps at the top). The lockup latches are LVT.
+in the rounds of its routed setup repair on the paths that miss its margin
+of 35 ps, between which late long nets are laid again on faster layers. A
+recovery step after routing then swaps SLVT cells back to LVT wherever
+every path keeps the step's margin (80 ps in the slice, 35 ps at the top).
+The lockup latches are LVT.
 
-On release 1.4's narrower top, slew buffers that the ECO placed at a slice
-output after its swaps took a path to -24.7 ps, which the second swap
-repaired. Sign-off then read setup 17.1 ps worse than the flow on a slice's
-append input (-9.6 ps), so the swaps aim 25 ps instead of 8 ps and the
-recovery keeps 25 ps instead of 20 ps. In the development run at commit
-e0203ae this left 4.24% SLVT at the top, with sign-off setup +12.6 ps (run
-record "Area recovery").
+Sign-off reads the top's long nets to the end slices slower than the flow's
+extraction: 17.1 ps on a slice's append input in release 1.4, and 30.5 ps
+with the pass buffer of release 1.5, where swaps alone at a 25 ps margin
+left that input at -4.1 ps. The repair therefore aims 35 ps. In the run of
+record of release 1.5 this left 4.22% SLVT at the top, with sign-off setup
++20.7 ps (run record "Pass admission").
 
 SLVT must be at most 10% of the cells at each level, clock trees included.
 The limit was 35% up to release 1.2, whose top used SLVT in repair and

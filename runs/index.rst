@@ -752,6 +752,56 @@ Records
      - 0
      -
      - release-1.4
+   * - uxq
+     - rebuild of release 1.4 at 4e0fb1d as reference; sign-off setup +12.6, hold +8.1
+     - route
+     - +24.2
+     - 0
+     - +14.0
+     -
+     - 0
+     -
+     - pass-admission
+   * - uxq
+     - new pass buffer (1f35b76), ECO swaps at 25 ps; sign-off setup -4.1 (u_slice0/app_key[24]), hold +7.3
+     - route
+     - +14.6
+     - 0
+     - +13.2
+     -
+     - 0
+     - 59.39%
+     - pass-admission
+   * - uxq
+     - swaps at 35 ps, with a price of 30 and with closing the reachable ends: same 1,410 to 1,415 swaps, same slack
+     - route
+     - +14.7
+     - 0
+     - +13.2
+     -
+     - 0
+     - 59.39%
+     - pass-admission
+   * - uxq
+     - routed repair (relayering and swaps) after the hold repair: one round, undone
+     - route
+     - +14.6
+     - 0
+     - +13.2
+     -
+     - 0
+     - 59.39%
+     - pass-admission
+   * - uxq
+     - routed repair first in the ECO, 35 ps; sign-off setup +20.7, hold +7.0, SLVT 4.22%
+     - route
+     - +28.6
+     - 0
+     - +14.0
+     -
+     - 0
+     - 59.39%
+     - pass-admission
 
 .. toctree::
    :maxdepth: 1
@@ -784,3 +834,4 @@ Records
    area-recovery
    run-of-record-1.4
    release-1.4
+   pass-admission
