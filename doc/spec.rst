@@ -572,7 +572,7 @@ These counts and the tables below are of release 1.1's RTL, before the
 interrupt and the SRAM clock gates were added (RTL freeze). The pass buffer
 of release 1.5 routes each waiting receive into any free lane, a one-hot
 select of eight intake registers for each of the 1,272 lane bits, and the
-top's synthesis grows to 22,850 cells (run record "Pass admission").
+top's synthesis grows to 22,838 standard cells (run record "Pass admission").
 
 The counts below are taken from the two netlists of ``make synth`` with
 16,912 cells at the top, ``build/uxq_slice/synth/synth.v`` and ``build/uxq/synth/synth.v``. Both are

@@ -802,6 +802,16 @@ Records
      - 0
      - 59.39%
      - pass-admission
+   * - both
+     - run of record of release 1.5, make signoff at fc5b39b, SIGNOFF PASS at both levels, 22 of 22 steps, hold buffers 2,763 to 2,834 and 1,598 to 2,591
+     - sign-off
+     - +61.0 / +20.7
+     - 0
+     - +5.9 / +7.0
+     -
+     - 0
+     - 62.76%
+     - run-of-record-1.5
 
 .. toctree::
    :maxdepth: 1
@@ -835,3 +845,4 @@ Records
    run-of-record-1.4
    release-1.4
    pass-admission
+   run-of-record-1.5

@@ -35,7 +35,7 @@ had failed: the random runs check outcomes and order, not which pass a receive j
   cycles, 33.826 million receives per second, shared 4.324).
 - ``make bench-sizes`` runs ``test=research_wait`` at P = 4 and 8, and CI runs it.
 
-Synthesis of the top gives 22,850 cells with the routing of 1,272 bits into eight lanes, against
+Synthesis of the top gives 22,838 standard cells with the routing of 1,272 bits into eight lanes, against
 16,977 in release 1.4's run of record. The slice is unchanged and builds to release 1.4's layout
 (same hold-buffer count, 2,763 to 2,834).
 
