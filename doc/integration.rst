@@ -325,7 +325,7 @@ transparent while its clock is low) stands in the hop, beside the
 launching flop and on that flop's own clock leaf. A latch adds no shift
 cycle, and no latch stands anywhere but in a scan hop.
 
-.. list-table:: Scan chains of release 1.4's layouts
+.. list-table:: Scan chains of release 1.5's layouts
    :header-rows: 1
    :widths: 10 12 13 13 13 13 26
 
@@ -348,28 +348,28 @@ cycle, and no latch stands anywhere but in a scan hop.
      - 716
      - 6
      - 782
-     - 25
+     - 20
      - same
    * - 2
      - ``clk``
      - 716
      - 2
      - 782
-     - 20
+     - 19
      - same
    * - 3
      - ``clk``
      - 716
      - 8
      - 782
-     - 20
+     - 19
      - same
    * - 4
      - ``clk``
      - 716
      - 15
      - 782
-     - 19
+     - 18
      - same
    * - 5
      - ``clk``
@@ -383,7 +383,7 @@ cycle, and no latch stands anywhere but in a scan hop.
      - 716
      - 12
      - 782
-     - 16
+     - 17
      - same
    * - 7
      - ``clk``
@@ -403,7 +403,7 @@ cycle, and no latch stands anywhere but in a scan hop.
 The netlist trace of the scan shift check (``make scan-shift-uxq``)
 counted these on the final netlists, 29,189 scan flops
 in all, with 72 latches in each slice and
-159 at the top. A core chain shifts through four
+152 at the top, in release 1.5's run of record. A core chain shifts through four
 slices and the top's segment, so its length in shift cycles is four times
 its flops in a slice plus its flops in the top. Every flop inverts and a
 latch does not, so chain 7, with 3,617 flops, inverts, and the others do

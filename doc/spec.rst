@@ -1198,7 +1198,7 @@ so the top cannot clock a latch from that leaf. These hops keep hold
 buffers at the top where they need them (design review R2), and so do
 the hops from the scan input ports and into the scan output ports.
 
-.. list-table:: Chains of release 1.4
+.. list-table:: Chains of release 1.5
    :header-rows: 1
    :widths: 18 22 30 30
 
@@ -1213,7 +1213,7 @@ the hops from the scan input ports and into the scan output ports.
    * - ``uxq``
      - 0 to 7, ``clk``
      - 782 and 777
-     - 159
+     - 152
    * - ``uxq``
      - 8, ``apb_pclk``
      - 50
@@ -1225,7 +1225,8 @@ so it shifts through four slice chains and one top chain
 (3,646 cycles). The integration
 notes give each chain's counts. The latches follow placement: the
 development run at commit 7114241 placed 77 in the slice and 166 at the
-top, and the run of the new outline at 49cc87d placed 72 and 159.
+top, the run of the new outline at 49cc87d placed 72 and 159, and release 1.5's run of record
+72 and 152.
 
 Vt mix
 ------
@@ -1257,8 +1258,8 @@ been named as the expected users. In release 1.3's run of record every
 SLVT cell of both levels is in the clock network: 295 of 50,842 cells in
 the slice (0.58%) and 358 of 46,685 at the top (0.77%), and the recovery
 step found two other SLVT cells at the top and swapped both (run record
-"Run of record of release 1.3"). In release 1.4's run of record the share
-is 0.68% in the slice and 4.24% at the
+"Run of record of release 1.3"). In release 1.5's run of record the share
+is 0.68% in the slice and 4.22% at the
 top.
 
 
@@ -1351,3 +1352,9 @@ judged on the same workload and tests.
 Release 1.4 changes no RTL. It changes the layout alone: the chain order,
 the lockup latches, the hold margins and the outlines (Test, Hold margins,
 Floorplan), with the bench still locked.
+
+Release 1.5 changes the pass buffer alone: waiting receives enter the lanes
+that the decision leaves free, in age order (Pass pipeline). Ports,
+registers and the slice are unchanged. The bench gains the re-search
+sequences and the resets in an append stream (verification notes, Release
+1.5).
