@@ -452,8 +452,9 @@ and R5 are fixed in the plan, and R3 is not a fault.
        ``make flat-timing``, and the table of loss and margin by class in
        run record "Area recovery"
      - Sign-off hold +5.9 ps and
-       +8.1 ps, flat +8.0 ps, run of
-       record of release 1.4 (cf80844). Development runs: slice +5.9 ps
+       +7.0 ps, flat +8.4 ps, run of
+       record of release 1.5 (fc5b39b); +5.9 ps, +8.1 ps and +8.0 ps in
+       release 1.4's (cf80844). Development runs: slice +5.9 ps
        (49cc87d), top +8.1 ps (e0203ae)
    * - R2
      - Top chain k runs through slices 0 to 3 and then the top's segment.
@@ -469,9 +470,9 @@ and R5 are fixed in the plan, and R3 is not a fault.
      - Sign-off hold in ``shift`` at the top, ``make flat-timing`` in
        ``shift`` at FF, ``make scan-shift-uxq``, and the hop table in run
        record "Area recovery"
-     - Top hold in ``shift`` +35.4 ps, +8.1 ps, flat
-       +8.0 ps, scan shift
-       PASS, 29,189 flops and 447 latches on 9 chains, run of record (cf80844). Hops
+     - Top hold in ``shift`` +32.8 ps at SS and +7.0 ps at FF, flat +8.4 ps, scan shift
+       PASS, 29,189 flops and 440 latches on 9 chains, run of record of
+       release 1.5 (fc5b39b); 447 latches in release 1.4's (cf80844). Hops
        between levels and at the scan ports: 50, 9 buffered, worst
        +17.3 ps in ``shift`` at FF (49cc87d)
    * - R3
@@ -483,9 +484,10 @@ and R5 are fixed in the plan, and R3 is not a fault.
        SLVT and the slice 50,842 with 0.58%, so the cut takes the shares
        to about 0.9% and 0.6%, against 10%.
      - ``make vt-share-uxq_slice`` and ``make vt-share-uxq``
-     - 0.68% and 4.24%, run of record (cf80844). The top's share rose
-       from 0.77% because its routed ECO swaps to SLVT every path under
-       25 ps (design specification, Vt mix)
+     - 0.68% and 4.22%, run of record of release 1.5 (fc5b39b); 4.24% at
+       the top in release 1.4's (cf80844). The top's share rose from 0.77%
+       because its routed ECO swaps to SLVT the paths under its setup
+       margin (design specification, Vt mix)
    * - R4
      - The outline joined the locked limits at the RTL freeze. A smaller
        die could fail a locked outline, and the locked files cannot be
@@ -499,7 +501,8 @@ and R5 are fixed in the plan, and R3 is not a fault.
        ``make utilization-uxq_slice``
      - Dies 32,669 and 278,873 um2 against 33,242 and 295,070 um2,
        sign-off goals PASS at both levels, slice
-       utilization 62.76%, run of record (cf80844)
+       utilization 62.76%, runs of record of releases 1.4 (cf80844) and
+       1.5 (fc5b39b)
    * - R5
      - The estimate did not net the latches' area out of the saving. The
        review also took the top's height to be fixed by the slice and the
