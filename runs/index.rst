@@ -812,6 +812,16 @@ Records
      - 0
      - 62.76%
      - run-of-record-1.5
+   * - uxq
+     - release run (--release) of release 1.5 on the run of record's build, SIGNOFF PASS, record 19 of 19 equal
+     - sign-off
+     - +20.7
+     - 0
+     - +7.0
+     -
+     - 0
+     -
+     - release-1.5
 
 .. toctree::
    :maxdepth: 1
@@ -846,3 +856,4 @@ Records
    release-1.4
    pass-admission
    run-of-record-1.5
+   release-1.5
