@@ -101,10 +101,10 @@ within 1% in resistance and 5% in capacitance over all nets, but split the long 
 on the net into the last buffer before slice 0, sign-off's wire delay was 50.6 ps against the
 flow's 37.0 ps.
 
-The ECO's threshold swaps (``repair_timing -sequence vt_swap``, margin 25 ps) stopped with 124 ends
+The ECO's threshold swaps (margin 25 ps) stopped with 124 ends
 under the margin, the worst a slice-3 output at 14.7 ps whose path was all SLVT. A margin of 35 ps,
 a higher price of period in area, and closing the reachable ends each gave the same 1,410 to 1,415
-swaps and the same slack. laypnr's routed repair (``repair_routed_timing``, swaps only, no hold or
+swaps and the same slack. The router's routed repair (swaps only, no hold or
 slew repair) lays late long nets again on faster layers between rounds of swaps and routes and
 extracts each round: round 1 gave -5.8 ps, round 2 +28.6 ps, round 3 was undone. Placed after the
 hold repair it made one round and undid it, since the swaps before it had taken what the wires
